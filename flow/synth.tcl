@@ -55,6 +55,10 @@ setattr -set keep 1 t:\$adff t:\$aldff
 # load, so their flops are kept from merging too
 setattr -set keep 1 w:* a:keep %i %ci1 t:\$dff %i
 
+# The keep on the variables themselves is dropped again, so that no unused
+# inverse of a kept flop survives on its wire
+setattr -unset keep w:* a:keep %i
+
 # ----------------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------------

@@ -193,6 +193,20 @@ module fill_unit (
     held_walk_vpn      <= fq_walk_vpn;
   end
 
+  // Each bank reads its own copy of the page size and the set index, both
+  // decided here, so that no register drives the write index and victim
+  // selects of both banks (run S11, way select and SRAM address paths).
+  // keep stops synthesis from merging the copies.
+  (* keep *) logic [1:0]      held_way3;
+  (* keep *) logic [1:0][7:0] held_set;
+
+  always_ff @(posedge held_clk) begin
+    for (int b = 0; b < 2; b++) begin
+      held_way3[b] <= is_page2m;
+      held_set[b]  <= is_page2m ? first[17:10] : first[7:0];
+    end
+  end
+
   // The range TLB registers its compares with the held fill, so a range fill
   // is offered from the second cycle in which it is held.
   always_ff @(posedge clk) begin
@@ -231,8 +245,8 @@ module fill_unit (
   // page TLB write words
   for (genvar b = 0; b < 2; b++) begin : g_bank
     assign pw_valid[b] = page_offer & (bank == b[0]);
-    assign pw_way3[b]  = held_page2m;
-    assign pw_set[b]   = held_page2m ? held_first[17:10] : held_first[7:0];
+    assign pw_way3[b]  = held_way3[b];
+    assign pw_set[b]   = held_set[b];
     assign pw_tag[b]   = {5'd0, 1'b1, (held_pasid == 20'd0), held_page2m, held_pasid, held_first};
     assign pw_data[b]  = {17'd0, held_attr, held_perm, held_ppn};
   end
