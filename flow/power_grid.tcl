@@ -32,11 +32,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Top straps, fed by the bumps. M8 and M9 carry nothing else, so they run
-# everywhere at the pitch the banks need (about 3.8 W/mm2 there). M6 and M8
-# both run east-west, so thin M7 straps join them; signals keep the rest of M7.
+# everywhere at the pitch the banks need. At sign-off a 256x64 macro draws
+# its Liberty power on top of the 3.5 mW of the specification, about 6.6 mW,
+# so the pitch is 5 um (trial I3). M6 and M8 both run east-west, so thin M7
+# straps join them; signals keep the rest of M7.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.4 -pitch 10.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.4 -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.4 -pitch 5.0  -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.4 -pitch 5.0  -offset 5.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -52,9 +54,23 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # The logic M5 straps cross each macro's M4 supply rails
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram_32x46} \
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
     -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# A range SRAM draws about 4 mW at sign-off in 6 x 11 um, more than the one
+# logic M5 strap of each net that crosses it can carry, so it gets straps of
+# its own up to M8 (trial I7). The first M5 strap stands 1.3 um in from the
+# west edge, clear of the signal pins, and signals keep most of M5 to M7.
+define_pdn_grid -name range_sram -voltage_domains CORE -macro -cells fakeram_32x46 \
+    -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+add_pdn_stripe -grid range_sram -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 1.380
+add_pdn_stripe -grid range_sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.513
+add_pdn_stripe -grid range_sram -layer M7 -width 0.544 -spacing 0.4   -pitch 5.4  -offset 0.5
+add_pdn_connect -grid range_sram -layers {M4 M5}
+add_pdn_connect -grid range_sram -layers {M5 M6}
+add_pdn_connect -grid range_sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid range_sram -layers {M7 M8}
 
 pdngen
 foreach net {VDD VSS} {
