@@ -240,3 +240,97 @@ proc check_supplies {} {
     }
     puts "supply pins: $pins connected"
 }
+
+# ----------------------------------------------------------------------------
+# Walker corridor
+# ----------------------------------------------------------------------------
+
+proc ports {pattern} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            lappend found $bterm
+        }
+    }
+    return $found
+}
+
+proc is_flop {inst} {
+    return [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]
+}
+
+# The registers at the miss and fill pins are found from the pins through
+# buffers, and from an output through one gate
+proc walker_registers {} {
+    set found {}
+    foreach pattern {fill_valid fill_data*} {
+        foreach bterm [ports $pattern] {
+            set nets [list [$bterm getNet]]
+            while {[llength $nets]} {
+                set net  [lindex $nets 0]
+                set nets [lrange $nets 1 end]
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {[is_flop $inst]} {
+                        dict set found [$inst getName] $inst
+                    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                        lappend nets [[$inst findITerm Y] getNet]
+                    }
+                }
+            }
+        }
+    }
+    foreach pattern {miss_valid miss_data* fill_ready} {
+        foreach bterm [ports $pattern] {
+            set nets  [list [$bterm getNet]]
+            set gates 0
+            while {[llength $nets]} {
+                set net  [lindex $nets 0]
+                set nets [lrange $nets 1 end]
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isOutputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {[is_flop $inst]} {
+                        dict set found [$inst getName] $inst
+                        continue
+                    }
+                    set buffer [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+                    if {!$buffer && [incr gates] > 1} continue
+                    foreach input [$inst getITerms] {
+                        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                            lappend nets [$input getNet]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+# The south end of the corridor, east of bank 1 and 48 um tall about the
+# notch's lower edge, in database units (empty without a notch)
+proc walker_corridor {margin} {
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set notch {}
+    foreach {x y} [polygon_points [$block getDieAreaPolygon]] {
+        if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+            set notch [list $x $y]
+        }
+    }
+    if {![llength $notch]} {
+        return {}
+    }
+    lassign $notch notch_x notch_y
+    set west 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp {^g_bank[^0-9]*1[^0-9]} [$inst getName]]} {
+            set west [expr {max($west, [[$inst getBBox] xMax])}]
+        }
+    }
+    set dbu  [$block getDbUnitsPerMicron]
+    set half [expr {24 * $dbu}]
+    return [list $west [expr {$notch_y - $half}] [expr {$notch_x - round($margin * $dbu)}] [expr {$notch_y + $half}]]
+}

@@ -16,21 +16,8 @@ set report [open $out/eco.rpt w]
 # Corners and constraints
 # ----------------------------------------------------------------------------
 
-# Setup is repaired at SS and hold at SS, TT and FF. The SRAM views are
-# typical only, so every corner reads the same file for them.
-define_corners ss tt ff
-suppress_message STA 1212
-foreach {corner suffix} {ss SS tt TT ff FF} {
-    foreach vt {LVT RVT SLVT} {
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${suffix}_nldm_211120.lib.gz
-    }
-    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
-    read_liberty -corner $corner $platform/lib/NLDM/fakeram_32x46.lib
-}
+# Setup is repaired at SS and hold at SS, TT and FF
+read_corner_libraries {ss tt ff}
 read_db $base_db
 set_parasitics
 read_built_constraints $::env(FLOW_SDC)
@@ -346,23 +333,4 @@ puts [exec cat $out/eco.rpt]
 # GDS
 # ----------------------------------------------------------------------------
 
-# Streamed as in the base's finish stage. KLayout finds the LEFs of the .lyt
-# relative to the DEF's folder.
-set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
-foreach vt {L R SL} {
-    lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-lappend lefs $platform/lef/fakeram_256x64.lef $platform/lef/fakeram_32x46.lef
-exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
-    --template $platform/KLayout/asap7.lyt --output $final/iotlb.lyt \
-    --lef-files {*}$lefs --reference-dir $final
-
-set gds {}
-foreach vt {L R SL} {
-    lappend gds $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
-}
-set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
-exec klayout -zz -rd design_name=iotlb -rd in_def=$final/iotlb.def -rd in_files=[join $gds " "] \
-    -rd seal_file= -rd out_file=$final/iotlb.gds -rd tech_file=$final/iotlb.lyt -rd layer_map= \
-    -r $::env(FLOW_HOME)/util/def2stream.py > $out/eco_gds.log 2>@1
-puts [exec cat $out/eco_gds.log]
+write_gds $final $out/eco_gds.log

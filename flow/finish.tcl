@@ -57,28 +57,7 @@ report_design_area
 # GDS
 # ----------------------------------------------------------------------------
 
-# KLayout finds the LEFs of the .lyt relative to the DEF's folder; from
-# anywhere else the signal vias are lost with only a warning
-set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
-foreach vt {L R SL} {
-    lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-lappend lefs $platform/lef/fakeram_256x64.lef $platform/lef/fakeram_32x46.lef
-exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
-    --template $platform/KLayout/asap7.lyt --output $final/iotlb.lyt \
-    --lef-files {*}$lefs --reference-dir $final
-
-# Cells stay instances of the kit's GDS. The SRAMs have no layout and are
-# left as empty cells, which sign-off reads as black boxes.
-set gds {}
-foreach vt {L R SL} {
-    lappend gds $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
-}
-set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
-exec klayout -zz -rd design_name=iotlb -rd in_def=$final/iotlb.def -rd in_files=[join $gds " "] \
-    -rd seal_file= -rd out_file=$final/iotlb.gds -rd tech_file=$final/iotlb.lyt -rd layer_map= \
-    -r $::env(FLOW_HOME)/util/def2stream.py > $out/finish_gds.log 2>@1
-puts [exec cat $out/finish_gds.log]
+write_gds $final $out/finish_gds.log
 
 # ----------------------------------------------------------------------------
 # Picture

@@ -108,26 +108,6 @@ proc write_report {file columns counts} {
     puts [exec cat $file]
 }
 
-proc worst_pin_slack {pins} {
-    set worst 1e30
-    foreach pin $pins {
-        set slack [get_property $pin slack_max]
-        if {[string is double -strict $slack]} {
-            set worst [expr {min($worst, $slack)}]
-        }
-    }
-    return $worst
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
 # ----------------------------------------------------------------------------
 # Extraction of the routed database
 # ----------------------------------------------------------------------------

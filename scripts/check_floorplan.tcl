@@ -236,16 +236,6 @@ lappend passed "keep-outs ($floorplan(macro_halo) um halo)"
 # ----------------------------------------------------------------------------
 
 # Edge, layers and span of each interface, along its edge
-proc ports {pattern} {
-    set found {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[string match $pattern [$bterm getName]]} {
-            lappend found $bterm
-        }
-    }
-    return $found
-}
-
 proc pin_place {bterm} {
     set pins [$bterm getBPins]
     if {![llength $pins]} {
