@@ -219,3 +219,36 @@ was read at FF only. The held placement was not taken through scan
 stitching, the clock tree or routing, so the clock cost of registers in the
 corridor (DR11 estimates 35 ps for moving them under a built tree) is not
 measured.
+
+7 Held in the flow, run P12
+===========================
+
+The hold of section 4 was written into the global placement stage (the 210
+registers on an 8-column grid over the corridor, FIRM while the global
+placer ran, then released) and run on the netlist of this pass (fill set
+index registered per bank, 49,140 cells), on the power grid of the I7 plan.
+The stage was run three times from the same grid database, each followed by
+scan stitching and detailed placement with its setup repair, with the
+calibrated wire values and ideal clocks.
+
+.. table:: Detailed placement of run P12 with and without the held registers, SS setup (ps)
+
+   ======================== ============== ============ ============ ============================================
+   registers held           global place   placed WNS   placed TNS   worst endpoints
+   ======================== ============== ============ ============ ============================================
+   210 (walker and cone)    -583.6         -212.2       -3,300.6     miss queue ``answer_walk_q`` from
+                                                                     ``answer_slot_q``, through 170 ps of
+                                                                     repeated wire
+   185 (walker only)        -412.0         -131.2       -1,183.6     miss queue ``match_q``
+   none                     -254.7         -46.8        -198.1       miss queue ``match_q``, bank 1 way select
+   ======================== ============== ============ ============ ============================================
+
+With the registers held, the miss queue's walk states and slot registers are
+pulled to the corridor while the request side of the queue stays with the
+banks, and the queue's own paths pay for the distance. That cost is four to
+ten times what trial W10 measured on P9's netlist (-53.5 against -30.2 ps),
+and more than the base's repair stages recover. The base is therefore
+placed without the hold, the walker registers stay where the placer puts
+them, and ``make walker-check`` keeps failing. The ECO revision's walker
+links remain open under this placement (section 5: ``miss_valid`` about
+75 ps short on a fresh placement).
