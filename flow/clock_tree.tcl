@@ -220,35 +220,49 @@ for {set pass 0} {$pass < 5} {incr pass} {
 close $balance
 estimate_parasitics -placement
 
-# An SRAM buffer far from its sibling leaf can still arrive late. While it is
-# over half a tree level after the register mean, its input moves one level
-# up, at most twice.
-sta::worst_slack -max
-set mean [mean_clock_arrival core_clk ss]
-set hung [open $out/cts_sram_clocks.rpt a]
+# Each SRAM's clock then moves by its setup slack. Its buffer's input goes
+# one level up, at most twice, while its read paths have less slack than its
+# inputs by more than that level, and buffers at its pin delay it while its
+# inputs have under 40 ps and its read paths keep more. In run S11 a tag
+# SRAM's read paths missed by 26.8 ps with its clock 116 ps after the
+# register mean and 30 ps to spare at its inputs. Parasitics are estimated
+# after each move, because a branch wire moved up slows its whole net.
+set sram_margin 40.0
+set sram_report [open $out/cts_sram_clocks.rpt a]
+set index 0
 foreach iterm $sram_pins buffer $sram_buffers {
-    set pin [get_pins [[$iterm getInst] getName]/clk]
-    for {set step 0} {$step < 2} {incr step} {
-        set offset [expr {[arrival $pin ss] - $mean}]
-        set input  [$buffer findITerm A]
-        set driver ""
-        foreach other [[$input getNet] getITerms] {
-            if {[$other isOutputSignal]} {
-                set driver [$other getInst]
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-        set level [expr {[arrival [get_pins [$buffer getName]/A] ss] - [arrival [get_pins [$driver getName]/A] ss]}]
-        if {$offset < $level / 2} break
-        set upper [[$driver findITerm A] getNet]
-        $input disconnect
-        $input connect $upper
+    set name [[$iterm getInst] getName]
+    set ups  0
+    for {set move 0} {$move < 6} {incr move} {
         sta::worst_slack -max
-        puts $hung [format "%-60s up to %-32s %6.1f ps late, level %5.1f ps" [[$iterm getInst] getName] [$upper getName] $offset $level]
+        set read   [worst_pin_slack [get_pins $name/rd_out*]]
+        set input  [worst_pin_slack [get_pins -filter "direction == input && name != clk" $name/*]]
+        set driver [net_driver [[$buffer findITerm A] getNet]]
+        set level  1e30
+        if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+            set level [expr {[arrival [get_pins [$buffer getName]/A] ss] - [arrival [get_pins [$driver getName]/A] ss]}]
+        }
+        if {$ups < 2 && $read < $input - $level} {
+            set upper [[$driver findITerm A] getNet]
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $upper
+            incr ups
+            puts $sram_report [format "%-60s up to %-32s read %6.1f  inputs %6.1f  level %5.1f ps" \
+                $name [$upper getName] $read $input $level]
+        } elseif {$input < $sram_margin && $read - $input > 2 * $branch_step} {
+            lassign [$iterm getAvgXY] found x y
+            insert_buffer -buffer_cell $branch_buffer -load_pins [get_pins $name/clk] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clkbuf_sram_delay_$index
+            incr index
+            puts $sram_report [format "%-60s delayed  read %6.1f  inputs %6.1f ps" $name $read $input]
+        } else {
+            puts $sram_report [format "%-60s kept     read %6.1f  inputs %6.1f ps" $name $read $input]
+            break
+        }
+        estimate_parasitics -placement
     }
 }
-close $hung
-estimate_parasitics -placement
+close $sram_report
 timing_summary cts_before_repair
 
 # ----------------------------------------------------------------------------

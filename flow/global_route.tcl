@@ -90,6 +90,13 @@ repair_design -slew_margin 15 -cap_margin 15
 reroute_moved $report design
 repair_timing -setup -setup_margin 15 -max_passes 10
 reroute_moved $report setup
+
+# The clocks of the request capture registers arrived later on the extraction
+# than on these routes, and their inputs missed hold by 5.4 ps at SS (run
+# S11). Those inputs are repaired to 20 ps more hold than the SDC asks.
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival core_clk] -min -20 \
+    [get_ports -filter "direction == input" {req0_* req1_* rsp0_ready rsp1_ready}]
 repair_timing -hold -hold_margin 15
 reroute_moved $report hold
 puts $report [format "global_repair_s       %d" [expr {[clock seconds] - $start}]]
