@@ -109,15 +109,6 @@ proc write_report {file columns counts} {
 }
 
 # ----------------------------------------------------------------------------
-# Extraction of the routed database
-# ----------------------------------------------------------------------------
-
-# One rule set serves both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/route_repair_before.spef
-
-# ----------------------------------------------------------------------------
 # Global routes
 # ----------------------------------------------------------------------------
 
@@ -133,10 +124,13 @@ global_route -end_incremental -resistance_aware
 # Each net that the resizer changes is estimated from its placement. The
 # guides are not complete enough for the resizer's own trees (RSZ-0074 on a
 # hold buffer's net of the route stage). Every unchanged net keeps the
-# extraction.
+# extraction of the route stage. No extraction is run in this session before
+# the detailed route: extract_parasitics rewrites the wire of every net and
+# drops the router's patches, and the detailed route then met over a million
+# violations in its first iteration.
 estimate_parasitics -placement
-read_spef -corner ss $out/route_repair_before.spef
-read_spef -corner ff $out/route_repair_before.spef
+read_spef -corner ss $out/route.spef
+read_spef -corner ff $out/route.spef
 set routed [timing_figures]
 set counts [dict create]
 write_report $out/route_repair.rpt [list routed $routed] $counts
@@ -199,8 +193,8 @@ puts [exec cat $out/route_repair_sram_clocks.rpt]
 # The moved clock nets are estimated again and every other net keeps the
 # extraction
 estimate_parasitics -placement
-read_spef -corner ss $out/route_repair_before.spef
-read_spef -corner ff $out/route_repair_before.spef
+read_spef -corner ss $out/route.spef
+read_spef -corner ff $out/route.spef
 
 # Buffers are not removed, because the router cannot join the routes of the
 # two nets (GRT-0703) where a guide stops short of a pin. Hold is repaired to
@@ -364,6 +358,7 @@ save_checkpoint route_repair
 # Timing with extracted parasitics
 # ----------------------------------------------------------------------------
 
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/route_repair.spef
 read_spef -corner ss $out/route_repair.spef

@@ -61,9 +61,7 @@ route-eco: $(FLOW_OUT)/route_eco.odb
 
 # Slew, setup and hold misses of the extracted routed database are repaired,
 # and the changed nets are routed again. The detailed route works through the
-# whole layout, so the stage needs the memory of the route stage. It is kept
-# out of the chain to finish: on run R11 its detailed route reached 1.2
-# million violations at 30% of its first iteration and was stopped.
+# whole layout, so the stage needs the memory of the route stage.
 INPUTS_route_repair = $(FLOW_OUT)/route.odb flow/route_repair.tcl $(FLOW_SDC) $(BACKEND_COMMON)
 
 $(FLOW_OUT)/route_repair.odb: $(FLOW_OUT)/route_repair.inputs
@@ -100,7 +98,7 @@ wire-rc-fails: $(WIRE_RC_DB)
 # Finish
 # ----------------------------------------------------------------------------
 
-INPUTS_finish = $(FLOW_OUT)/route.odb flow/finish.tcl $(FLOW_SDC) $(BACKEND_COMMON)
+INPUTS_finish = $(FLOW_OUT)/route_repair.odb flow/finish.tcl $(FLOW_SDC) $(BACKEND_COMMON)
 
 $(FLOW_OUT)/final/iotlb.gds: $(FLOW_OUT)/finish.inputs
 	$(call run_stage,finish,$(BACKEND_OPENROAD) flow/finish.tcl)
