@@ -129,7 +129,7 @@ against it says so.
        35 ps to their clock.
      - medium
      - The walker registers, and the 25 registers of the ``miss_ready``,
-       ``fill_valid``, ``miss_valid`` and ``fill_ready`` paths, are to be
+       ``fill_valid``, ``miss_valid`` and ``fill_ready`` paths, were to be
        held in the south end of the corridor from global placement on:
        placed over it and fixed while the global placer runs, because a
        placement region makes it diverge (GPL-0305, GPL-0307) and a fence
@@ -137,9 +137,12 @@ against it says so.
        buffers only (7.3, 10). From the placer's own positions the ECO
        repair leaves ``miss_valid`` 74.6 ps short; held, every walker link
        meets 410 ps with 349 cells added (placement estimates).
-     - Run record *Walker pin trial W10*. ``make walker-check`` (placement
-       of run P11): fails, since the global placement stage does not hold
-       the registers yet. Open.
+     - Run record *Walker pin trial W10*, sections 4 to 7. Written into
+       global placement (run P12), the hold cost the placed design 85 to
+       165 ps on the miss queue's own paths (-212.2 ps with 210 registers
+       held, -131.2 ps with 185, -46.8 ps with none), so the base is placed
+       without it. ``make walker-check`` fails, and the walker links of the
+       ECO revision stay open. Open.
    * - R2-1
      - Both ports stream hits to bank 0, so every cycle has a request that
        has already waited. A write that has waited two cycles never gets the
