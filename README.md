@@ -86,8 +86,7 @@ Other targets:
 | --- | --- |
 | `make bench` | builds the testbench with Verilator and runs every bench run |
 | `make place` | synthesis, scan, floorplan, grid, placement and stitching in `build/flow` |
-| `make cts global-route route finish` | clock tree, global route with repair, detailed route, fill, final database and GDS |
-| `make route-repair` | repair on the extracted routed database and detailed route of the changed nets (not in the chain: its detailed route did not converge on R11) |
+| `make cts global-route route route-repair finish` | clock tree, global route with repair, detailed route, repair on the extracted routed database with a detailed route of the changed nets, fill, final database and GDS |
 | `make eco` | the ECO revision on the routed base database (its detailed route has not completed yet) |
 | `make wire-rc`, `make rc-correlation` | wire values per layer fitted to the extraction, and estimated against extracted setup on the worst 100 endpoints |
 | `make signoff` | rebuilds from a clean checkout to GDS and runs the whole sign-off of the base revision, then the project's own checks |
