@@ -1102,13 +1102,20 @@ listed below (``miss_queue`` is the reference for the direction).
                                    still waits for its response transfer
    ``inv_start``        1     out  one cycle, an invalidation starts
    ``inv_vpn``          36    out  first VA page, stable until completion
-   ``inv_size``         6     out  ``SIZE`` of the invalidation
+   ``inv_mask``         36    out  page number bits below ``SIZE``,
+                                   for the range TLB
+   ``inv_keep``         2x36  out  page number bits at or above
+                                   ``SIZE``, one copy per bank
    ``inv_pasid``        20    out  PASID of the invalidation
    ``inv_all``          1     out  every PASID
    ``sweep_done``       2     in   per bank, low from the cycle after
                                    ``inv_start`` until its last clearing
                                    write is made, high otherwise
    ==================== ===== ==== ======================================
+
+The size is decoded into the two masks as the invalidation is taken into
+the pin register, in one register copy for each table, so that no register
+bit drives the compares of all three tables.
 
 ``inv_start`` fans out to the range TLB, both page banks and the fill unit,
 so it leaves a flip-flop that is set one cycle ahead. It is high in the cycle

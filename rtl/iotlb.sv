@@ -184,7 +184,8 @@ module iotlb #(
   // invalidation
   logic             inv_start;
   logic [35:0]      inv_vpn;
-  logic [5:0]       inv_size;
+  logic [35:0]      inv_mask;
+  logic [1:0][35:0] inv_keep;
   logic [19:0]      inv_pasid;
   logic             inv_all;
   logic [1:0]       sweep_done;
@@ -341,7 +342,7 @@ module iotlb #(
       .pw_ready   (pw_ready[b]),
       .inv_start  (inv_start),
       .inv_vpn    (inv_vpn),
-      .inv_size   (inv_size),
+      .inv_keep   (inv_keep[b]),
       .inv_pasid  (inv_pasid),
       .inv_all    (inv_all),
       .sweep_done (sweep_done[b]),
@@ -383,7 +384,7 @@ module iotlb #(
     .rf_attr     (rf_attr),
     .inv_start   (inv_start),
     .inv_vpn     (inv_vpn),
-    .inv_size    (inv_size),
+    .inv_mask    (inv_mask),
     .inv_pasid   (inv_pasid),
     .inv_all     (inv_all)
   );
@@ -515,7 +516,8 @@ module iotlb #(
     .old_epoch_empty (old_epoch_empty),
     .inv_start       (inv_start),
     .inv_vpn         (inv_vpn),
-    .inv_size        (inv_size),
+    .inv_mask        (inv_mask),
+    .inv_keep        (inv_keep),
     .inv_pasid       (inv_pasid),
     .inv_all         (inv_all),
     .sweep_done      (sweep_done),

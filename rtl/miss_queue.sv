@@ -31,7 +31,8 @@ module miss_queue (
   input  logic              old_epoch_empty,
   output logic              inv_start,
   output logic [35:0]       inv_vpn,
-  output logic [5:0]        inv_size,
+  output logic [35:0]       inv_mask,
+  output logic [1:0][35:0]  inv_keep,
   output logic [19:0]       inv_pasid,
   output logic              inv_all,
   input  logic [1:0]        sweep_done,
@@ -326,6 +327,7 @@ module miss_queue (
   logic [1:0]  inv_state;
   logic        inv_held;
   logic [62:0] inv_word;
+  logic [5:0]  inv_size;
   logic        inv_load;
   logic        inv_clk;
   logic        inv_ready_q;
@@ -345,6 +347,26 @@ module miss_queue (
   always_ff @(posedge inv_clk) begin
     inv_word <= inv_data[62:0];
   end
+
+  // The size is decoded into page-number masks as the invalidation is held,
+  // in one copy for the range TLB and one for each page bank, so that no
+  // size bit drives the compares of all three tables (third full pass,
+  // detailed route R12: every failing endpoint started at one size bit).
+  // keep stops synthesis from merging the copies.
+  (* keep *) logic [35:0]      inv_mask_q;
+  (* keep *) logic [1:0][35:0] inv_keep_q;
+
+  always_ff @(posedge inv_clk) begin
+    for (int i = 0; i < 36; i++) begin
+      inv_mask_q[i] <= (inv_data[61:56] > 6'(i));
+      for (int b = 0; b < 2; b++) begin
+        inv_keep_q[b][i] <= (inv_data[61:56] <= 6'(i));
+      end
+    end
+  end
+
+  assign inv_mask = inv_mask_q;
+  assign inv_keep = inv_keep_q;
 
   assign inv_vpn   = inv_word[35:0];
   assign inv_pasid = inv_word[55:36];

@@ -33,7 +33,7 @@ module page_bank (
   // invalidation
   input  logic                  inv_start,
   input  logic [35:0]           inv_vpn,
-  input  logic [5:0]            inv_size,
+  input  logic [35:0]           inv_keep,
   input  logic [19:0]           inv_pasid,
   input  logic                  inv_all,
   output logic                  sweep_done,
@@ -50,14 +50,8 @@ module page_bank (
   localparam int TAG_SIZE  = 56;
   localparam int TAG_VALID = 58;
 
-  logic [35:0] inv_keep;
-
-  // page number bits above the invalidation size, which must match
-  always_comb begin
-    for (int i = 0; i < 36; i++) begin
-      inv_keep[i] = (inv_size <= 6'(i));
-    end
-  end
+  // inv_keep marks the page number bits at or above the invalidation size,
+  // which must match; the miss queue decodes it as the invalidation is held
 
   function automatic logic inv_match(input logic [63:0] tag, input logic [35:0] keep,
                                      input logic [35:0] vpn, input logic [19:0] pasid,

@@ -36,7 +36,7 @@ module range_tlb #(
   // invalidation
   input  logic             inv_start,
   input  logic [35:0]      inv_vpn,
-  input  logic [5:0]       inv_size,
+  input  logic [35:0]      inv_mask,
   input  logic [19:0]      inv_pasid,
   input  logic             inv_all
 );
@@ -106,7 +106,6 @@ module range_tlb #(
   logic [ENTRIES-1:0]    up_write;
   logic [ENTRIES-1:0]    rewrite_write;
 
-  logic [35:0]           inv_mask;
   logic [35:0]           inv_high;
   logic [35:0]           inv_low;
   logic [ENTRIES-1:0]    pasid_equal;
@@ -131,10 +130,6 @@ module range_tlb #(
   // because the registers then hold the invalidation compare.
   assign rf_ready = ~pending_valid & ~inv_start & ~inv_start_q;
   assign decide   = rf_valid & rf_ready;
-
-  for (genvar i = 0; i < 36; i++) begin : g_inv_mask
-    assign inv_mask[i] = (inv_size > 6'(i));
-  end
 
   assign inv_high = inv_vpn | inv_mask;
   assign inv_low  = inv_vpn & ~inv_mask;
