@@ -101,24 +101,35 @@ puts "ungated register leaves: [llength $leaves]"
 # Each SRAM gets a leaf buffer of its own at its clock pin, a sibling of the
 # nearest register leaf, so it sees one buffer and one short wire as the
 # registers do. Put on the register leaf itself, the 25 fF pin slowed that leaf
-# and arrived up to 200 ps late.
+# and arrived up to 200 ps late. A parent net takes at most two SRAM buffers:
+# in run C13 one small leaf's parent took five, whose wires of up to 63 um
+# made that leaf's registers 70 ps later than the mean, port registers among
+# them.
 set dbu  [$block getDbUnitsPerMicron]
 set hung [open $out/cts_sram_clocks.rpt w]
 set index 0
 set sram_buffers {}
+set sram_siblings_max 2
+array set hosted {}
 foreach iterm $sram_pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 1e12
     foreach leaf $leaves {
         lassign $leaf x y inst
+        set parent_name [[[$inst findITerm A] getNet] getName]
+        if {[info exists hosted($parent_name)] && $hosted($parent_name) >= $sram_siblings_max} continue
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
             set best $inst
             set best_distance $distance
         }
     }
+    if {$best eq ""} {
+        error "no register leaf left for [[$iterm getInst] getName]"
+    }
     set parent [[$best findITerm A] getNet]
+    incr hosted([$parent getName])
     set name   [[$iterm getInst] getName]
     $iterm connect $parent
     insert_buffer -buffer_cell [[$best getMaster] getName] -net [$parent getName] \
@@ -141,6 +152,100 @@ close $hung
 # Port budgets now count from the mean arrival at the registers
 read_built_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Long leaf nets
+# ----------------------------------------------------------------------------
+
+# The builder's leaves under the banks' result clock gates spread ten to
+# thirteen registers over up to 71 x 30 um, and their clock pins read up to
+# 97 ps of slew at TT on C13's estimates against sign-off's 60 ps (103 ps at
+# SS; the wires set it, so SS reads about 7% over TT). A leaf whose registers
+# see more than the limit below at SS is split in two across its longer
+# side: the half farther from its buffer gets a sibling buffer of the same
+# master at its centre, driven from the same parent, so the number of levels
+# stays the same.
+set leaf_slew_limit 50.0
+set split_report [open $out/cts_leaf_split.rpt w]
+set split_index 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    sta::worst_slack -max
+    set splits 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        set sinks {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            # Other loads (the builder's dummy loads, clock gates) stay
+            if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            set slew [get_property [get_pins [[$iterm getInst] getName]/CLK] slew_max]
+            set worst [expr {max($worst, $slew)}]
+            lappend sinks $iterm
+        }
+        if {[llength $sinks] < 4 || $worst <= $leaf_slew_limit} continue
+        set parent [[$inst findITerm A] getNet]
+        if {$parent eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set ordered {}
+        foreach iterm $sinks {
+            lappend ordered [list {*}[lrange [$iterm getAvgXY] 1 2] $iterm]
+        }
+        set ordered [lsort -integer -index [expr {$axis - 1}] $ordered]
+        set half [expr {[llength $ordered] / 2}]
+        set low  [lrange $ordered 0 [expr {$half - 1}]]
+        set high [lrange $ordered $half end]
+        lassign [$inst getLocation] bx by
+        set centre {}
+        foreach group [list $low $high] {
+            set sx 0
+            set sy 0
+            foreach row $group {
+                incr sx [lindex $row 0]
+                incr sy [lindex $row 1]
+            }
+            lappend centre [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+        }
+        set far_low [expr {abs([lindex $centre 0 0] - $bx) + abs([lindex $centre 0 1] - $by) > \
+                           abs([lindex $centre 1 0] - $bx) + abs([lindex $centre 1 1] - $by)}]
+        set moved [expr {$far_low ? $low : $high}]
+        lassign [lindex $centre [expr {$far_low ? 0 : 1}]] cx cy
+        # Built by database edits: the resizer's insert_buffer on a net whose
+        # loads were just moved leaves the parasitics inconsistent (EST-0104)
+        set sibling [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$split_index]
+        $sibling setLocation $cx $cy
+        $sibling setPlacementStatus PLACED
+        set leaf [odb::dbNet_create $block clknet_split_$split_index]
+        $leaf setSigType CLOCK
+        [$sibling findITerm A] connect $parent
+        [$sibling findITerm Y] connect $leaf
+        foreach row $moved {
+            set iterm [lindex $row 2]
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        incr split_index
+        incr splits
+        puts $split_report [format "pass %d  %-56s %2d sinks, %2d moved, slew %5.1f ps at SS" \
+            $pass [$inst getName] [llength $sinks] [llength $moved] $worst]
+    }
+    if {!$splits} break
+    estimate_parasitics -placement
+}
+close $split_report
+puts [exec cat $out/cts_leaf_split.rpt]
 
 # ----------------------------------------------------------------------------
 # Branch balance
