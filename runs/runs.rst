@@ -40,10 +40,18 @@ and the reasons.
    R11   commit a94617c          detail route  -26.8    -326.4     -9.4 FF   0        0     n/r          second full pass (7)
    E12   working tree of R11     repair, route -15.0    -84.2      +10.0 FF  0        n/r   n/r          second full pass (8), stopped
    S11   flow of this record     sign-off      -26.8    -326.4     -5.4 SS   0        0     9,696        second full pass (9)
+   P12   commit 93f4ece          placement     -46.8    -198.1     +26.4     n/a      n/a   n/r          third full pass (3)
+   C12a  flow of f5a69ff         clock tree    -47.8    -290       n/r       n/a      n/a   n/r          third full pass (4), dropped
+   C12   flow of f5a69ff         clock tree    -49.2    n/r        +5.8 FF   n/a      n/a   n/r          third full pass (4)
+   G12   flow of f5a69ff         global route  -33.5    -425.6     -7.2 FF   0        n/a   n/r          third full pass (5)
+   R12   flow of f5a69ff         detail route  -21.9    -160.5     +1.8 FF   0        0     n/r          third full pass (7)
+   E15   flow of f5a69ff         repair, route n/r      n/r        n/r       0        963   n/r          third full pass (6), stopped
+   E16   flow of f5a69ff         repair, route -27.6 e. -356 e.    +10.0 FF  0        n/r   n/r          third full pass (8), cut off
    ===== ======================= ============= ======== ========== ========= ======== ===== ============ ==========================
 
 "n/a" marks a figure that the stage does not give yet and "n/r" one that the
-run did not record.
+run did not record; "e." marks a figure read on placement estimates of the
+changed nets.
 
 RTL freeze
 ==========
@@ -52,3 +60,21 @@ The RTL is frozen at commit a23de9e, the RTL of runs P9 to S9. The routed
 runs call for no RTL change: their misses are in repair, the grid and
 placement. From here an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit.
+
+Changes after the freeze, each with the report that called for it:
+
+.. table:: RTL changes after the freeze
+
+   ======== ================================================ =====================================
+   commit   change                                           report
+   ======== ================================================ =====================================
+   6414225  request VPN and PASID registers copied for each  trial G10, range compare depth
+            half of the range entries
+   93f4ece  fill set index and page size registered once    run S11, way select and SRAM address
+            per bank                                         paths
+   fd629e3  invalidation size decoded into a mask per table  run R12, every failing endpoint from
+            as the invalidation is held                      one size bit
+   ======== ================================================ =====================================
+
+None of them changes the cycle behaviour; after each the bench's 12 runs and
+the mutant check passed.
