@@ -76,5 +76,6 @@ Changes after the freeze, each with the report that called for it:
             as the invalidation is held                      one size bit
    ======== ================================================ =====================================
 
-None of them changes the cycle behaviour; after each the bench's 12 runs and
-the mutant check passed.
+None of them changes the cycle behaviour. The bench's 12 runs passed after
+each, as their commits give; sign-off's mutant check (one listed control
+survivor) was run on the RTL of fd629e3.
