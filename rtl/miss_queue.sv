@@ -358,10 +358,9 @@ module miss_queue (
 
   always_ff @(posedge inv_clk) begin
     for (int i = 0; i < 36; i++) begin
-      inv_mask_q[i] <= (inv_data[61:56] > 6'(i));
-      for (int b = 0; b < 2; b++) begin
-        inv_keep_q[b][i] <= (inv_data[61:56] <= 6'(i));
-      end
+      inv_mask_q[i]    <= (inv_data[61:56] > 6'(i));
+      inv_keep_q[0][i] <= (inv_data[61:56] <= 6'(i));
+      inv_keep_q[1][i] <= (inv_data[61:56] <= 6'(i));
     end
   end
 
