@@ -98,18 +98,19 @@ foreach inst [$block getInsts] {
 }
 puts "ungated register leaves: [llength $leaves]"
 
-# Each SRAM gets a leaf buffer of its own at its clock pin, a sibling of the
-# nearest register leaf, so it sees one buffer and one short wire as the
-# registers do. Put on the register leaf itself, the 25 fF pin slowed that leaf
-# and arrived up to 200 ps late. A parent net takes at most two SRAM buffers:
-# in run C13 one small leaf's parent took five, whose wires of up to 63 um
-# made that leaf's registers 70 ps later than the mean, port registers among
-# them.
+# Each SRAM gets a leaf buffer of its own, a sibling of the nearest register
+# leaf, so it sees one buffer as the registers do. Put on the register leaf
+# itself, the 25 fF pin slowed that leaf and arrived up to 200 ps late. The
+# sibling stands beside that leaf's buffer and drives the wire to the SRAM
+# itself: placed at the SRAM pin, its wire of up to 116 um loaded the parent
+# net and made the registers of the leaves below it up to 67 ps later than
+# the mean (runs C13 and C15). A parent net takes at most three SRAM buffers.
 set dbu  [$block getDbUnitsPerMicron]
 set hung [open $out/cts_sram_clocks.rpt w]
 set index 0
 set sram_buffers {}
-set sram_siblings_max 2
+set sram_siblings_max 3
+set sram_repeat_um     20.0
 array set hosted {}
 foreach iterm $sram_pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -131,17 +132,27 @@ foreach iterm $sram_pins {
     set parent [[$best findITerm A] getNet]
     incr hosted([$parent getName])
     set name   [[$iterm getInst] getName]
+    lassign [$best getLocation] leaf_x leaf_y
     $iterm connect $parent
     insert_buffer -buffer_cell [[$best getMaster] getName] -net [$parent getName] \
-        -load_pins [get_pins $name/clk] -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+        -load_pins [get_pins $name/clk] -location [list [expr {double($leaf_x) / $dbu}] [expr {double($leaf_y) / $dbu}]] \
         -buffer_name clkbuf_sram_$index
     foreach other [[$iterm getNet] getITerms] {
         if {[$other isOutputSignal]} {
             lappend sram_buffers [$other getInst]
         }
     }
+    # A long wire from the sibling gets a repeater at the SRAM pin: without
+    # it, C16's tag SRAMs 65 to 89 um away read 82 to 162 ps of clock slew at
+    # TT on estimates, against 60 ps
+    set repeated ""
+    if {$best_distance > $sram_repeat_um * $dbu} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+            -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] -buffer_name clkbuf_sram_pin_$index
+        set repeated " repeated"
+    }
     incr index
-    puts $hung [format "%-60s %-40s %6.1f um" $name [$best getName] [expr {double($best_distance) / $dbu}]]
+    puts $hung [format "%-60s %-40s %6.1f um%s" $name [$best getName] [expr {double($best_distance) / $dbu}] $repeated]
 }
 close $hung
 
