@@ -100,9 +100,12 @@ against it says so.
        2.5% (8). The floorplan reads 1.68% VDD and 1.88% VSS for the macros
        alone (estimate).
      - *Run record: trial placements P1 to P5*, section 3, and *Run record:
-       first routed design*, section 6. The sign-off IR of run S9 fails:
-       3.12% on VDD at the port 0 range SRAM and 3.13% on VSS at bank 0
-       way 3 against the east edge. Open.
+       first routed design*, section 6. The sign-off IR of run S9 failed
+       (3.12% VDD, 3.13% VSS) and that of S11 read 3.006% on VDD at the
+       port 0 range SRAM. The grid of trial I7 (denser M8 and M9, straps
+       over the range SRAMs) reads 1.27% VDD and 1.46% VSS at floorplan
+       (*Run record: static IR trials I0 to I7*); no sign-off has run on
+       it yet. Open.
    * - DR9
      - The stage budget is too generous. 909 ps less 30, 25 and 30 ps, 5%
        and 85 ps leaves about 700 ps, not 800, and a pin path at 455 ps
@@ -111,9 +114,11 @@ against it says so.
      - Budgets derived again (9.1, 9.2).
      - *Run record: trial placement at 909 ps*, *Run record: trial
        placements P1 to P5* (placed timing, ideal clocks) and *Run record:
-       first routed design*, section 4. The routed timing of run S9 misses
+       first routed design*, section 4. The routed timing of run S9 missed
        setup by 101.6 ps on the range TLB compare and hold by 19.3 ps at
-       the request inputs. Open.
+       the request inputs; S11 missed by 26.8 ps and 5.4 ps (*Run record:
+       second full pass*). The fourth pass (*Run record: fourth full
+       pass*) has not reached sign-off. Open.
    * - DR10
      - A base change holds R1 for three cycles, and writes can take a bank
        without bound, so a hit returns at cycle 8 or 9.
