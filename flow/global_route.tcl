@@ -94,9 +94,16 @@ reroute_moved $report setup
 # The clocks of the request capture registers arrived later on the extraction
 # than on these routes, and their inputs missed hold by 5.4 ps at SS (run
 # S11). Those inputs are repaired to 20 ps more hold than the SDC asks.
+#
+# Hold is repaired on the placement estimates with the fitted wire values:
+# on global-route parasitics every hold buffer started an incremental
+# global route with maze passes, and run G17 was stopped after 100 minutes
+# in the hold repair (G13 took 26 minutes for the whole repair). The
+# changed nets are routed after it and timed on their routes.
 source /opt/signoff/sdc.tcl
 set_input_delay {*}[at_mean_arrival core_clk] -min -20 \
     [get_ports -filter "direction == input" {req0_* req1_* rsp0_ready rsp1_ready}]
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 15
 reroute_moved $report hold
 puts $report [format "global_repair_s       %d" [expr {[clock seconds] - $start}]]
