@@ -97,15 +97,29 @@ reroute_moved $report setup
 #
 # Hold is repaired on the placement estimates with the fitted wire values:
 # on global-route parasitics every hold buffer started an incremental
-# global route with maze passes, and run G17 was stopped after 100 minutes
-# in the hold repair (G13 took 26 minutes for the whole repair). The
-# changed nets are routed after it and timed on their routes.
+# global route with maze passes, and run G17a was stopped after 100 minutes
+# in the hold repair (G13 took 26 minutes for the whole repair). The hold
+# buffers' nets are then unknown to the incremental router, whose callback
+# crashed in the detailed placement that follows (run G17b, GRT addDirtyNet),
+# so the whole design is routed again and timed on its routes.
 source /opt/signoff/sdc.tcl
 set_input_delay {*}[at_mean_arrival core_clk] -min -20 \
     [get_ports -filter "direction == input" {req0_* req1_* rsp0_ready rsp1_ready}]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 15
-reroute_moved $report hold
+detailed_placement
+tee -variable hold_log [list global_route -congestion_iterations 50 -allow_congestion -resistance_aware \
+    -verbose -congestion_report_file $out/route_congestion_hold.rpt]
+set overflow ""
+foreach line [split $hold_log "\n"] {
+    regexp {^Total\s.*\s([0-9]+)\s*$} $line -> overflow
+}
+if {$overflow eq ""} {
+    error "no overflow figure after the global route of hold"
+}
+puts $report [format "overflow_after_%-7s %d" hold $overflow]
+flush $report
+estimate_parasitics -global_routing
 puts $report [format "global_repair_s       %d" [expr {[clock seconds] - $start}]]
 flush $report
 timing_summary global_route_repaired
