@@ -106,7 +106,7 @@ source /opt/signoff/sdc.tcl
 set_input_delay {*}[at_mean_arrival core_clk] -min -20 \
     [get_ports -filter "direction == input" {req0_* req1_* rsp0_ready rsp1_ready}]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 15 -setup_margin 25
 detailed_placement
 tee -variable hold_log [list global_route -congestion_iterations 50 -allow_congestion -resistance_aware \
     -verbose -congestion_report_file $out/route_congestion_hold.rpt]
@@ -120,6 +120,14 @@ if {$overflow eq ""} {
 puts $report [format "overflow_after_%-7s %d" hold $overflow]
 flush $report
 estimate_parasitics -global_routing
+
+# On the new routes, run G17 read setup -45.3 ps after the hold repair,
+# against -12.4 ps before it: hold buffers on paths that the estimates gave
+# room (a bank select into a tag SRAM), and longer routes on the request
+# and invalidation inputs. The hold repair now keeps 25 ps of setup on the
+# estimates, and setup is repaired once more on the routes.
+repair_timing -setup -setup_margin 15 -max_passes 10
+reroute_moved $report setup2
 puts $report [format "global_repair_s       %d" [expr {[clock seconds] - $start}]]
 flush $report
 timing_summary global_route_repaired
