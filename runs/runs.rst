@@ -47,6 +47,16 @@ and the reasons.
    R12   flow of f5a69ff         detail route  -21.9    -160.5     +1.8 FF   0        0     n/r          third full pass (7)
    E15   flow of f5a69ff         repair, route n/r      n/r        n/r       0        963   n/r          third full pass (6), stopped
    E16   flow of f5a69ff         repair, route -27.6 e. -356 e.    +10.0 FF  0        n/r   n/r          third full pass (8), cut off
+   P12'  commit 93f4ece          placement     -46.8    -198.1     +26.4     n/a      n/a   n/r          fourth full pass (2), P12 again
+   P13   commit fd629e3          placement     -11.3    -11.3      +19.3     n/a      n/a   n/r          fourth full pass (2)
+   C13   commit fd629e3          clock tree    -20.4    -116.0     +6.9 FF   n/a      n/a   n/r          fourth full pass (3)
+   G13   commit fd629e3          global route  +1.9     0.0        +9.1 FF   0        n/a   n/r          fourth full pass (4)
+   C14   commit 5eb9e01 (part)   clock tree    -12.4    -90.0      +6.9 FF   n/a      n/a   n/r          fourth full pass (3)
+   C15   commit 5eb9e01          clock tree    -14.0    -41.5      +5.4 FF   n/a      n/a   n/r          fourth full pass (3)
+   C16   044a720, no repeater    clock tree    -15.2    -39.7      +7.4 FF   n/a      n/a   n/r          fourth full pass (3)
+   C17   commit 044a720          clock tree    -13.5    -25.3      +7.4 FF   n/a      n/a   n/r          fourth full pass (3)
+   G17a  commit 044a720          global route  -12.4    -199.2     n/r       0        n/a   n/r          fourth full pass (4), stopped
+   G17   commit 27d9fb9          global route  -45.3    -1,290.3   +2.4 FF   0        n/a   n/r          fourth full pass (4)
    ===== ======================= ============= ======== ========== ========= ======== ===== ============ ==========================
 
 "n/a" marks a figure that the stage does not give yet and "n/r" one that the

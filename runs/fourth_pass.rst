@@ -1,0 +1,219 @@
+.. ----------------------------------------------------------------------------
+.. fourth_pass.rst   fourth full pass, runs P13 to G18
+.. ----------------------------------------------------------------------------
+
+==================================
+Run record: fourth full pass
+==================================
+
+1 Runs
+======
+
+The third pass (run record *Third full pass*) routed clean at -21.9 ps,
+every failing endpoint starting at one bit of the held invalidation size,
+and its repair after routing was cut off with the machine. The fourth pass
+runs the flow again from synthesis with the size decoded per table (section
+2), three changes to the SRAM clocks and leaf nets that its own clock tree
+runs called for (section 3), and two to the hold repair at global route that
+its global routes called for (section 4). Each stage starts from the database that the one
+before it saved; the build folder holding each run is named in brackets.
+
+.. table:: Runs of this record
+
+   ===== ===================== ===================================================
+   run   stage                 change
+   ===== ===================== ===================================================
+   P12'  placement             RTL and flow of the third pass, repeated (flow)
+   P13   placement             invalidation size decoded per table (flowB)
+   C13   clock tree            as C12 (flowB)
+   G13   global route          as G12 (flowB)
+   C14   clock tree            at most two SRAM buffers per parent net (flowC)
+   C15   clock tree            and long leaf nets split (flowC)
+   C16   clock tree            and SRAM buffers beside their leaf (flowC)
+   C17   clock tree            and a repeater at far SRAM pins (flowC)
+   G17a  global route          none; stopped in the hold repair (flowC)
+   G17b  global route          hold repaired on placement estimates; crashed
+   G17   global route          and the whole design routed again (flowC)
+   G18   global route          and 25 ps of setup kept in the hold repair, setup
+                               repaired again on the final routes (flowC)
+   ===== ===================== ===================================================
+
+No detailed route, repair after routing, finish or sign-off of this pass
+has run: R17 was started on G17 and stopped, since G17 missed setup by 45.3
+ps (section 4), and the time left in the session did not hold another
+detailed route (92 minutes in R12) after G18.
+
+2 Netlist
+=========
+
+Every failing endpoint of R12 started at ``u_miss_queue.inv_word[60]``, bit
+4 of the held invalidation size, which the range TLB and both page banks
+each decoded into a 36-bit page-number mask ahead of their compares. The
+miss queue now registers the decoded masks with the invalidation word, one
+kept copy for the range TLB and one for each bank (commit fd629e3). The
+cycle behaviour does not change; the bench's 12 runs and sign-off's mutant
+check pass (one listed control survivor, as before). Commit 3649580 writes
+the two bank copies out, because the four-state check's simulator rejects
+a loop variable as the outer index of a packed array; synthesis of it gives
+a netlist byte-identical to that of fd629e3.
+
+Synthesis gives 49,900 cells (P12: 49,140), 108 more flops. The same flow
+placed the third pass's RTL again as P12' and gave P12's figures exactly,
+so the difference below is the RTL's:
+
+.. table:: Placement, same flow (commit 5eb9e01's placement stages)
+
+   ====================== ========= =========
+   figure                 P12'      P13
+   ====================== ========= =========
+   setup WNS at SS (ps)   -46.8     -11.3
+   setup TNS at SS (ps)   -198.1    -11.3
+   hold WNS (ps)          +26.4     +19.3
+   cells placed           55,868    56,479
+   flops                  8,966     9,074
+   ====================== ========= =========
+
+P13's one failing endpoint is the miss queue's ``match_q[4]``, behind a
+chain of ten buffers on ``attach_select_q[1]``; the invalidation paths no
+longer appear among the worst.
+
+3 Clock tree
+============
+
+The tree stage builds the register tree, takes the SRAM clock pins off it
+and hangs each on a sibling of a register leaf, balances early branches,
+moves each SRAM clock by its setup slack, and repairs setup and hold. Run
+C13 did this as C12 did:
+
+.. code-block:: text
+
+   core_clk  ss  registers  8994  insertion min  459.9  mean  488.9  max  563.0  skew  103.1 ps
+   setup_wns_ss_ps   -20.4     setup_tns_ss_ps   -116.0     hold_wns_ff_ps    6.9
+
+Core skew doubled against C12 (47.9 ps). The three registers of one small
+leaf, ``clkbuf_leaf_30``, came 70 ps after the mean, ``hit_way[0]`` of bank
+1, a port register, among them: five SRAM buffers hung on that leaf's
+parent net, placed at their SRAM pins up to 63 um away, and their wires
+loaded the parent. Global route on this tree (G13) gave setup +1.9 ps after
+repair (section 4), but sign-off's port window (45.5 ps) would fail.
+
+C14 took at most two SRAM buffers on a parent net: setup -12.4 ps (TNS
+-90.0 ps) after the tree's repair. Its closing reports were not written,
+because the script was edited while it ran, and openroad reads a script as
+it goes.
+
+A probe on C13's database read the clock pin slew at TT on estimates: 21
+register clock pins over 55 ps, worst 97.4 ps, all on the leaves under the
+banks' result clock gates and the request registers' gates, which spread
+ten to nineteen registers over up to 71 x 30 um. At SS the same pins read
+about 7% more, since the wire sets the slew. C15 therefore also splits a
+leaf whose registers see over 50 ps at SS across its longer side, the far
+half on a sibling buffer of the same master from the same parent. It split
+16 leaves. Its core skew stayed at 102.1 ps: with two SRAM buffers a parent,
+bank 1's way 3 SRAMs went to a leaf 109 and 117 um away, and those wires
+made the registers of the leaves below that parent 67 ps late.
+
+C16 places each SRAM's sibling beside its leaf's buffer, so that the
+sibling, not the parent, drives the wire to the SRAM:
+
+.. code-block:: text
+
+   core_clk  ss  registers  8994  insertion min  453.9  mean  488.9  max  523.3  skew   69.4 ps
+   core_clk  ff  registers  8994  insertion min  255.8  mean  277.5  max  304.6  skew   48.8 ps
+   setup_wns_ss_ps   -15.2     setup_tns_ss_ps   -39.7      hold_wns_ff_ps    7.4
+
+The latest register now comes 34 ps after the mean. But the tag SRAMs 65 to
+89 um from their leaf read 82 to 162 ps of clock slew at TT. C17 adds a BUFx4
+repeater at the pin of every SRAM more than 20 um from its leaf, as the
+delay buffers already stand (43 ps at TT):
+
+.. code-block:: text
+
+   core_clk  ss  registers  8994  insertion min  453.9  mean  489.6  max  523.3  skew   69.4 ps
+   core_clk  ff  registers  8994  insertion min  255.8  mean  278.0  max  304.6  skew   48.8 ps
+   core_clk  ss  SRAM arrival from the register mean   27.0 to  173.9 ps
+   setup_wns_ss_ps   -13.5     setup_tns_ss_ps   -25.3      hold_wns_ff_ps    7.4
+
+Ten SRAMs got a repeater. The same probe read no clock pin over 55 ps
+at TT on C17's estimates, the worst a register at 48.8 ps and the SRAM
+pins at 42.7 to 43.2 ps. The probes that this section quotes (register
+arrivals by leaf, clock pin slew by corner, and a trial of the leaf split
+on C13's database) are scratch scripts outside the repository; the tree
+stage's own reports give the figures in the code blocks.
+
+4 Global route
+==============
+
+G13 routed C13's tree with no overflow and repaired on the global routes:
+
+.. table:: Global route G13 against G12 (ps)
+
+   ====================== ========= =========
+   figure                 G12       G13
+   ====================== ========= =========
+   setup before repair    -69.2     -54.5
+   setup TNS before       n/r       -1,272.7
+   setup after repair     -33.5     +1.9
+   TNS after repair       -425.6    0.0
+   hold at FF after       -7.2      +9.1
+   hold at SS after       n/r       +19.7
+   repair time (s)        1,594     1,589
+   ====================== ========= =========
+
+G17a routed C17's tree with no overflow: setup -23.9 ps (TNS -994.8 ps)
+before repair and -12.4 ps (TNS -199.2 ps) after the setup repair, which
+inserted 192 buffers and resized 524 cells. Its hold repair (1,891
+endpoints, the request inputs repaired to 20 ps more hold) had not ended
+after 100 minutes, against 26 minutes for all of G13's repairs. Stacks
+taken from the running process showed each hold buffer starting an
+incremental global route with maze passes
+(``RepairHold::makeHoldDelay``, ``EstimateParasitics::updateParasitics``,
+``GlobalRouter::updateDirtyRoutes``, ``FastRouteCore::mazeRouteMSMD``), so
+the run was stopped. G17 repairs hold on the placement estimates with the
+fitted wire values and then routes the changed nets (commit aa90aab).
+
+G17b did so and inserted 1,548 hold buffers in a few minutes, but the hold
+buffers' nets were unknown to the incremental router, whose callback
+crashed in the detailed placement that followed:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 1548 hold buffers.
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+    4# odb::dbInst::setOrient(odb::dbOrientType)
+    5# dpl::Opendp::updateDbInstLocations()
+
+G17 places and routes the whole design again after the hold repair
+(commit 27d9fb9). It ended with no overflow after 1,391 s of repair, but:
+
+.. code-block:: text
+
+   setup_wns_ss_ps   -45.3
+   setup_tns_ss_ps   -1290.3
+   hold_wns_ff_ps    2.4
+   hold_wns_ss_ps    16.3
+
+Setup had read -12.4 ps before the hold repair. The worst paths are:
+
+- ``rsp0_ready`` into ``u_rsp_path.g_port[0].count[1]`` (-45.3 ps), whose
+  capture clock arrives at 418.0 ps, where the launch clocks of the
+  internal paths below arrive at 472 to 491 ps and C17's register mean
+  was 489.6 ps on estimates;
+- bank 1's select ``u_req_front.bank_go[1]`` into the way 3 tag SRAM
+  (-44.6 ps), with a hold buffer (``hold8097``) on it and the SRAM clocked
+  at 438.0 ps against a launch at 472.2 ps;
+- the fill's set index into bank 0's way 1 tag SRAM (-39.7 ps);
+- ``inv_data[58]`` into the new ``u_miss_queue.inv_keep_q[53]`` (-37.2 ps),
+  whose gated capture clock arrives at 426.6 ps.
+
+The hold repair had judged setup on the estimates, which gave the select
+path room that the routes do not; G18 keeps 25 ps of setup in the hold
+repair and repairs setup once more on the final routes. The early capture
+clocks of the two input paths are another matter: on the tree stage's
+estimates no register arrived more than 35 ps before the mean (C17), and on
+the global routes these two arrive 60 to 70 ps before C17's mean. A port
+register that far from the mean would also fail sign-off's port window
+(45.5 ps at SS); the global-route mean was not read, and the extracted tree
+of a detailed route, which would decide it, was not made in this pass.

@@ -6,7 +6,7 @@ TLB of two banks of four ways keeps 4 KB and 2 MB pages in 16 SRAM macros, a
 range TLB of 10 entries in flip-flops keeps contiguous runs and 1 GB pages,
 misses go to the IOMMU walker, and configuration travels on the chip's
 register ring in its own clock domain. It is built flat as the level `iotlb`
-in ASAP7 at 1.1 GHz, with about 49,400 standard cells and 18 SRAM macros on
+in ASAP7 at 1.1 GHz, with about 49,900 standard cells and 18 SRAM macros on
 an L-shaped outline.
 
 ![Routed design](runs/route.png)
@@ -18,23 +18,39 @@ walker bus on the south edge.
 
 ## Status
 
-**Not signed off.** The second full pass (runs P11 to S11, `make signoff`
-with the flow of commit 63f5efc) took the design from synthesis to
-a routed, filled GDS and ran the whole sign-off: SIGNOFF OPEN, 24 checks
-pass, DRC, LVS and equivalence among them, and every miss is listed. Open, each with its figure in
-`signoff/pending`: setup misses by 26.8 ps on 29 endpoints (S9: 101.6 ps on
-195), hold by 5.4 ps at seven request capture registers, 25 pins exceed the
-slew limit on the tie net of the constant outputs, one port register lies
-2 ps outside the port window and 11 clock pins exceed the clock slew limit
-at TT, and the static drop on VDD is 3.006% against 3%. The repair stage on
-the routed database improves the extracted timing but its detailed route
-did not converge, so it is not in the chain. The walker registers are not
-yet held in the walker corridor (design review DR11, decided by trial
-W10), and the ECO revision's stage is written but has not completed a
-detailed route. The RTL was frozen at commit a23de9e and changed once since,
-at commit 6414225, for the range compare (`runs/runs.rst`). Since S11,
-global placement gives every tie load a tie cell of its own (commit
-8c98a1b), which no routed pass has run yet.
+**Not signed off.** The last run of the whole sign-off is S11 (second full
+pass, `make signoff` with the flow of commit 63f5efc): a routed, filled GDS,
+SIGNOFF OPEN, 24 checks pass, DRC, LVS and equivalence among them, and
+every miss is listed in `signoff/pending` with its figure: setup by 26.8 ps
+on 29 endpoints, hold by 5.4 ps at seven request capture registers, 25
+pins over the slew limit on the tie net of the constant outputs, one port
+register 2 ps outside the port window, 11 clock pins over the clock slew
+limit at TT, and the static drop on VDD at 3.006% against 3%.
+
+Two passes have run since, neither to sign-off (`runs/runs.rst`):
+
+- The third pass (run record *Third full pass*) routed clean (R12) at
+  -21.9 ps, every failing endpoint starting at one bit of the held
+  invalidation size. The machine was shut down during its repair after
+  routing, and its build was lost.
+- The fourth pass (run record *Fourth full pass*) decodes the size into a
+  mask per table as the invalidation is held (commit fd629e3; placed
+  -11.3 ps on one endpoint against -46.8 ps). At the tree stage it keeps
+  the SRAM clock wires off the register tree's parent nets and splits long
+  leaf nets (C17: core skew 69.4 ps at SS, setup -13.5 ps after the tree's
+  repair, every clock pin under 49 ps of slew at TT on estimates, read by
+  a probe script that is not committed). Its
+  global routes showed that the hold repair at global route must change:
+  on the routes' parasitics it ran for over 100 minutes (G17a), and on the
+  estimates it left setup at -45.3 ps (G17). Run G18 gives the figure of
+  the current global-route stage; no detailed route of this pass has run.
+
+Open besides: the walker registers are not held in the walker corridor
+(design review DR11, decided by trial W10), the ECO revision's stage is
+written but has never completed a detailed route, and estimated against
+extracted slack differs by up to 60.9 ps on the worst 100 endpoints (R11).
+The RTL was frozen at commit a23de9e and has changed three times since, each
+for a report (`runs/runs.rst`, section *RTL freeze*).
 
 The targets are compared below with what has been measured. Each figure names
 the run that gave it; figures that rest on the typical-only SRAM views are
@@ -47,7 +63,7 @@ estimates.
 | request and response budget | 364 ps (base), 455 ps (ECO) | 364 ps in the SDC, checked by sign-off's sdc check; ECO not built | S11 |
 | walker 410 ps, invalidation 455 ps, ring 2.0 ns | budgets | in the SDC, checked by sign-off's sdc check; walker links at the notch met 410 ps in trial W10 only with the registers held in the corridor (placement estimates) | S11, W10 |
 | registers at ports near the mean clock | sign-off's window | one of 644 port registers 47.5 ps from the mean at SS, against 45.5 ps | S11 |
-| clock tree | built from the pins | core skew 95.0 ps at SS, 77.5 ps at FF, mean insertion 435 ps; ring skew 5.4 ps; 11 leaf pins over 60 ps of slew at TT | S11 (`make clock-report`) |
+| clock tree | built from the pins | core skew 95.0 ps at SS, 77.5 ps at FF, mean insertion 435 ps; ring skew 5.4 ps; 11 leaf pins over 60 ps of slew at TT (S11, `make clock-report`); on the tree stage's estimates 69.4 ps at SS and 48.8 ps at FF, mean insertion 489.6 ps, no clock pin over 49 ps at TT (C17, read by a probe script that is not committed) | S11, C17 |
 | throughput, ports in two banks | >= 1.99 per cycle | 2.00 | S11 (bench `test=workload`) |
 | throughput, ports in one bank | >= 0.99 per cycle | 1.00 | S11 (bench `test=same_bank`) |
 | hit latency | <= 7 cycles | 7 at most | S11 (goal on the bench) |
@@ -56,7 +72,7 @@ estimates.
 | outline | box at most 44,200 um2 | 44,116 um2 | S11 |
 | static IR drop | <= 3% per rail | 3.006% VDD, VSS within 3%, at 137.07 mW (estimate, SRAMs at the specified powers) | S11 |
 | slew and capacitance | within the limits | 25 pins over 320 ps at SS, all on the tie net of the constant outputs | S11 |
-| cells | about 51,000 | 49,428 synthesized, 10 range entries | S11 |
+| cells | about 51,000 | 49,900 synthesized (S11: 49,428), 10 range entries | P13 |
 | routing layers | signals M1 to M7 | M2 to M7 routed, no violation | R11 |
 | scan | 16 chains, at most 600 flops | 15 of 590 or 591 core, 1 of 77 ring; all shift in simulation | P11, CI |
 | DRC and LVS | no class of error beyond a stock block's | pass | S11 |
@@ -87,7 +103,7 @@ Other targets:
 | `make bench` | builds the testbench with Verilator and runs every bench run |
 | `make place` | synthesis, scan, floorplan, grid, placement and stitching in `build/flow` |
 | `make cts global-route route route-repair finish` | clock tree, global route with repair, detailed route, repair on the extracted routed database with a detailed route of the changed nets, fill, final database and GDS |
-| `make eco` | the ECO revision on the routed base database (its detailed route has not completed yet) |
+| `make eco` | the ECO revision on the repaired routed base database (its detailed route has never completed) |
 | `make wire-rc`, `make rc-correlation` | wire values per layer fitted to the extraction, and estimated against extracted setup on the worst 100 endpoints |
 | `make signoff` | rebuilds from a clean checkout to GDS and runs the whole sign-off of the base revision, then the project's own checks |
 | `make handoff` | GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode and pin order in `build/flow/handoff` (`VARIANT=eco` for the ECO revision), each checked against the ports |
