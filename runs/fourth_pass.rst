@@ -77,6 +77,15 @@ P13's one failing endpoint is the miss queue's ``match_q[4]``, behind a
 chain of ten buffers on ``attach_select_q[1]``; the invalidation paths no
 longer appear among the worst.
 
+The grid stage of this pass builds the grid of IR trial I7 (commit
+32520ba) and reads its static drop at floorplan, with the macros at their
+specified powers (an estimate, not sign-off's ``ir`` check):
+
+.. code-block:: text
+
+   ir_drop_VDD_pct   1.27   (8.0 mV, 20 bumps)
+   ir_drop_VSS_pct   1.46   (9.2 mV, 16 bumps)
+
 3 Clock tree
 ============
 
@@ -197,23 +206,20 @@ G17 places and routes the whole design again after the hold repair
 
 Setup had read -12.4 ps before the hold repair. The worst paths are:
 
-- ``rsp0_ready`` into ``u_rsp_path.g_port[0].count[1]`` (-45.3 ps), whose
-  capture clock arrives at 418.0 ps, where the launch clocks of the
-  internal paths below arrive at 472 to 491 ps and C17's register mean
-  was 489.6 ps on estimates;
+- ``rsp0_ready`` into ``u_rsp_path.g_port[0].count[1]`` (-45.3 ps): the
+  port buffer drives an OR2 that takes 149.9 ps, and ten gates follow;
 - bank 1's select ``u_req_front.bank_go[1]`` into the way 3 tag SRAM
-  (-44.6 ps), with a hold buffer (``hold8097``) on it and the SRAM clocked
-  at 438.0 ps against a launch at 472.2 ps;
+  (-44.6 ps), with a hold buffer (``hold8097``) at its start;
 - the fill's set index into bank 0's way 1 tag SRAM (-39.7 ps);
-- ``inv_data[58]`` into the new ``u_miss_queue.inv_keep_q[53]`` (-37.2 ps),
-  whose gated capture clock arrives at 426.6 ps.
+- ``inv_data[58]`` into the new ``u_miss_queue.inv_keep_q[53]``
+  (-37.2 ps), which crosses to the miss queue through two BUFx16f of 84 ps
+  each before the size compare.
 
-The hold repair had judged setup on the estimates, which gave the select
-path room that the routes do not; G18 keeps 25 ps of setup in the hold
-repair and repairs setup once more on the final routes. The early capture
-clocks of the two input paths are another matter: on the tree stage's
-estimates no register arrived more than 35 ps before the mean (C17), and on
-the global routes these two arrive 60 to 70 ps before C17's mean. A port
-register that far from the mean would also fail sign-off's port window
-(45.5 ps at SS); the global-route mean was not read, and the extracted tree
-of a detailed route, which would decide it, was not made in this pass.
+The hold repair had judged setup on the estimates, which gave these paths
+room that the routes do not; G18 keeps 25 ps of setup in the hold repair
+and repairs setup once more on the final routes. The capture clocks in
+these reports (418.0 and 426.6 ps) are early arrivals with the 5% early
+derate; a probe on G17's database read the late arrivals at the two input
+capture registers as 470.8 and 487.1 ps against a register mean of
+480.2 ps on the global routes (484.3 and 496.5 ps against 492.0 ps on the
+placement estimates), so they lie inside the port window.
