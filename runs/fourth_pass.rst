@@ -40,8 +40,8 @@ before it saved; the build folder holding each run is named in brackets.
 
 No detailed route, repair after routing, finish or sign-off of this pass
 has run: R17 was started on G17 and stopped, since G17 missed setup by 45.3
-ps (section 4), and the time left in the session did not hold another
-detailed route (92 minutes in R12) after G18.
+ps (section 4), and the time left in the session after G18 (+13.5 ps) did
+not hold its detailed route (92 minutes in R12).
 
 2 Netlist
 =========
@@ -223,3 +223,67 @@ derate; a probe on G17's database read the late arrivals at the two input
 capture registers as 470.8 and 487.1 ps against a register mean of
 480.2 ps on the global routes (484.3 and 496.5 ps against 492.0 ps on the
 placement estimates), so they lie inside the port window.
+
+G18 keeps 25 ps of setup in the hold repair and repairs setup once more on
+the final routes (commit 4cb13c9):
+
+.. code-block:: text
+
+   global_overflow       0
+   overflow_after_design  0
+   overflow_after_setup   0
+   overflow_after_hold    0
+   overflow_after_setup2  0
+   global_repair_s       1432
+   setup_wns_ss_ps   13.5
+   setup_tns_ss_ps   0.0
+   hold_wns_ff_ps    4.7
+   hold_wns_ss_ps    17.1
+
+.. table:: Global route G13, G17 and G18 (ps)
+
+   ====================== ========= ========= =========
+   figure                 G13       G17       G18
+   ====================== ========= ========= =========
+   tree                   C13       C17       C17
+   setup before repair    -54.5     -23.9     -23.9
+   setup after repair     +1.9      -45.3     +13.5
+   TNS after repair       0.0       -1,290.3  0.0
+   hold at FF after       +9.1      +2.4      +4.7
+   hold at SS after       +19.7     +16.3     +17.1
+   hold buffers           1,870     1,548     1,549
+   repair time (s)        1,589     1,391     1,432
+   ====================== ========= ========= =========
+
+The first setup repair inserted 192 buffers and resized 524 cells, the
+second 53 and 274. The worst setup endpoints of G18 are bank 1's way 2
+tag SRAM inputs (+13.5 ps), ``u_miss_queue.inv_keep_q[6]`` from
+``inv_data`` (+14.5 ps) and the miss queue's walk and slot clock gates
+(+15.0 ps). G18 is 1.5 ps short of the +15 ps that detailed routing should
+start from, with no overflow.
+
+5 What this pass decided
+========================
+
+- Decoding the invalidation size per table removes R12's only failing
+  paths at placement (P12' against P13, same flow). It puts the size
+  compare on the invalidation input path, which G17 shows at -37.2 ps;
+  that path's budget is for the next routed pass to judge.
+- The SRAM clock wires must not hang on the register tree's parent nets
+  (C13, C15); beside their leaf with a repeater at a far pin they leave the
+  core skew at 69.4 ps (C17).
+- Long leaf nets under the clock gates set the clock pin slew; splitting
+  them took every pin under 49 ps at TT on estimates (C17).
+- Hold repair at global route is the stage's cost: on the routes'
+  parasitics it can run for hours (G17a), on the estimates it needs setup
+  room and a setup repair after it (G17, G18).
+
+6 Not done
+==========
+
+No detailed route, repair after routing, finish, sign-off, ECO revision or
+hand-off of this pass has run, so none of the sign-off figures of the
+README's table comes from it. The three global-route stage scripts repeat
+the route-and-read-overflow lines (the duplicates tool pairs the hold
+step's with the ECO stage's); they were left as they are, because moving
+them into the shared procedures would change the inputs of every stage.

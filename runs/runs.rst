@@ -57,6 +57,7 @@ and the reasons.
    C17   commit 044a720          clock tree    -13.5    -25.3      +7.4 FF   n/a      n/a   n/r          fourth full pass (3)
    G17a  commit 044a720          global route  -12.4    -199.2     n/r       0        n/a   n/r          fourth full pass (4), stopped
    G17   commit 27d9fb9          global route  -45.3    -1,290.3   +2.4 FF   0        n/a   n/r          fourth full pass (4)
+   G18   commit 4cb13c9          global route  +13.5    0.0        +4.7 FF   0        n/a   n/r          fourth full pass (4)
    ===== ======================= ============= ======== ========== ========= ======== ===== ============ ==========================
 
 "n/a" marks a figure that the stage does not give yet and "n/r" one that the

@@ -42,8 +42,11 @@ Two passes have run since, neither to sign-off (`runs/runs.rst`):
   a probe script that is not committed). Its
   global routes showed that the hold repair at global route must change:
   on the routes' parasitics it ran for over 100 minutes (G17a), and on the
-  estimates it left setup at -45.3 ps (G17). Run G18 gives the figure of
-  the current global-route stage; no detailed route of this pass has run.
+  estimates it left setup at -45.3 ps (G17). With setup room kept in the
+  hold repair and a second setup repair on the final routes, G18 reads
+  setup +13.5 ps (TNS 0), hold +4.7 ps at FF and +17.1 ps at SS, and no
+  overflow. No detailed route of this pass has run: the session's time did
+  not hold one after G18.
 
 Open besides: the walker registers are not held in the walker corridor
 (design review DR11, decided by trial W10), the ECO revision's stage is
@@ -58,7 +61,7 @@ estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 909 ps, slack >= 0 | -26.8 ps on the extracted layout (29 endpoints, 0.33 ns in all) | S11 |
+| core clock, setup at SS | 909 ps, slack >= 0 | -26.8 ps on the extracted layout (29 endpoints, 0.33 ns in all) (S11); +13.5 ps on the global routes of the fourth pass (G18), not yet routed | S11, G18 |
 | hold at SS, TT and FF | slack >= 0 | -5.4 ps at SS, -2.4 ps at TT, -4.7 ps at FF, at the port 1 request capture registers | S11 |
 | request and response budget | 364 ps (base), 455 ps (ECO) | 364 ps in the SDC, checked by sign-off's sdc check; ECO not built | S11 |
 | walker 410 ps, invalidation 455 ps, ring 2.0 ns | budgets | in the SDC, checked by sign-off's sdc check; walker links at the notch met 410 ps in trial W10 only with the registers held in the corridor (placement estimates) | S11, W10 |
