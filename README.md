@@ -94,10 +94,14 @@ in which no control output is unknown after reset (`make xcheck`), the
 Vt check's failing cases (`make own-checks-fail`), `signoff run --early` on
 the stitched database, a shift through every scan chain of the stitched
 netlist (`make scan-sim`), and a comparison of the committed bump feed
-points with the grid (`make power-sources-check`). It takes about 13
-minutes on 8 cores. The routed stages and the whole sign-off take about
-three and a half hours (detailed routing on 14 threads) and are not part
-of CI.
+points with the grid (`make power-sources-check`). It took 908 s on
+8 cores in a run from a clean clone with an empty HOME beside a flow stage
+(commit 3649580). The flow from synthesis to global route took about an
+hour in the fourth pass (synthesis 183 s, grid 426 s, placement stages
+265 s, clock tree 882 s, global route with repair 1,740 s in G18); detailed
+routing took 92 minutes on 14 threads in R12, and the repair after
+routing, finish and sign-off come after it, so a whole pass takes about
+four and a half hours. None of that is part of CI.
 
 Other targets:
 
