@@ -97,7 +97,7 @@ reroute_moved $report setup
 #
 # Hold is repaired on the placement estimates with the fitted wire values:
 # on global-route parasitics every hold buffer started an incremental
-# global route with maze passes, and run G17a was stopped after 100 minutes
+# global route with maze passes, and run G17a was stopped after 80 minutes
 # in the hold repair (G13 took 26 minutes for the whole repair). The hold
 # buffers' nets are then unknown to the incremental router, whose callback
 # crashed in the detailed placement that follows (run G17b, GRT addDirtyNet),

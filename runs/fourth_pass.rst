@@ -14,9 +14,10 @@ every failing endpoint starting at one bit of the held invalidation size,
 and its repair after routing was cut off with the machine. The fourth pass
 runs the flow again from synthesis with the size decoded per table (section
 2), three changes to the SRAM clocks and leaf nets that its own clock tree
-runs called for (section 3), and two to the hold repair at global route that
-its global routes called for (section 4). Each stage starts from the database that the one
-before it saved; the build folder holding each run is named in brackets.
+runs called for (section 3), and two to the hold repair at global route
+that its global routes called for (section 4). Each stage starts from the
+database that the one before it saved; the build folder holding each run is
+named in brackets.
 
 .. table:: Runs of this record
 
@@ -104,7 +105,8 @@ leaf, ``clkbuf_leaf_30``, came 70 ps after the mean, ``hit_way[0]`` of bank
 1, a port register, among them: five SRAM buffers hung on that leaf's
 parent net, placed at their SRAM pins up to 63 um away, and their wires
 loaded the parent. Global route on this tree (G13) gave setup +1.9 ps after
-repair (section 4), but sign-off's port window (45.5 ps) would fail.
+repair (section 4), but a port register 70 ps after the mean would fail
+sign-off's port window (45.5 ps) if the extraction agreed.
 
 C14 took at most two SRAM buffers on a parent net: setup -12.4 ps (TNS
 -90.0 ps) after the tree's repair. Its closing reports were not written,
@@ -112,9 +114,10 @@ because the script was edited while it ran, and openroad reads a script as
 it goes.
 
 A probe on C13's database read the clock pin slew at TT on estimates: 21
-register clock pins over 55 ps, worst 97.4 ps, all on the leaves under the
-banks' result clock gates and the request registers' gates, which spread
-ten to nineteen registers over up to 71 x 30 um. At SS the same pins read
+register clock pins over 55 ps, worst 97.4 ps, the worst sixteen on two
+leaves under the banks' result clock gates, which spread ten and thirteen
+registers over 63 x 30 um and 71 x 21 um; at 50 ps and SS the leaves under
+the request registers' and range entries' gates joined them. At SS the same pins read
 about 7% more, since the wire sets the slew. C15 therefore also splits a
 leaf whose registers see over 50 ps at SS across its longer side, the far
 half on a sibling buffer of the same master from the same parent. It split
@@ -173,12 +176,13 @@ G17a routed C17's tree with no overflow: setup -23.9 ps (TNS -994.8 ps)
 before repair and -12.4 ps (TNS -199.2 ps) after the setup repair, which
 inserted 192 buffers and resized 524 cells. Its hold repair (1,891
 endpoints, the request inputs repaired to 20 ps more hold) had not ended
-after 100 minutes, against 26 minutes for all of G13's repairs. Stacks
+after about 80 minutes, 100 minutes into the stage, against 26 minutes for
+all of G13's repairs. Stacks
 taken from the running process showed each hold buffer starting an
 incremental global route with maze passes
 (``RepairHold::makeHoldDelay``, ``EstimateParasitics::updateParasitics``,
 ``GlobalRouter::updateDirtyRoutes``, ``FastRouteCore::mazeRouteMSMD``), so
-the run was stopped. G17 repairs hold on the placement estimates with the
+the run was stopped. G17b repairs hold on the placement estimates with the
 fitted wire values and then routes the changed nets (commit aa90aab).
 
 G17b did so and inserted 1,548 hold buffers in a few minutes, but the hold
@@ -215,9 +219,9 @@ Setup had read -12.4 ps before the hold repair. The worst paths are:
   (-37.2 ps), which crosses to the miss queue through two BUFx16f of 84 ps
   each before the size compare.
 
-The hold repair had judged setup on the estimates, which gave these paths
-room that the routes do not; G18 keeps 25 ps of setup in the hold repair
-and repairs setup once more on the final routes. The capture clocks in
+The hold repair had judged setup on the estimates, and the select path
+carries one of its buffers; the routes of the other three were not compared
+with G13's. The capture clocks in
 these reports (418.0 and 426.6 ps) are early arrivals with the 5% early
 derate; a probe on G17's database read the late arrivals at the two input
 capture registers as 470.8 and 487.1 ps against a register mean of
@@ -275,15 +279,18 @@ start from, with no overflow.
 - Long leaf nets under the clock gates set the clock pin slew; splitting
   them took every pin under 49 ps at TT on estimates (C17).
 - Hold repair at global route is the stage's cost: on the routes'
-  parasitics it can run for hours (G17a), on the estimates it needs setup
-  room and a setup repair after it (G17, G18).
+  parasitics it had not ended after 80 minutes (G17a), on the estimates it
+  needs setup room and a setup repair after it (G17, G18).
 
 6 Not done
 ==========
 
 No detailed route, repair after routing, finish, sign-off, ECO revision or
 hand-off of this pass has run, so none of the sign-off figures of the
-README's table comes from it. The three global-route stage scripts repeat
-the route-and-read-overflow lines (the duplicates tool pairs the hold
-step's with the ECO stage's); they were left as they are, because moving
-them into the shared procedures would change the inputs of every stage.
+README's table comes from it. The global-route and ECO stage scripts
+repeat the lines that route globally and read the overflow (the duplicates
+tool pairs the hold step's with the ECO stage's); they were left as they
+are, because moving them into the shared procedures would change the
+inputs of every stage. The comment of the global-route script was
+corrected after G18 ran (80 minutes in the hold repair, not 100), so the
+stage's inputs differ from G18's by that comment.

@@ -41,7 +41,7 @@ Two passes have run since, neither to sign-off (`runs/runs.rst`):
   repair, every clock pin under 49 ps of slew at TT on estimates, read by
   a probe script that is not committed). Its
   global routes showed that the hold repair at global route must change:
-  on the routes' parasitics it ran for over 100 minutes (G17a), and on the
+  on the routes' parasitics it had not ended after 80 minutes (G17a), and on the
   estimates it left setup at -45.3 ps (G17). With setup room kept in the
   hold repair and a second setup repair on the final routes, G18 reads
   setup +13.5 ps (TNS 0), hold +4.7 ps at FF and +17.1 ps at SS, and no
