@@ -34,19 +34,19 @@ Two passes have run since, neither to sign-off (`runs/runs.rst`):
   invalidation size. The machine was shut down during its repair after
   routing, and its build was lost.
 - The fourth pass (run record *Fourth full pass*) decodes the size into a
-  mask per table as the invalidation is held (commit fd629e3; placed
-  -11.3 ps on one endpoint against -46.8 ps). At the tree stage it keeps
-  the SRAM clock wires off the register tree's parent nets and splits long
+  mask per table as the invalidation is held (commit fd629e3; placed -11.3
+  ps on one endpoint against -46.8 ps). At the tree stage it keeps the
+  SRAM clock wires off the register tree's parent nets and splits long
   leaf nets (C17: core skew 69.4 ps at SS, setup -13.5 ps after the tree's
   repair, every clock pin under 49 ps of slew at TT on estimates, read by
-  a probe script that is not committed). Its
-  global routes showed that the hold repair at global route must change:
-  on the routes' parasitics it had not ended after 80 minutes (G17a), and on the
-  estimates it left setup at -45.3 ps (G17). With setup room kept in the
-  hold repair and a second setup repair on the final routes, G18 reads
-  setup +13.5 ps (TNS 0), hold +4.7 ps at FF and +17.1 ps at SS, and no
-  overflow. No detailed route of this pass has run: the session's time did
-  not hold one after G18.
+  a probe script that is not committed). Its global routes showed that the
+  hold repair at global route must change: on the routes' parasitics it
+  had not ended after 80 minutes (G17a), and on the estimates it left
+  setup at -45.3 ps (G17). With setup room kept in the hold repair and a
+  second setup repair on the final routes, G18 reads setup +13.5 ps (TNS
+  0), hold +4.7 ps at FF and +17.1 ps at SS, and no overflow. No detailed
+  route of this pass has run: none would have ended in the time left after
+  G18.
 
 Open besides: the walker registers are not held in the walker corridor
 (design review DR11, decided by trial W10), the ECO revision's stage is
