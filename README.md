@@ -95,8 +95,9 @@ Vt check's failing cases (`make own-checks-fail`), `signoff run --early` on
 the stitched database, a shift through every scan chain of the stitched
 netlist (`make scan-sim`), and a comparison of the committed bump feed
 points with the grid (`make power-sources-check`). In runs from a clean
-clone with an empty HOME on 8 cores, each beside a flow stage, it took
-908 s (commit 3649580) and 1,421 s (commit f6d7fca). The flow from synthesis to global route took about an
+clone with an empty HOME on 8 cores it took 908 s (commit 3649580) and
+1,421 s (commit f6d7fca), each beside a flow stage, and 1,168 s alone
+(commit 0de5c47). The flow from synthesis to global route took about an
 hour in the fourth pass (synthesis 183 s, grid 426 s, placement stages
 265 s, clock tree 882 s, global route with repair 1,740 s in G18); detailed
 routing took 92 minutes on 14 threads in R12, and the repair after
