@@ -5,7 +5,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
 
-load_corners route_repair
+load_corners route_tune
 read_built_constraints $::env(FLOW_SDC)
 set block [ord::get_db_block]
 set final $out/final

@@ -18,7 +18,7 @@ SIGNOFF_ARGS    ?=
 BACKEND_OPENROAD = openroad -no_init -threads $(BACKEND_THREADS) -exit
 BACKEND_COMMON   = flow/common.tcl flow/corners.tcl
 
-.PHONY: cts global-route route route-eco route-repair finish signoff signoff-views wire-rc rc-correlation wire-rc-fails
+.PHONY: cts global-route route route-eco route-repair route-tune finish signoff signoff-views wire-rc rc-correlation wire-rc-fails
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -69,6 +69,15 @@ $(FLOW_OUT)/route_repair.odb: $(FLOW_OUT)/route_repair.inputs
 
 route-repair: $(FLOW_OUT)/route_repair.odb
 
+# The last slew and hold misses of the repaired routed database are mended
+# by Vt swaps, which change no pin or wire, so nothing is routed again
+INPUTS_route_tune = $(FLOW_OUT)/route_repair.odb flow/route_tune.tcl $(FLOW_SDC) $(BACKEND_COMMON)
+
+$(FLOW_OUT)/route_tune.odb: $(FLOW_OUT)/route_tune.inputs
+	$(call run_stage,route_tune,$(BACKEND_OPENROAD) flow/route_tune.tcl)
+
+route-tune: $(FLOW_OUT)/route_tune.odb
+
 # ----------------------------------------------------------------------------
 # Wire values
 # ----------------------------------------------------------------------------
@@ -98,7 +107,7 @@ wire-rc-fails: $(WIRE_RC_DB)
 # Finish
 # ----------------------------------------------------------------------------
 
-INPUTS_finish = $(FLOW_OUT)/route_repair.odb flow/finish.tcl $(FLOW_SDC) $(BACKEND_COMMON)
+INPUTS_finish = $(FLOW_OUT)/route_tune.odb flow/finish.tcl $(FLOW_SDC) $(BACKEND_COMMON)
 
 $(FLOW_OUT)/final/iotlb.gds: $(FLOW_OUT)/finish.inputs
 	$(call run_stage,finish,$(BACKEND_OPENROAD) flow/finish.tcl)
