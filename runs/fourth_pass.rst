@@ -282,6 +282,104 @@ start from, with no overflow.
   parasitics it had not ended after 80 minutes (G17a), on the estimates it
   needs setup room and a setup repair after it (G17, G18).
 
+6 Detailed route
+================
+
+Run R18 routed G18's database in detail (``make finish`` in flowC, 14
+threads). The comment of the global-route script was corrected after G18
+ran; since the stage's inputs differ from G18's by that comment alone, the
+stage's input stamp was rewritten to the current script rather than
+running G18 again. The route took 6,625 s (detailed route 6,497 s, peak
+31.4 GB) and ended clean:
+
+.. code-block:: text
+
+   violations by iteration   25400  5090  4276  187  24  10  10  0
+   drc_violations            0
+   setup_wns_ss_ps           30.6      (extracted, route stage)
+   setup_tns_ss_ps           0.0
+   hold_wns_ff_ps            -0.8      (two endpoints, TNS -1.1 ps)
+   hold_wns_ss_ps            4.6
+
+Setup came out 17 ps better than at global route (G18 +13.5 ps), as the
+estimates there are pessimistic on the long nets (section 7).
+
+7 Wire estimates against the extraction
+=======================================
+
+``make rc-correlation`` on R18's routed database compares setup on the
+placement estimates (the fitted per-layer values) with the extraction on
+the worst 100 endpoints:
+
+.. code-block:: text
+
+   worst slack            extracted 30.65 ps, estimated 5.79 ps
+   max |difference|       45.64 ps over the worst 100 endpoints
+   mean |difference|      17.71 ps
+   mean difference        -14.96 ps (estimated minus extracted)
+   RC CORRELATION FAIL max |difference| 45.64 ps is above 10.0 ps
+
+The estimates now err on the pessimistic side (R11: up to 60.9 ps, mean
+signed +3.2 ps); the largest differences, 40 to 46 ps, are bank 1's
+``res_ppn`` registers, and bank 0's lead the list of the worst endpoints;
+the paths behind them were not read for this record. The 10 ps goal is still missed and
+stays in the pending list.
+
+8 Repair after routing and Vt tune
+==================================
+
+Run E18 ran the repair stage on R18 (extraction of the route stage at SS
+and FF). No setup endpoint failed; the hold repair added 104 ``BUFx2``
+hold buffers (the tool's summary line reads ``Inserted 10 hold buffers``;
+the count of 104 is the stage's own count of new instances, checked
+against the route stage's database by name). The resizer's edits left the
+changed nets without wires, so the stage destroyed none itself
+(``nets_rerouted 0``) and the incremental global route rerouted 140 nets.
+The detailed route worked through the whole layout in 3,943 s (peak 34.1
+GB) and ended clean:
+
+.. code-block:: text
+
+   figure                       routed     repaired     rerouted
+   setup_wns_ss_ps                30.6         30.6         30.8
+   setup_tns_ss_ps                 0.0          0.0          0.0
+   hold_wns_ff_ps                 -0.8         10.0          1.6
+   hold_tns_ff_ps                 -1.1          0.0          0.0
+   hold_wns_ss_ps                  4.6         14.3          7.4
+   slew_violations_ss                1            1            1
+
+   violations by iteration   959  676  690  11  2  2  0
+
+Hold at FF fell from +10.0 ps on the estimates of the changed nets to +1.6
+ps once they were routed and extracted. The first sign-off of the finished
+database (S18a, section 9) then read hold at FF 0.7 ps short at
+``u_fill_unit.in_word[26]`` from ``fill_data[26]`` and one output buffer,
+``_87817_`` on ``miss_data[70]``, at 325 ps of slew against 320 ps.
+
+Both are mended by the new stage ``flow/route_tune.tcl`` (run T18, commit
+ef94edd), which swaps Vt flavors only. The flavors share one layout, so no
+pin or wire moves and nothing is routed again. With a 20 ps slew margin and
+a 5 ps hold margin at SS, TT and FF it swapped five buffers in 136 s:
+
+.. code-block:: text
+
+   swap _87814_   BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL   slew ss 7.3 ps of slack
+   swap _87817_   BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL   slew ss -5.0 ps of slack
+   swap _87822_   BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL   slew ss 18.0 ps of slack
+   swap _87826_   BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL   slew ss 4.2 ps of slack
+   swap input41   BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R    hold ff 1.6 ps at u_fill_unit.in_word[26]
+
+   figure                  before      after
+   setup_wns_ss_ps            30.8       30.8
+   hold_wns_ss_ps              7.4        9.9
+   hold_wns_tt_ps              5.7        8.8
+   hold_wns_ff_ps              1.6        5.1
+   slew_violations_ss            1          0
+
+The four slew drivers are the output buffers of ``miss_data[67]``,
+``[70]``, ``[75]`` and ``[79]`` on the walker bus (south edge); the
+ports themselves have no slew limit of their own.
+
 6 Not done
 ==========
 

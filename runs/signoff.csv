@@ -21,16 +21,16 @@ iotlb-base,bench_same_bank_per_cycle,1
 iotlb-base,bench_same_bank_per_cycle_bank1,1
 iotlb-base,bench_window_end_ns,2484.3
 iotlb-base,bench_window_start_ns,666.298
-iotlb-base,cell_area_um2,9696.25
+iotlb-base,cell_area_um2,9786.3
 iotlb-base,core_area_um2,42269.8
 iotlb-base,die_area_um2,44116.2
 iotlb-base,excepted_endpoints,2932
 iotlb-base,exceptions,20
-iotlb-base,hold_slack_ns,-0.005398
+iotlb-base,hold_slack_ns,0.002743
 iotlb-base,max_delays_ns,14.909
 iotlb-base,period_ns,0.909
-iotlb-base,power_mw,137.071
-iotlb-base,setup_slack_ns,-0.026847
-iotlb-base,synth_cells,49428
-iotlb-base,timed_endpoints,38681
-iotlb-base,wire_length_um,678054
+iotlb-base,power_mw,137.081
+iotlb-base,setup_slack_ns,0.030797
+iotlb-base,synth_cells,49882
+iotlb-base,timed_endpoints,39209
+iotlb-base,wire_length_um,647855
