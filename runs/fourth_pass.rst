@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. fourth_pass.rst   fourth full pass, runs P13 to G18
+.. fourth_pass.rst   fourth full pass, runs P13 to S18
 .. ----------------------------------------------------------------------------
 
 ==================================
@@ -37,12 +37,17 @@ named in brackets.
    G17   global route          and the whole design routed again (flowC)
    G18   global route          and 25 ps of setup kept in the hold repair, setup
                                repaired again on the final routes (flowC)
+   R18   detailed route        none (flowC)
+   E18   repair after routing  none (flowC)
+   S18a  finish, sign-off      none (flowC)
+   T18   Vt tune               new stage after the repair (flowC)
+   S18   finish, sign-off      none (flowC)
+   X18   ECO revision          on E18's database (build/iotlb-eco)
    ===== ===================== ===================================================
 
-No detailed route, repair after routing, finish or sign-off of this pass
-has run: R17 was started on G17 and stopped, since G17 missed setup by 45.3
-ps (section 4), and the time left in the session after G18 (+13.5 ps) did
-not hold its detailed route (92 minutes in R12).
+R17 was started on G17 and stopped, since G17 missed setup by 45.3 ps
+(section 4). G18 (+13.5 ps) was routed in detail in a later session from
+the same build folder (sections 6 to 9), and its sign-off S18 passes.
 
 2 Netlist
 =========
@@ -281,6 +286,10 @@ start from, with no overflow.
 - Hold repair at global route is the stage's cost: on the routes'
   parasitics it had not ended after 80 minutes (G17a), on the estimates it
   needs setup room and a setup repair after it (G17, G18).
+- Starting the detailed route at +13.5 ps on the global routes gave +30.6
+  ps extracted (R18); the repair after routing keeps setup and leaves hold
+  a few ps above zero once its buffers are routed (E18), and Vt swaps,
+  which need no routing, take the last hold and slew misses (T18, S18).
 
 6 Detailed route
 ================
@@ -380,15 +389,101 @@ The four slew drivers are the output buffers of ``miss_data[67]``,
 ``[70]``, ``[75]`` and ``[79]`` on the walker bus (south edge); the
 ports themselves have no slew limit of their own.
 
-6 Not done
-==========
+9 Finish and sign-off
+=====================
 
-No detailed route, repair after routing, finish, sign-off, ECO revision or
-hand-off of this pass has run, so none of the sign-off figures of the
-README's table comes from it. The global-route and ECO stage scripts
-repeat the lines that route globally and read the overflow (the duplicates
-tool pairs the hold step's with the ECO stage's); they were left as they
-are, because moving them into the shared procedures would change the
-inputs of every stage. The comment of the global-route script was
-corrected after G18 ran (80 minutes in the hold repair, not 100), so the
-stage's inputs differ from G18's by that comment.
+The finish stage (F18) fills, writes the database, netlist, DEF, SPEF and
+GDS (``No orphan cells in the final layout``) and reads on its own
+extraction setup +30.8 ps at SS and hold +5.1 ps at FF. ``make signoff``
+then ran twice on the build:
+
+- S18a, on the finish of E18 before the tune stage existed: SIGNOFF FAIL
+  with setup met (+30.8 ps), hold at FF -0.7 ps at
+  ``u_fill_unit.in_word[26]``, one pin at 325 ps of slew, and the pending
+  rows of setup, clock skew, clock slew and drop failing as stale, since
+  nothing failed under them any more.
+- S18, after T18 and a new finish (commit ef94edd, pending rows of the
+  passing checks removed, ``SIGNOFF_ARGS=--record``):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   N/A   record       35 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS iotlb-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. table:: Sign-off, second full pass (S11) against this pass (S18)
+
+   ============================== ============== ==============
+   figure                         S11            S18
+   ============================== ============== ==============
+   setup at SS (ps)               -26.8          +30.8
+   setup at TT / FF (ps)          n/r            +166.5 / +208.2
+   hold at SS / TT / FF (ps)      -5.4/-2.4/-4.7 +5.7/+5.1/+2.7
+   pins over the slew limit (SS)  25             0
+   static drop VDD / VSS          3.006% / <3%   1.71% / 1.92%
+   core skew at SS / FF (ps)      95.0 / 77.5    65.5 / 38.4
+   core mean insertion at SS (ps) 435            410.0
+   wire length (um)               678,054        647,855
+   cell area (um2)                9,696.3        9,786.3
+   ============================== ============== ==============
+
+The worst setup paths at SS run from bank 0's way 2 tag SRAM to the
+``res_ppn`` registers (+30.8 to +38.3 ps on the five worst); the worst
+hold paths at every corner are walker inputs into the fill unit's
+``in_word`` registers (``fill_data[41]`` and ``[45]``: +5.7 ps at SS, +5.1
+ps at TT, +2.7 ps at FF). The clock figures are ``make clock-report`` on the
+final database with its extraction:
+
+.. code-block:: text
+
+   clock     scene registers      min     mean      max     skew  SRAM offset
+   core_clk  ss       8994    371.2    410.0    436.6     65.5 -17.6..136.1
+   core_clk  ff       8994    206.0    228.7    244.4     38.4   -9.4..76.3
+   ring_clk  ss         80    182.2    184.7    186.8      4.6         none
+   ring_clk  ff         80    110.2    113.7    115.8      5.6         none
+
+The project's own checks in ``make signoff`` passed except the walker
+corridor check, which fails as listed (185 walker registers outside the
+corridor; pending row ``walker_corridor``); ``make signoff`` therefore
+exits with 1. The static drop maps below are drawn by ``scripts/ir_map.py``
+from S18's ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, each scaled to
+its own worst node. The layout picture of F18 is the README's.
+
+.. figure:: ir_s18_vdd.png
+
+   VDD drop of run S18, worst 12.0 mV (1.71%).
+
+.. figure:: ir_s18_vss.png
+
+   VSS drop of run S18, worst 13.4 mV (1.92%).
+
+``make handoff VARIANT=base`` on F18 wrote every view and its check passed
+(``HANDOFF CHECK PASSED: 13 views, 698 ports``; Liberty at SS, TT and FF
+in the func mode, 1,067 timing groups, written one corner a session). The
+TT SPEF is the SS extraction under TT's name, as the tool states (``no SPEF
+for tt``), since the kit has one set of extraction rules.
+
+11 Not done
+===========
+
+- The walker registers are not held in the walker corridor (185 outside,
+  ``make walker-check``); ``make signoff`` exits with 1 on that check alone.
+- Placement estimates against the extraction miss the 10 ps goal (45.6 ps,
+  section 7).
+- The ECO stage starts from E18's database, before the tune stage's five
+  swaps; the ECO's own repair covers the same misses at its budgets.
+- S18 is a sign-off of the build folder that these runs continued, not of
+  a build from a clean checkout; the stages' content stamps make the chain
+  rebuild the same steps from the committed files, which was not run end
+  to end in this pass (about five hours).
+- The global-route and ECO stage scripts repeat the lines that route
+  globally and read the overflow (the duplicates tool pairs the hold step's
+  with the ECO stage's); they were left as they are, because moving them
+  into the shared procedures would change the inputs of every stage.

@@ -58,6 +58,11 @@ and the reasons.
    G17a  commit 044a720          global route  -12.4    -199.2     n/r       0        n/a   n/r          fourth full pass (4), stopped
    G17   commit 27d9fb9          global route  -45.3    -1,290.3   +2.4 FF   0        n/a   n/r          fourth full pass (4)
    G18   commit 4cb13c9          global route  +13.5    0.0        +4.7 FF   0        n/a   n/r          fourth full pass (4)
+   R18   commit 4cb13c9          detail route  +30.6    0.0        -0.8 FF   0        0     n/r          fourth full pass (6)
+   E18   commit 4cb13c9          repair, route +30.8    0.0        +1.6 FF   0        0     n/r          fourth full pass (8)
+   S18a  commit 4cb13c9          sign-off      +30.8    0.0        -0.7 FF   0        0     9,786        fourth full pass (9), failed
+   T18   commit ef94edd          Vt tune       +30.8    0.0        +5.1 FF   0        0     n/r          fourth full pass (8)
+   S18   commit ef94edd          sign-off      +30.8    0.0        +2.7 FF   0        0     9,786        fourth full pass (9), PASS
    ===== ======================= ============= ======== ========== ========= ======== ===== ============ ==========================
 
 "n/a" marks a figure that the stage does not give yet and "n/r" one that the
