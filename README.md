@@ -81,9 +81,10 @@ Vt check's failing cases (`make own-checks-fail`), `signoff run --early` on
 the stitched database, a shift through every scan chain of the stitched
 netlist (`make scan-sim`), and a comparison of the committed bump feed
 points with the grid (`make power-sources-check`). In runs from a clean
-clone with an empty HOME on 8 cores it took 908 s (commit 3649580) and
-1,421 s (commit f6d7fca), each beside a flow stage, and 1,168 s alone
-(commit 0de5c47). The flow from synthesis to global route took about an
+clone with an empty HOME on 8 cores it took 672 s (commit 36c36b8, beside
+the ECO stage's detailed route), 908 s (commit 3649580) and 1,421 s
+(commit f6d7fca), each beside a flow stage, and 1,168 s alone (commit
+0de5c47). The flow from synthesis to global route took about an
 hour in the fourth pass (synthesis 183 s, grid 426 s, placement stages
 265 s, clock tree 882 s, global route with repair 1,740 s in G18); on 14
 threads the detailed route took 6,625 s (R18) and the repair after routing
