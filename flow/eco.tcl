@@ -277,10 +277,10 @@ if {$overflow > 0} {
 set_thread_count $::env(ECO_THREADS)
 
 # The router can stop (DRT-1231) on a pin without an access point on a net
-# that the stage did not touch: run X18 stopped so in its second iteration,
-# 37 minutes in, on the scan enable pin of u_range_tlb.entry_valid[2]. That
-# net loses its wire as well, and the route is run again, as in the repair
-# stage after routing.
+# that the stage did not touch: run X18 stopped so in its third iteration,
+# about 30 minutes in, on the scan enable pin of
+# u_range_tlb.entry_valid[2]. That net loses its wire as well, and the
+# route is run again, as in the repair stage after routing.
 set retries 0
 while {[catch {tee -variable detail_log [list detailed_route -output_drc $out/eco_drc.rpt \
                                              -droute_end_iter 64 -verbose 1]} message]} {

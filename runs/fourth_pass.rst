@@ -470,6 +470,68 @@ in the func mode, 1,067 timing groups, written one corner a session). The
 TT SPEF is the SS extraction under TT's name, as the tool states (``no SPEF
 for tt``), since the kit has one set of extraction rules.
 
+10 ECO revision
+===============
+
+Run X18 ran the ECO stage (``make eco``, commit 36c36b8's ``flow/eco.tcl``)
+on E18's database with 14 threads. A first start beside S18 was killed by
+the kernel for memory (the stage held 31 GB) 34 minutes in; the second ran
+alone but for a CI run. Up to the detailed route it gave:
+
+.. code-block:: text
+
+   base_instances        74601
+   walker_pins_moved     212
+   port_buffers_moved    205
+   outputs_unbuffered    0
+   cells_added           360
+   cells_removed         3
+   cells_resized         114
+   cells_moved           244
+   added_or_moved_pct    0.81
+
+.. table:: X18 at the final budgets, placement estimates
+
+   ====================== ============ ==============
+   figure                 pins moved   after repair
+   ====================== ============ ==============
+   setup WNS at SS (ps)   -330.4       +10.8
+   setup TNS at SS (ps)   -7,444.3     0.0
+   hold at FF (ps)        +9.5         +9.5
+   hold at SS (ps)        +27.0        +27.0
+   ====================== ============ ==============
+
+The 360 added cells are slew repair buffers on 153 nets, most of them the
+walker nets that now run to the notch; setup repair resized 62 cells and
+removed 3 buffers, and no hold endpoint failed. 0.81% of the base's
+instances were added or moved, against the 3% goal (run X11 on R9's
+database: 2.91%). The picture shows the placed ECO database along the
+notch's vertical edge, with the 212 walker pins on it (drawn by
+``scripts/pin_picture.tcl``, which counts the pin shapes that end on the
+edge: 212 on X18, 0 on the base's F18):
+
+.. figure:: eco_pins.png
+
+   Walker pins of X18 on the notch's vertical edge, before routing.
+
+The global route rerouted 882 nets with no overflow after its extra
+iterations. The detailed route read 7,634 violations after the first
+iteration (14 min 44 s) and 844 after the second, and then stopped in the
+third, about 30 minutes in, with ``[ERROR DRT-1231] Pin
+u_range_tlb.entry_valid\[2\]$_SDFF_PN0_/SE does not have access point``, a
+scan enable pin on a net the stage did not touch. The stage now destroys
+the wire of such a net and routes again (commit after 36c36b8, as the
+repair stage after routing does); that version has not run. So X18 gave no
+routed ECO database, no extraction, GDS, sign-off, frozen comparison,
+equivalence proof or hand-off views, and the walker links at their new
+pins have no routed timing.
+
+The repair stage after routing carries the same retry, but reads the pins
+only from the error itself, which holds only the message number
+(``DRT-1231``), so its retry would stop with ``detailed route failed``;
+it was left as it is, because changing it changes the inputs of the
+signed-off base chain.
+
 11 Not done
 ===========
 
@@ -477,8 +539,8 @@ for tt``), since the kit has one set of extraction rules.
   ``make walker-check``); ``make signoff`` exits with 1 on that check alone.
 - Placement estimates against the extraction miss the 10 ps goal (45.6 ps,
   section 7).
-- The ECO stage starts from E18's database, before the tune stage's five
-  swaps; the ECO's own repair covers the same misses at its budgets.
+- The ECO revision has no routed database (section 10); its stage starts
+  from E18's database, before the tune stage's five swaps.
 - S18 is a sign-off of the build folder that these runs continued, not of
   a build from a clean checkout; the stages' content stamps make the chain
   rebuild the same steps from the committed files, which was not run end
