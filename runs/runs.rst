@@ -63,6 +63,7 @@ and the reasons.
    S18a  commit 4cb13c9          sign-off      +30.8    0.0        -0.7 FF   0        0     9,786        fourth full pass (9), failed
    T18   commit ef94edd          Vt tune       +30.8    0.0        +5.1 FF   0        0     n/r          fourth full pass (8)
    S18   commit ef94edd          sign-off      +30.8    0.0        +2.7 FF   0        0     9,786        fourth full pass (9), PASS
+   X18   commit 36c36b8          ECO, route    +10.8 e. 0.0 e.     +9.5 e.   0        n/r   n/r          fourth full pass (10), stopped
    ===== ======================= ============= ======== ========== ========= ======== ===== ============ ==========================
 
 "n/a" marks a figure that the stage does not give yet and "n/r" one that the
@@ -86,7 +87,7 @@ Changes after the freeze, each with the report that called for it:
    ======== ================================================ =====================================
    6414225  request VPN and PASID registers copied for each  trial G10, range compare depth
             half of the range entries
-   93f4ece  fill set index and page size registered once    run S11, way select and SRAM address
+   93f4ece  fill set index and page size registered once     run S11, way select and SRAM address
             per bank                                         paths
    fd629e3  invalidation size decoded into a mask per table  run R12, every failing endpoint from
             as the invalidation is held                      one size bit

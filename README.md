@@ -33,13 +33,17 @@ of F18.
 
 `make signoff` still exits with 1, because one project check fails as
 listed in `signoff/pending`: the walker registers are not held in the
-walker corridor (design review DR11, decided by trial W10). Also open:
-the ECO revision (`iotlb-eco`) has not been signed off (see below and the
-pending list), and placement estimates against the extraction differ by
-up to 45.6 ps on the worst 100 endpoints of R18 against the 10 ps goal,
-the estimates being pessimistic (`make rc-correlation`). The RTL was
-frozen at commit a23de9e and has changed three times since, each for a
-report (`runs/runs.rst`, section *RTL freeze*).
+walker corridor (design review DR11, decided by trial W10). Also open: the
+ECO revision (`iotlb-eco`) has not been signed off: run X18 moved the
+walker pins to the notch and met setup at the final budgets on placement
+estimates with 0.81% of the instances added or moved, and its detailed
+route stopped on a pin without an access point (DRT-1231; the stage now
+routes again without that net's wire, not yet run), and placement
+estimates against the extraction differ by up to 45.6 ps on the worst 100
+endpoints of R18 against the 10 ps goal, the estimates being pessimistic
+(`make rc-correlation`). The RTL was frozen at commit a23de9e and has
+changed three times since, each for a report (`runs/runs.rst`, section
+*RTL freeze*).
 
 The targets are compared below with what has been measured. Each figure names
 the run that gave it; figures that rest on the typical-only SRAM views are
@@ -99,7 +103,7 @@ Other targets:
 | `make bench` | builds the testbench with Verilator and runs every bench run |
 | `make place` | synthesis, scan, floorplan, grid, placement and stitching in `build/flow` |
 | `make cts global-route route route-repair route-tune finish` | clock tree, global route with repair, detailed route, repair on the extracted routed database with a detailed route of the changed nets, Vt swaps for the last slew and hold misses, fill, final database and GDS |
-| `make eco` | the ECO revision on the repaired routed base database (its detailed route has never completed) |
+| `make eco` | the ECO revision on the repaired routed base database (its detailed route has never completed: run X18 stopped on DRT-1231) |
 | `make wire-rc`, `make rc-correlation` | wire values per layer fitted to the extraction, and estimated against extracted setup on the worst 100 endpoints |
 | `make signoff` | rebuilds from a clean checkout to GDS and runs the whole sign-off of the base revision, then the project's own checks |
 | `make handoff` | GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode and pin order in `build/flow/handoff` (`VARIANT=eco` for the ECO revision), each checked against the ports |
