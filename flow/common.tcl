@@ -334,3 +334,68 @@ proc walker_corridor {margin} {
     set half [expr {24 * $dbu}]
     return [list $west [expr {$notch_y - $half}] [expr {$notch_x - round($margin * $dbu)}] [expr {$notch_y + $half}]]
 }
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Total overflow of a global route, from the last row of the usage table in
+# its log. A log without that row is an error, never a zero.
+proc global_overflow {log what} {
+    set overflow ""
+    foreach line [split $log "\n"] {
+        regexp {^Total\s.*\s([0-9]+)\s*$} $line -> overflow
+    }
+    if {$overflow eq ""} {
+        error "no overflow figure in the global route of $what"
+    }
+    return $overflow
+}
+
+# Detailed route of a routed database after an edit. The router can stop
+# (DRT-1231) on a pin without an access point on a net that the edit did not
+# touch: run X18 stopped so in its third iteration, about 30 minutes in, on
+# the scan enable pin of u_range_tlb.entry_valid[2]. The nets of the pins
+# that the router names lose their wires as well, and the route is run again,
+# at most three times. The error carries only the message's number, so the
+# pins are read from the router's lines, which tee keeps when it stops.
+# Returns the retries, the nets whose wires were destroyed and the violation
+# count of the last iteration.
+proc detailed_route_again {drc_report} {
+    set block     [ord::get_db_block]
+    set retries   0
+    set destroyed 0
+    while {[catch {tee -variable log [list detailed_route -output_drc $drc_report \
+                                          -droute_end_iter 64 -verbose 1]} message]} {
+        set lines [expr {[info exists log] ? $log : ""}]
+        set pins [lsort -unique -stride 2 -index 1 \
+                      [regexp -all -inline {Pin (\S+) does not have access point} "$message\n$lines"]]
+        if {![llength $pins] || [incr retries] > 3} {
+            error "detailed route failed: $message"
+        }
+        foreach {match pin} $pins {
+            set inst [$block findInst [file dirname $pin]]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+            }
+            if {$inst eq "NULL" || [$inst findITerm [file tail $pin]] eq "NULL"} {
+                error "no pin $pin for the router's message: $message"
+            }
+            set net [[$inst findITerm [file tail $pin]] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                puts "route again without the wire of [$net getName] ($pin, DRT-1231)"
+                incr destroyed
+            }
+        }
+        unset -nocomplain log
+    }
+    set violations ""
+    foreach line [split $log "\n"] {
+        regexp {Number of violations = ([0-9]+)} $line -> violations
+    }
+    if {$violations eq ""} {
+        error "no violation count in the detailed route log"
+    }
+    return [dict create detail_route_retries $retries nets_without_access $destroyed drc_violations $violations]
+}

@@ -262,13 +262,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 tee -variable global_log [list global_route -congestion_iterations 50 -allow_congestion -resistance_aware \
     -verbose -congestion_report_file $out/eco_congestion.rpt]
-set overflow ""
-foreach line [split $global_log "\n"] {
-    regexp {^Total\s.*\s([0-9]+)\s*$} $line -> overflow
-}
-if {$overflow eq ""} {
-    error "no overflow figure in the global route report"
-}
+set overflow [global_overflow $global_log "the ECO"]
 puts $report [format "global_overflow       %d" $overflow]
 if {$overflow > 0} {
     error "global route leaves $overflow overflow, see $out/eco_congestion.rpt"
@@ -276,46 +270,12 @@ if {$overflow > 0} {
 
 set_thread_count $::env(ECO_THREADS)
 
-# The router can stop (DRT-1231) on a pin without an access point on a net
-# that the stage did not touch: run X18 stopped so in its third iteration,
-# about 30 minutes in, on the scan enable pin of
-# u_range_tlb.entry_valid[2]. That net loses its wire as well, and the
-# route is run again, as in the repair stage after routing.
-set retries 0
-while {[catch {tee -variable detail_log [list detailed_route -output_drc $out/eco_drc.rpt \
-                                             -droute_end_iter 64 -verbose 1]} message]} {
-    # tee keeps the router's lines in detail_log when the route stops, and
-    # the error itself carries only the message's number
-    set lines [expr {[info exists detail_log] ? $detail_log : ""}]
-    set pins [lsort -unique -stride 2 -index 1 \
-                  [regexp -all -inline {Pin (\S+) does not have access point} "$message\n$lines"]]
-    if {![llength $pins] || [incr retries] > 3} {
-        error "detailed route failed: $message"
-    }
-    foreach {match pin} $pins {
-        set inst [$block findInst [file dirname $pin]]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
-        }
-        if {$inst eq "NULL" || [$inst findITerm [file tail $pin]] eq "NULL"} {
-            error "no pin $pin for the router's message: $message"
-        }
-        set net [[$inst findITerm [file tail $pin]] getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            puts "route again without the wire of [$net getName] ($pin, DRT-1231)"
-        }
-    }
-}
-puts $report [format "detail_route_retries  %d" $retries]
-set violations ""
-foreach line [split $detail_log "\n"] {
-    regexp {Number of violations = ([0-9]+)} $line -> violations
-}
-if {$violations eq ""} {
-    error "no violation count in the detailed route log"
-}
-puts $report [format "drc_violations        %d" $violations]
+# The router can stop on a pin without an access point (DRT-1231); the
+# route then runs again without that net's wire (detailed_route_again)
+set routed [detailed_route_again $out/eco_drc.rpt]
+puts $report [format "detail_route_retries  %d" [dict get $routed detail_route_retries]]
+puts $report [format "nets_without_access   %d" [dict get $routed nets_without_access]]
+puts $report [format "drc_violations        %d" [dict get $routed drc_violations]]
 flush $report
 
 # ----------------------------------------------------------------------------

@@ -39,13 +39,7 @@ tee -variable global_log [list global_route -congestion_iterations 50 -allow_con
 set global_seconds [expr {[clock seconds] - $start}]
 
 # The last row of the usage table holds the total overflow
-set overflow ""
-foreach line [split $global_log "\n"] {
-    regexp {^Total\s.*\s([0-9]+)\s*$} $line -> overflow
-}
-if {$overflow eq ""} {
-    error "no overflow figure in the global route report"
-}
+set overflow [global_overflow $global_log "the whole design"]
 regexp {Total wirelength: ([0-9.]+) um} $global_log -> global_length
 puts $report [format "global_overflow       %d" $overflow]
 puts $report [format "global_wire_um        %.0f" $global_length]
@@ -74,13 +68,7 @@ proc reroute_moved {report step} {
     detailed_placement
     tee -variable log [list global_route -end_incremental -allow_congestion -resistance_aware -verbose \
         -congestion_report_file $out/route_congestion_$step.rpt]
-    set overflow ""
-    foreach line [split $log "\n"] {
-        regexp {^Total\s.*\s([0-9]+)\s*$} $line -> overflow
-    }
-    if {$overflow eq ""} {
-        error "no overflow figure after the incremental route of $step"
-    }
+    set overflow [global_overflow $log "the incremental route of $step"]
     puts $report [format "overflow_after_%-7s %d" $step $overflow]
     flush $report
     estimate_parasitics -global_routing
@@ -110,13 +98,7 @@ repair_timing -hold -hold_margin 15 -setup_margin 25
 detailed_placement
 tee -variable hold_log [list global_route -congestion_iterations 50 -allow_congestion -resistance_aware \
     -verbose -congestion_report_file $out/route_congestion_hold.rpt]
-set overflow ""
-foreach line [split $hold_log "\n"] {
-    regexp {^Total\s.*\s([0-9]+)\s*$} $line -> overflow
-}
-if {$overflow eq ""} {
-    error "no overflow figure after the global route of hold"
-}
+set overflow [global_overflow $hold_log "hold"]
 puts $report [format "overflow_after_%-7s %d" hold $overflow]
 flush $report
 estimate_parasitics -global_routing

@@ -294,13 +294,7 @@ dict set counts nets_rerouted $rerouted
 
 tee -variable global_log [list global_route -end_incremental -allow_congestion -resistance_aware -verbose \
     -congestion_report_file $out/route_repair_congestion.rpt]
-set overflow ""
-foreach line [split $global_log "\n"] {
-    regexp {^Total\s.*\s([0-9]+)\s*$} $line -> overflow
-}
-if {$overflow eq ""} {
-    error "no overflow figure after the incremental global route"
-}
+set overflow [global_overflow $global_log "the repair"]
 dict set counts global_overflow $overflow
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -312,42 +306,10 @@ write_report $out/route_repair.rpt [list routed $routed repaired $repaired] $cou
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# The router can stop (DRT-1231) on a pin without an access point on a net
-# that the repair did not touch. That net loses its wire as well, and the
-# route is run again.
+# The router can stop on a pin without an access point (DRT-1231); the
+# route then runs again without that net's wire (detailed_route_again)
 set start [clock seconds]
-set retries 0
-while {[catch {tee -variable detail_log [list detailed_route -output_drc $out/route_repair_drc.rpt \
-                                             -droute_end_iter 64 -verbose 1]} message]} {
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
-    if {![llength $pins] || [incr retries] > 3} {
-        error "detailed route failed: $message"
-    }
-    foreach {match pin} $pins {
-        set inst [$block findInst [file dirname $pin]]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
-        }
-        if {$inst eq "NULL" || [$inst findITerm [file tail $pin]] eq "NULL"} {
-            error "no pin $pin for the router's message: $message"
-        }
-        set net [[$inst findITerm [file tail $pin]] getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            puts "route again without the wire of [$net getName] ($pin, DRT-1231)"
-            dict incr counts nets_without_access
-        }
-    }
-}
-set violations ""
-foreach line [split $detail_log "\n"] {
-    regexp {Number of violations = ([0-9]+)} $line -> violations
-}
-if {$violations eq ""} {
-    error "no violation count in the detailed route log"
-}
-dict set counts detail_route_retries $retries
-dict set counts drc_violations       $violations
+set counts [dict merge $counts [detailed_route_again $out/route_repair_drc.rpt]]
 dict set counts detail_route_s       [expr {[clock seconds] - $start}]
 
 global_connect

@@ -9,7 +9,7 @@ ECO_OUT     ?= $(CURDIR)/build/iotlb-eco
 ECO_THREADS ?= $(BACKEND_THREADS)
 ECO_SDC     := $(ECO_OUT)/constraints/iotlb_func.sdc
 
-.PHONY: eco signoff-eco
+.PHONY: eco signoff-eco signoff check-vt-eco
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -27,7 +27,7 @@ $(ECO_SDC): constraints/iotlb_func.sdc eco/iotlb_func.sdc.patch
 # ECO stage
 # ----------------------------------------------------------------------------
 
-INPUTS_eco = $(FLOW_OUT)/route_repair.odb flow/eco.tcl doc/walker_pins.rst $(ECO_SDC) $(BACKEND_COMMON)
+INPUTS_eco = $(FLOW_OUT)/route_tune.odb flow/eco.tcl doc/walker_pins.rst $(ECO_SDC) $(BACKEND_COMMON)
 
 $(ECO_OUT)/eco.inputs: $(INPUTS_eco) FORCE
 	@mkdir -p $(@D)
@@ -37,7 +37,7 @@ $(ECO_OUT)/eco.inputs: $(INPUTS_eco) FORCE
 $(ECO_OUT)/final/iotlb.gds: $(ECO_OUT)/eco.inputs
 	@echo "== eco"
 	@start=$$(date +%s); \
-	FLOW_OUT=$(ECO_OUT) FLOW_SDC=$(ECO_SDC) ECO_BASE_DB=$(FLOW_OUT)/route_repair.odb ECO_THREADS=$(ECO_THREADS) \
+	FLOW_OUT=$(ECO_OUT) FLOW_SDC=$(ECO_SDC) ECO_BASE_DB=$(FLOW_OUT)/route_tune.odb ECO_THREADS=$(ECO_THREADS) \
 	    openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_OUT)/eco.log 2>&1 \
 	    || { tail -40 $(ECO_OUT)/eco.log; exit 1; }; \
 	echo "eco $$(( $$(date +%s) - start )) s" >> $(ECO_OUT)/runtimes.txt
@@ -52,3 +52,19 @@ eco: $(ECO_OUT)/final/iotlb.gds
 # database (the frozen start) through the links of signoff-views
 signoff-eco: signoff-views $(ECO_OUT)/final/iotlb.gds
 	signoff run signoff/iotlb.toml -D variant=eco -j $(BACKEND_THREADS) --out build/signoff/iotlb-eco $(SIGNOFF_ARGS)
+
+# The Vt mix target holds for the ECO revision too
+check-vt-eco: $(ECO_OUT)/final/iotlb.gds
+	scripts/check_vt.py $(ECO_OUT)/final/iotlb.v
+
+# Both revisions to GDS, every check of the command on each (the base at the
+# base budgets, the ECO at the final ones), then the project's own checks.
+# All of them run before the result is given.
+signoff: signoff-views $(ECO_OUT)/final/iotlb.gds
+	status=0; \
+	for variant in base eco; do \
+	    signoff run signoff/iotlb.toml -D variant=$$variant -j $(BACKEND_THREADS) \
+	        --out build/signoff/iotlb-$$variant $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	$(MAKE) -k $(PROJECT_CHECKS) check-vt-eco || status=1; \
+	exit $$status

@@ -2,8 +2,9 @@
 # handoff.mk   views of the finished block for chip integration
 # ----------------------------------------------------------------------------
 
-# VARIANT=base takes the views from the flow's final database, VARIANT=eco
-# from the ECO stage's, each with its own functional constraints
+# 'make handoff' writes the views of both revisions. 'make handoff-revision'
+# writes one: VARIANT=base takes the views from the flow's final database,
+# VARIANT=eco from the ECO stage's, each with its own functional constraints
 ifeq ($(VARIANT),eco)
 HANDOFF_OUT      := $(ECO_OUT)
 HANDOFF_FUNC_SDC := $(ECO_SDC)
@@ -28,7 +29,7 @@ HANDOFF_ENV       = FLOW_OUT=$(HANDOFF_OUT) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_V
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,iotlb.lef iotlb.v iotlb_pwr.v iotlb_pins.txt \
                    iotlb_func.sdc iotlb_shift.sdc $(HANDOFF_CORNERS:%=iotlb_%.lib))
 
-.PHONY: handoff handoff-check-fails
+.PHONY: handoff handoff-revision handoff-check-fails
 .SECONDARY: $(addprefix $(HANDOFF_OUT)/handoff_,sdc_func.inputs sdc_shift.inputs $(HANDOFF_CORNERS:%=lib_%.inputs))
 
 # A stage of the views, with its log and run time in the revision's folder
@@ -102,7 +103,7 @@ $(HANDOFF_DIR)/iotlb_%.lib: $(HANDOFF_OUT)/handoff_lib_%.inputs
 # stage did not write (TT in the base) is handed the SS extraction under its
 # own name. A revision without any extraction gets no SPEF, and the check
 # then fails.
-handoff: $(HANDOFF_VIEWS)
+handoff-revision: $(HANDOFF_VIEWS)
 	cp $(HANDOFF_OUT)/final/iotlb.gds $(HANDOFF_DIR)/
 	@for corner in $(HANDOFF_CORNERS); do \
 	    if [ -f $(HANDOFF_OUT)/final/iotlb_$$corner.spef ]; then \
@@ -117,6 +118,11 @@ handoff: $(HANDOFF_VIEWS)
 	done
 	@$(HANDOFF_ENV) HANDOFF_VIEW=check $(HANDOFF_OPENROAD) flow/handoff.tcl > $(HANDOFF_OUT)/handoff_check.log 2>&1; \
 	status=$$?; cat $(HANDOFF_DIR)_check.rpt || tail -40 $(HANDOFF_OUT)/handoff_check.log; exit $$status
+
+# Both revisions, each from its own final database
+handoff:
+	$(MAKE) handoff-revision VARIANT=base
+	$(MAKE) handoff-revision VARIANT=eco
 
 # The check must fail on a copy of the views with a pin renamed in the
 # abstract and the slow model, M3 left open in the abstract, an empty typical
