@@ -70,7 +70,7 @@ domain. A ring reset alone does not stop the core links.
 The block has one supply, ``VDD`` and ``VSS``, and its grid uses M1, M2, M5,
 M6, M7, M8 and M9 (section 8 of the document *I/O TLB specification*).
 Signals route on M1 to M7, and M7 also carries thin grid straps every 20 um.
-M8 and M9 carry 1.6 um straps every 10 um over the whole block.
+M8 and M9 carry 1.6 um strap pairs every 5 um over the whole block.
 
 The static IR drop of the block is limited to 3% per rail. The block is one
 flat level and owns the whole 3%. That figure assumes that the block is fed
@@ -95,10 +95,11 @@ block, at 134.65 mW with the cells' power from the workload, read 3.12% on
 VDD and 3.13% on VSS with the earlier bump plan, whose VSS array ended 27 um
 short of the east edge. Sign-off run S11, at 137.07 mW with the bump plan
 above as feed points (``signoff/iotlb-power.toml``), reads 3.006% on VDD
-and meets 3% on VSS, so the block's grid does not yet meet its 3% on VDD
-(*Run record: second full pass*, section 9). Straps of their own over the
-range SRAMs and M8 and M9 at 5 um read 1.72% and 1.92% on S9's design
-(*Run record: static IR trials I0 to I7*).
+and meets 3% on VSS (*Run record: second full pass*, section 9). Straps of
+their own over the range SRAMs and M8 and M9 at 5 um read 1.72% and 1.92%
+on S9's design (*Run record: static IR trials I0 to I7*). With the grid
+described in this section, sign-off run S18 of the base revision reads 1.71% on VDD and 1.92% on VSS
+(*Run record: fourth full pass*, section 9).
 
 5 Pins
 ======
@@ -228,10 +229,11 @@ second pass).
 ================
 
 Both revisions are delivered, ``iotlb-base`` at the base budgets and
-``iotlb-eco`` at the final ones. ``make handoff`` builds the views of the
-base from the flow's final database into ``build/flow/handoff``, and
-``make handoff VARIANT=eco`` builds those of the ECO revision from the ECO
-stage's final database into ``build/iotlb-eco/handoff``. Each run then checks
+``iotlb-eco`` at the final ones. ``make handoff`` builds the views of both:
+those of the base from the flow's final database into
+``build/flow/handoff``, and those of the ECO revision from the ECO stage's
+final database into ``build/iotlb-eco/handoff``. ``make handoff-revision
+VARIANT=base`` (or ``eco``) builds one revision's. Each run then checks
 that every file is present and not empty, that the abstract and each timing
 model carry every port with its direction, that the pin order lists every
 port and puts the walker pins on the edge, layer and place that the rows of

@@ -800,7 +800,7 @@ with thin grid straps. The layers of the grid are listed below.
    M5, M6     straps over the logic, 5.4 um pitch (0.12 um and 0.288 um)
    M5         straps across each macro's M4 supply stripes
    M7         0.544 um straps every 20 um, joining M6 to M8
-   M8, M9     1.6 um straps every 10 um over the whole core
+   M8, M9     1.6 um strap pairs every 5 um over the whole core
    ========== ============================================================
 
 The plan made M8 and M9 twice as dense over the banks as over the logic.
@@ -810,7 +810,7 @@ straps they meet only through stacked vias from M5, and the grid generator
 drops many of those where they would meet an M6 strap of the other net. The
 thin M7 straps join them. The vias from M6 to M7 and from M8 to M9 use a
 spread cut pitch (0.078 um and 0.114 um), because the stock via arrays break
-the V6 and V8 spacing rules. That spacing has not been through DRC.
+the V6 and V8 spacing rules. Sign-off's DRC of run S18 passes with it.
 
 The feed points are taken as the DPU's bumps, 16 um pads 50 um apart for each
 rail on M9. Both rails share the columns from the west edge to 5 um short of

@@ -268,61 +268,44 @@ if {$overflow > 0} {
     error "global route leaves $overflow overflow, see $out/eco_congestion.rpt"
 }
 
-set_thread_count $::env(ECO_THREADS)
+save_checkpoint eco_global
+close $report
 
-# The router can stop on a pin without an access point (DRT-1231); the
-# route then runs again without that net's wire (detailed_route_again)
-set routed [detailed_route_again $out/eco_drc.rpt]
-puts $report [format "detail_route_retries  %d" [dict get $routed detail_route_retries]]
-puts $report [format "nets_without_access   %d" [dict get $routed nets_without_access]]
-puts $report [format "drc_violations        %d" [dict get $routed drc_violations]]
-flush $report
-
-# ----------------------------------------------------------------------------
-# Fill and views
-# ----------------------------------------------------------------------------
-
-set fillers {}
-foreach vt {R L SL} {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+# Detailed route, fill, views and timing run in a session of their own, on
+# the globally routed checkpoint. The router can stop (DRT-1231) on a pin
+# without an access point on a net that the stage did not touch: runs X18 and
+# X19 stopped so in the third iteration, about 30 minutes in, on the scan
+# enable pin of u_range_tlb.entry_valid[2]. Routed again in the same session
+# without that net's wire (run X19), the router kept what the stopped route
+# had left behind: it reported 792 violations, the count of the stopped
+# route's second iteration, from its seventh iteration to its last, and
+# sign-off found five nets open. So each attempt starts a new session, which
+# destroys the wires of the nets of every pin named so far and routes again.
+set no_access {}
+set route_script [file dirname [info script]]/eco_route.tcl
+for {set attempt 1} {1} {incr attempt} {
+    set ::env(ECO_NO_ACCESS) $no_access
+    set ::env(ECO_ATTEMPT)   $attempt
+    set log $out/eco_route_$attempt.log
+    puts "== detailed route, attempt $attempt, without the wires of [llength $no_access] pins' nets"
+    if {![catch {exec openroad -no_init -threads $::env(ECO_THREADS) -exit $route_script > $log 2>@1}]} {
+        break
+    }
+    set file [open $log]
+    set lines [read $file]
+    close $file
+    set named {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $lines] {
+        if {$pin ni $no_access && $pin ni $named} {
+            lappend named $pin
+        }
+    }
+    if {![llength $named] || $attempt > 3} {
+        error "detailed route attempt $attempt failed, see $log:\n[exec tail -5 $log]"
+    }
+    lappend no_access {*}$named
 }
-filler_placement $fillers
-global_connect
-check_placement -verbose
-check_supplies
-
-write_db $final/iotlb.odb
-write_def $final/iotlb.def
-write_verilog -remove_cells $fillers $final/iotlb.v
-
-# ASAP7 has one set of extraction rules, so every corner's SPEF is the same
-# extraction under its name
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner {ss tt ff} {
-    write_spef $final/iotlb_$corner.spef
-    read_spef -corner $corner $final/iotlb_$corner.spef
-}
-
-# ----------------------------------------------------------------------------
-# Timing
-# ----------------------------------------------------------------------------
-
-timing_summary eco
-puts $report [format "hold_wns_tt_ps        %.1f" [sta::worst_slack -min -scene tt]]
-set walker_inputs  [get_ports {miss_ready fill_valid fill_data*}]
-set walker_outputs [get_ports {miss_valid miss_data* fill_ready}]
-puts $report [format "walker_in_setup_ps    %.1f" [get_property [find_timing_paths -from $walker_inputs -path_delay max -scenes ss] slack]]
-puts $report [format "walker_out_setup_ps   %.1f" [get_property [find_timing_paths -to $walker_outputs -path_delay max -scenes ss] slack]]
-report_checks -path_delay max -scenes ss -group_path_count 10 -digits 1 > $out/eco_paths.rpt
-report_checks -path_delay min -scenes {ss tt ff} -group_path_count 10 -digits 1 > $out/eco_hold.rpt
-report_checks -from $walker_inputs -path_delay max -scenes ss -group_path_count 5 -digits 1 > $out/eco_walker.rpt
-report_checks -to $walker_outputs -path_delay max -scenes ss -group_path_count 5 -digits 1 >> $out/eco_walker.rpt
+set report [open $out/eco.rpt a]
+puts $report [format "detail_route_attempts %d" $attempt]
 close $report
 puts [exec cat $out/eco.rpt]
-
-# ----------------------------------------------------------------------------
-# GDS
-# ----------------------------------------------------------------------------
-
-write_gds $final $out/eco_gds.log
