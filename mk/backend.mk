@@ -17,7 +17,7 @@ SIGNOFF_ARGS    ?=
 BACKEND_OPENROAD = openroad -no_init -threads $(BACKEND_THREADS) -exit
 BACKEND_COMMON   = flow/common.tcl flow/corners.tcl
 
-.PHONY: cts global-route route route-eco route-repair route-tune finish signoff signoff-base signoff-views wire-rc rc-correlation wire-rc-fails
+.PHONY: cts global-route route route-eco route-repair route-tune finish signoff signoff-base signoff-views wire-rc rc-correlation rc-correlation-global wire-rc-fails
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -94,12 +94,18 @@ wire-rc: $(WIRE_RC_DB)
 rc-correlation: $(WIRE_RC_DB)
 	FLOW_DB=$(WIRE_RC_DB) FLOW_SPEF=$(WIRE_RC_SPEF) $(BACKEND_OPENROAD) scripts/rc_correlation.tcl
 
+# The same comparison with the estimates of the global-route stage: the
+# database is routed globally again and its wires estimated per layer
+rc-correlation-global: $(WIRE_RC_DB)
+	RC_ESTIMATE=global_route FLOW_DB=$(WIRE_RC_DB) FLOW_SPEF=$(WIRE_RC_SPEF) $(BACKEND_OPENROAD) scripts/rc_correlation.tcl
+
 wire-rc-fails: $(WIRE_RC_DB)
 	mkdir -p $(OWN_FAILS)/wire_rc
 	head -n $$(( $$(wc -l < $(WIRE_RC_SPEF)) / 2 )) $(WIRE_RC_SPEF) > $(OWN_FAILS)/wire_rc/cut.spef
 	$(call expect_outcome,wire_rc_missing_spef,env FLOW_OUT=$(OWN_FAILS)/wire_rc FLOW_DB=$(WIRE_RC_DB) FLOW_SPEF=$(OWN_FAILS)/wire_rc/missing.spef WIRE_RC_VALUES=$(OWN_FAILS)/wire_rc/values.tcl $(BACKEND_OPENROAD) scripts/wire_rc.tcl,1,wire_rc: cannot read)
 	$(call expect_outcome,wire_rc_cut_spef,env FLOW_OUT=$(OWN_FAILS)/wire_rc FLOW_DB=$(WIRE_RC_DB) FLOW_SPEF=$(OWN_FAILS)/wire_rc/cut.spef WIRE_RC_VALUES=$(OWN_FAILS)/wire_rc/values.tcl $(BACKEND_OPENROAD) scripts/wire_rc.tcl,1,WIRE RC ERROR)
 	$(call expect_outcome,rc_correlation_missing_spef,env FLOW_OUT=$(OWN_FAILS)/wire_rc FLOW_DB=$(WIRE_RC_DB) FLOW_SPEF=$(OWN_FAILS)/wire_rc/missing.spef $(BACKEND_OPENROAD) scripts/rc_correlation.tcl,2,RC CORRELATION ERROR cannot read)
+	$(call expect_outcome,rc_correlation_unknown_estimate,env RC_ESTIMATE=extraction FLOW_OUT=$(OWN_FAILS)/wire_rc FLOW_DB=$(WIRE_RC_DB) FLOW_SPEF=$(WIRE_RC_SPEF) $(BACKEND_OPENROAD) scripts/rc_correlation.tcl,2,RC CORRELATION ERROR RC_ESTIMATE is extraction)
 	$(call expect_outcome,rc_correlation_cut_spef,env FLOW_OUT=$(OWN_FAILS)/wire_rc FLOW_DB=$(WIRE_RC_DB) FLOW_SPEF=$(OWN_FAILS)/wire_rc/cut.spef $(BACKEND_OPENROAD) scripts/rc_correlation.tcl,2,RC CORRELATION ERROR)
 
 # ----------------------------------------------------------------------------

@@ -334,6 +334,40 @@ signed +3.2 ps); the largest differences, 40 to 46 ps, are bank 1's
 the paths behind them were not read for this record. The 10 ps goal is still missed and
 stays in the pending list.
 
+Two more comparisons on the same database followed the sign-off, each
+against the same extraction and the same 100 endpoints:
+
+.. table:: Estimates against the extraction on R18's routed database, SS setup, worst 100 endpoints (ps)
+
+   ============================================== ============ =========== =========== ==============
+   estimates                                      worst slack  max |diff|  mean |diff| mean diff
+   ============================================== ============ =========== =========== ==============
+   placement, the flow's values (above)           +5.79        45.64       17.71       -14.96
+   global route again, the flow's layer values    +13.46       48.24       25.12       -25.03
+   placement, values fitted to R18 (``wire-rc``)  +53.51       74.11       28.72       +28.72
+   ============================================== ============ =========== =========== ==============
+
+The second row is ``make rc-correlation-global``, which routes the database
+globally again with the flow's layers and settings and estimates from those
+routes per layer, as the global-route stage does; it reads bank 0's
+``res_ppn`` endpoints within 13 ps, and its largest differences are
+elsewhere. The third row takes the values that ``make wire-rc`` fitted to
+R18 (signal 2.35e-2 kOhm/um and 0.173 fF/um, clock 1.53e-2 and 0.147); they
+leave via resistance out of the signal value, and the estimates turn
+optimistic. The fit's own comparison, net by net, gives the cause that no
+single value removes: the estimated wire capacitance of signal nets of
+5 to 200 um is off by 27 to 52% at the 90th percentile, against 14% RMS on
+clock nets.
+
+Read path by path, the placement estimates also time the clock tree later
+than the extraction. On the path into
+``u_rsp_path.g_port[1].held_word[45]`` (extracted +64.3 ps, estimated
++49.4 ps) the ``core_clk`` port net is estimated at 30.4 fF against 20.0 fF
+extracted, 44 ps more input transition delay, and each tree level 2 to
+11 ps more; launch (register tree) and capture (the response path's gated
+branch) part at the root, so the difference stays in the slack. The data
+path, 13 repeaters along the response link, differs by under 2 ps a stage.
+
 8 Repair after routing and Vt tune
 ==================================
 

@@ -27,6 +27,19 @@ set values    ""
 if {[info exists ::env(WIRE_RC_VALUES)]} {
     set values $::env(WIRE_RC_VALUES)
 }
+# RC_ESTIMATE=placement (the default) estimates every wire from its Steiner
+# tree with the signal wire values; RC_ESTIMATE=global_route routes the
+# database globally again with the flow's layers and settings and estimates
+# from those routes with the per-layer values, as the global-route stage does
+set estimate placement
+if {[info exists ::env(RC_ESTIMATE)]} {
+    set estimate $::env(RC_ESTIMATE)
+}
+if {$estimate ni {placement global_route}} {
+    fail "RC_ESTIMATE is $estimate, not placement or global_route"
+}
+# The reports of each kind of estimate have names of their own
+set name rc_correlation[expr {$estimate eq "placement" ? "" : "_global"}]
 foreach file [concat [list $db_file $spef_file $::env(FLOW_SDC)] $values] {
     if {![file readable $file]} {
         fail "cannot read $file"
@@ -54,6 +67,13 @@ if {[info exists ::env(RC_PASS)]} {
         if {[regexp {\[(WARNING|ERROR) [A-Z]+-} $messages]} {
             error "$spef_file does not fit $db_file, see the messages above"
         }
+    } elseif {$estimate eq "global_route"} {
+        set_routing_layers -signal M2-M7 -clock M4-M7
+        set_global_routing_layer_adjustment M2-M7 0.25
+        tee -variable global_log -quiet [list global_route -congestion_iterations 50 -allow_congestion \
+                                             -resistance_aware -verbose]
+        puts "global route overflow [global_overflow $global_log {the estimate}]"
+        estimate_parasitics -global_routing
     } else {
         estimate_parasitics -placement
     }
@@ -62,7 +82,7 @@ if {[info exists ::env(RC_PASS)]} {
                                     -endpoint_path_count 1 -format end -digits 2}
     set report [open $::env(RC_PASS_REPORT) w]
     puts $report "pass $pass"
-    puts $report "inputs $db_file $spef_file $values"
+    puts $report "inputs $db_file $spef_file $estimate $values"
     puts $report "time_unit [sta::unit_scale time]"
     foreach line [split [string trimright "$annotation\n$paths"] "\n"] {
         if {[regexp {^\[(INFO|WARNING|ERROR) [A-Z]+-[0-9]+\]} $line]} {
@@ -84,15 +104,15 @@ if {[info exists ::env(RC_PASS)]} {
 file mkdir $out
 set reuse [expr {[info exists ::env(RC_REUSE_PASSES)] && $::env(RC_REUSE_PASSES)}]
 foreach pass {extracted estimated} {
-    set pass_report($pass) $out/rc_correlation_$pass.rpt
+    set pass_report($pass) $out/${name}_$pass.rpt
     if {$reuse} continue
     file delete -force $pass_report($pass)
     set ::env(RC_PASS) $pass
     set ::env(RC_PASS_REPORT) $pass_report($pass)
     puts "== $pass pass"
     if {[catch {exec openroad -no_init -threads [ord::thread_count] -exit [info script] \
-                    > $out/rc_correlation_$pass.log 2>@1}]} {
-        fail "the $pass pass stopped, see $out/rc_correlation_$pass.log:\n[exec tail -5 $out/rc_correlation_$pass.log]"
+                    > $out/${name}_$pass.log 2>@1}]} {
+        fail "the $pass pass stopped, see $out/${name}_$pass.log:\n[exec tail -5 $out/${name}_$pass.log]"
     }
     unset ::env(RC_PASS) ::env(RC_PASS_REPORT)
 }
@@ -178,7 +198,7 @@ proc read_pass {path pass inputs} {
     return [list $slack $unannotated $partial]
 }
 
-set inputs "$db_file $spef_file $values"
+set inputs "$db_file $spef_file $estimate $values"
 set pass_messages {}
 lassign [read_pass $pass_report(extracted) extracted $inputs] extracted extracted_unannotated extracted_partial
 lassign [read_pass $pass_report(estimated) estimated $inputs] estimated estimated_unannotated estimated_partial
@@ -201,10 +221,10 @@ if {[llength $missing] || [llength $extracted_partial]} {
 
 set order [lsort -real -stride 2 -index 1 $extracted]
 set worst [lrange $order 0 [expr {2 * $endpoint_count - 1}]]
-set report [open $out/rc_correlation.rpt w]
+set report [open $out/$name.rpt w]
 puts $report "# [file tail $db_file], SS setup, [dict size $extracted] endpoints extracted, [dict size $estimated] estimated"
 puts $report "# extracted: $spef_file"
-puts $report "# estimated: estimate_parasitics -placement with $values"
+puts $report "# estimated: estimate_parasitics -$estimate with $values"
 puts $report [format "%-60s %10s %10s %10s" endpoint extracted estimated difference]
 set total 0.0
 set bias  0.0
@@ -237,7 +257,7 @@ if {$largest <= $tolerance_ps} {
 puts $report $verdict
 close $report
 
-set file [open $out/rc_correlation.rpt]
+set file [open $out/$name.rpt]
 puts [read $file]
 close $file
 exit [expr {$largest <= $tolerance_ps ? 0 : 1}]
