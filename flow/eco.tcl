@@ -34,6 +34,28 @@ foreach inst [$block getInsts] {
     dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 set base_count [dict size $start]
+
+# Every signal net's pins, to find the nets whose pins the repair changed
+# without moving or resizing a cell: setup repair swaps the inputs of
+# commutative gates, and in run X20 five nets whose inputs were swapped kept
+# their base wires, which no longer reached their pins (sign-off found them
+# open)
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set start_pins [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set start_pins [$net getName] [net_pins $net]
+    }
+}
 puts $report [format "base_instances        %d" $base_count]
 
 # ----------------------------------------------------------------------------
@@ -234,12 +256,23 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Nets whose pins changed although no cell on them moved or changed
+set reconnected 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND} || ![dict exists $start_pins $name]} continue
+    if {[net_pins $net] ne [dict get $start_pins $name] && $net ni $touched} {
+        lappend touched $net
+        incr reconnected
+    }
+}
 set removed [expr {$base_count + $added - [llength [$block getInsts]]}]
 puts $report [format "cells_added           %d" $added]
 puts $report [format "cells_removed         %d" $removed]
 puts $report [format "cells_resized         %d" $resized]
 puts $report [format "cells_moved           %d" $moved]
 puts $report [format "added_or_moved_pct    %.2f" [expr {100.0 * ($added + $moved) / $base_count}]]
+puts $report [format "nets_reconnected      %d" $reconnected]
 flush $report
 
 # ----------------------------------------------------------------------------
@@ -273,14 +306,14 @@ close $report
 
 # Detailed route, fill, views and timing run in a session of their own, on
 # the globally routed checkpoint. The router can stop (DRT-1231) on a pin
-# without an access point on a net that the stage did not touch: runs X18 and
-# X19 stopped so in the third iteration, about 30 minutes in, on the scan
-# enable pin of u_range_tlb.entry_valid[2]. Routed again in the same session
-# without that net's wire (run X19), the router kept what the stopped route
-# had left behind: it reported 792 violations, the count of the stopped
-# route's second iteration, from its seventh iteration to its last, and
-# sign-off found five nets open. So each attempt starts a new session, which
-# destroys the wires of the nets of every pin named so far and routes again.
+# without an access point on a net that the stage did not touch: runs X18,
+# X19 and X20 stopped so in the third iteration, about 30 minutes in, on the
+# scan enable pin of u_range_tlb.entry_valid[2]. Routed again in the same
+# session without that net's wire (run X19), the router counted 792
+# violations, the stopped route's count, from its fifth iteration to its
+# last; in a new session (run X20) the same route ended clean. So each
+# attempt starts a new session, which destroys the wires of the nets of
+# every pin named so far and routes again.
 set no_access {}
 set route_script [file dirname [info script]]/eco_route.tcl
 for {set attempt 1} {1} {incr attempt} {
