@@ -146,8 +146,13 @@ against it says so.
        global placement (run P12), the hold cost the placed design 85 to
        165 ps on the miss queue's own paths (-212.2 ps with 210 registers
        held, -131.2 ps with 185, -46.8 ps with none), so the base is placed
-       without it. ``make walker-check`` fails, and the walker links of the
-       ECO revision stay open. Open.
+       without it. ``make walker-check`` fails. From the placer's positions
+       the ECO run X20 meets the walker links at the notch pins on its
+       extraction (+38.0 ps in, +50.3 ps out at SS), and sign-off S20e
+       passes slack, port skew (23.9 ps at SS) and the frozen comparison
+       with 0.88% of the instances added or moved, but fails on five open
+       nets (*Run record: ECO revision on the signed-off base*, section
+       4). Open.
    * - R2-1
      - Both ports stream hits to bank 0, so every cycle has a request that
        has already waited. A write that has waited two cycles never gets the

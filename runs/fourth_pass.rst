@@ -340,7 +340,7 @@ against the same extraction and the same 100 endpoints:
 .. table:: Estimates against the extraction on R18's routed database, SS setup, worst 100 endpoints (ps)
 
    ============================================== ============ =========== =========== ==============
-   estimates                                      worst slack  max |diff|  mean |diff| mean diff
+   estimates                                      worst slack  max abs.    mean abs.   mean diff
    ============================================== ============ =========== =========== ==============
    placement, the flow's values (above)           +5.79        45.64       17.71       -14.96
    global route again, the flow's layer values    +13.46       48.24       25.12       -25.03
@@ -542,11 +542,10 @@ instances were added or moved, against the 3% goal (run X11 on R9's
 database: 2.91%). The picture shows the placed ECO database along the
 notch's vertical edge, with the 212 walker pins on it (drawn by
 ``scripts/pin_picture.tcl``, which counts the pin shapes that end on the
-edge: 212 on X18, 0 on the base's F18):
-
-.. figure:: eco_pins.png
-
-   Walker pins of X18 on the notch's vertical edge, before routing.
+edge: 212 on X18, 0 on the base's F18). The picture now in
+``runs/eco_pins.png`` is the same strip of the routed database of run X20
+(run record *ECO revision on the signed-off base*, section 4), where the
+script again counts 212.
 
 The global route rerouted 882 nets with no overflow after its extra
 iterations. The detailed route read 7,634 violations after the first
@@ -574,7 +573,8 @@ signed-off base chain.
 - Placement estimates against the extraction miss the 10 ps goal (45.6 ps,
   section 7).
 - The ECO revision has no routed database (section 10); its stage starts
-  from E18's database, before the tune stage's five swaps.
+  from E18's database, before the tune stage's five swaps. Both are taken
+  up in the run record *ECO revision on the signed-off base*.
 - S18 is a sign-off of the build folder that these runs continued, not of
   a build from a clean checkout; the stages' content stamps make the chain
   rebuild the same steps from the committed files, which was not run end

@@ -64,6 +64,11 @@ and the reasons.
    T18   commit ef94edd          Vt tune       +30.8    0.0        +5.1 FF   0        0     n/r          fourth full pass (8)
    S18   commit ef94edd          sign-off      +30.8    0.0        +2.7 FF   0        0     9,786        fourth full pass (9), PASS
    X18   commit 36c36b8          ECO, route    +10.8 e. 0.0 e.     +9.5 e.   0        n/r   n/r          fourth full pass (10), stopped
+   X19   commit a18475a          ECO, route    n/r      n/r        n/r       0        792   n/r          ECO revision (2), router count
+   S19e  commit a18475a          sign-off      +22.9    0.0        +7.0 FF   0        0     9,895        ECO revision (2), FAIL: 5 opens
+   X20   commit 219b9ba          ECO, route    +16.8    0.0        +7.0 FF   0        0     n/r          ECO revision (3)
+   S20e  commit 219b9ba          sign-off      +24.6    0.0        +7.0 FF   0        0     9,895        ECO revision (4), FAIL: 5 opens
+   G18c  a18475a, clean clone    global route  +13.5    0.0        +4.7 FF   0        n/a   n/r          ECO revision (5), G18 again
    ===== ======================= ============= ======== ========== ========= ======== ===== ============ ==========================
 
 "n/a" marks a figure that the stage does not give yet and "n/r" one that the

@@ -28,48 +28,60 @@ invalidation size decoded per table (commit fd629e3), the tree stage's
 SRAM clock and leaf changes, the hold repair at global route with setup
 room (G18), a clean detailed route (R18), the repair after routing with a
 detailed route of its changes (E18) and a Vt-only tune of the last slew and
-hold misses (T18). `make handoff VARIANT=base` wrote and checked every view
-of F18.
+hold misses (T18). `make handoff-revision VARIANT=base` wrote and checked
+every view of F18 again with the scripts of commit e5b5d33.
 
-`make signoff` still exits with 1, because one project check fails as
+**The ECO revision `iotlb-eco` is not signed off.** Run X20 moved the 212
+walker pins to the notch's vertical edge on the signed-off base database,
+added or moved 0.88% of the instances, and routed clean; its sign-off S20e
+passes 26 checks at the final budgets (setup +24.6 ps at SS, hold +16.3,
++13.9 and +7.0 ps at SS, TT and FF, walker links +38.0 ps in and +50.3 ps
+out against 410 ps, the frozen comparison with the base, equivalence, DRC,
+drop) and fails on five open nets. Setup repair had swapped the inputs of
+three gates, and those nets kept their base wires. The stage now reroutes
+every net whose pins changed (commit 0ddad3d); that version has not run
+(run record *ECO revision on the signed-off base*).
+
+`make signoff` now builds and signs off both revisions and then runs the
+project's checks. From a clean clone of commit a18475a it rebuilt every
+stage up to the global route byte for byte equal to the fourth pass's
+(section 5 of that record); the rest of that run, about five hours, has
+not been made. `make signoff` also exits with 1 on one project check, as
 listed in `signoff/pending`: the walker registers are not held in the
-walker corridor (design review DR11, decided by trial W10). Also open: the
-ECO revision (`iotlb-eco`) has not been signed off: run X18 moved the
-walker pins to the notch and met setup at the final budgets on placement
-estimates with 0.81% of the instances added or moved, and its detailed
-route stopped on a pin without an access point (DRT-1231; the stage now
-routes again without that net's wire, not yet run), and placement
-estimates against the extraction differ by up to 45.6 ps on the worst 100
-endpoints of R18 against the 10 ps goal, the estimates being pessimistic
-(`make rc-correlation`). The RTL was frozen at commit a23de9e and has
-changed three times since, each for a report (`runs/runs.rst`, section
-*RTL freeze*).
+walker corridor (design review DR11). Estimates against the extraction
+differ by up to 45.6 ps on the worst 100 endpoints of R18 against the
+10 ps goal (`make rc-correlation`; global-route estimates 48.2 ps). The
+RTL was frozen at commit a23de9e and has changed three times since, each
+for a report (`runs/runs.rst`, section *RTL freeze*).
 
 The targets are compared below with what has been measured. Each figure names
 the run that gave it; figures that rest on the typical-only SRAM views are
-estimates.
+estimates. S20e is a failing sign-off, so its column is not a signed-off
+result.
 
-| target | specification | measured | run |
-| --- | --- | --- | --- |
-| core clock, setup at SS | 909 ps, slack >= 0 | +30.8 ps on the extracted layout (+166.5 ps at TT, +208.2 ps at FF) | S18 |
-| hold at SS, TT and FF | slack >= 0 | +5.7 ps at SS, +5.1 ps at TT, +2.7 ps at FF, at the walker input capture registers | S18 |
-| request and response budget | 364 ps (base), 455 ps (ECO) | 364 ps in the SDC, checked by sign-off's sdc check and met; ECO not signed off | S18 |
-| walker 410 ps, invalidation 455 ps, ring 2.0 ns | budgets | in the SDC, checked by sign-off's sdc check; walker links at the notch met 410 ps in trial W10 only with the registers held in the corridor (placement estimates) | S11, W10 |
-| registers at ports near the mean clock | sign-off's window | met (clocks check passes) | S18 |
-| clock tree | built from the pins | core skew 65.5 ps at SS, 38.4 ps at FF, mean insertion 410.0 ps at SS; ring skew 4.6 ps; no clock pin over the clock slew limit (`make clock-report`, sign-off's clocks check) | S18 |
-| throughput, ports in two banks | >= 1.99 per cycle | 2.00 | S18 (bench `test=workload`) |
-| throughput, ports in one bank | >= 0.99 per cycle | 1.00 | S18 (bench `test=same_bank`) |
-| hit latency | <= 7 cycles | goal on the bench met | S18 |
-| SLVT share | <= 32% of cells | 11.70% of the final netlist | S18 (`make check-vt`) |
-| utilization over the L core | 52% at floorplan | 52.34% at floorplan (outline held at 265.68 x 166.05 um), 55.4% placed | P13 (`make flow-check`) |
-| outline | box at most 44,200 um2 | 44,116 um2 | S18 |
-| static IR drop | <= 3% per rail | 1.71% VDD, 1.92% VSS at 137.08 mW (estimate, SRAMs at the specified powers) | S18 |
-| slew and capacitance | within the limits | no pin over a limit (four walker output buffers given a faster flavor by the tune stage) | S18 |
-| cells | about 51,000 | 49,882 synthesized, 10 range entries | S18 |
-| routing layers | signals M1 to M7 | M2 to M7 routed, no violation | R18, E18 |
-| scan | 16 chains, at most 600 flops | 15 of 599 or 600 core, 1 of 77 ring; all shift in simulation | P13, CI |
-| DRC and LVS | no class of error beyond a stock block's | pass | S18 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS for `iotlb-base`; `iotlb-eco` not signed off | S18 |
+| target | specification | base revision | run | ECO revision | run |
+| --- | --- | --- | --- | --- | --- |
+| core clock, setup at SS | 909 ps, slack >= 0 | +30.8 ps on the extracted layout (+166.5 ps at TT, +208.2 ps at FF) | S18 | +24.6 ps (+133.7 ps at TT, +187.0 ps at FF) | S20e |
+| hold at SS, TT and FF | slack >= 0 | +5.7, +5.1, +2.7 ps, at the walker input capture registers | S18 | +16.3, +13.9, +7.0 ps | S20e |
+| request and response budget | 364 ps (base), 455 ps (ECO) | 364 ps in the SDC, checked by sign-off's sdc check and met | S18 | 455 ps, met | S20e |
+| walker links | 410 ps | at the south-edge pins, met | S18 | at the notch pins, +38.0 ps in, +50.3 ps out (the stage's extraction); slack check passes | X20, S20e |
+| invalidation 455 ps, ring 2.0 ns | budgets | in the SDC, checked by sign-off's sdc check and met | S18 | as base | S20e |
+| registers at ports near the mean clock | sign-off's window | met (clocks check passes) | S18 | port skew 23.9 ps at SS against 45.5 ps | S20e |
+| clock tree | built from the pins | core skew 65.5 ps at SS, 38.4 ps at FF, mean insertion 410.0 ps at SS; ring skew 4.6 ps; no clock pin over the clock slew limit (`make clock-report`, sign-off's clocks check) | S18 | frozen: unchanged against the base (sign-off's frozen check) | S20e |
+| ECO change | at most 3% of instances added or moved | n/a | | 0.88% (360 added, 244 moved, 115 resized, 3 removed) | S20e |
+| throughput, ports in two banks | >= 1.99 per cycle | 2.00 | S18 (bench `test=workload`) | 2.00 | S20e |
+| throughput, ports in one bank | >= 0.99 per cycle | 1.00 | S18 (bench `test=same_bank`) | 1.00 | S20e |
+| hit latency | <= 7 cycles | goal on the bench met | S18 | met | S20e |
+| SLVT share | <= 32% of cells | 11.70% of the final netlist | S18 (`make check-vt`) | 11.67% | X20 (`make check-vt-eco`) |
+| utilization over the L core | 52% at floorplan | 52.34% at floorplan (outline held at 265.68 x 166.05 um), 55.4% placed | P13 (`make flow-check`) | as base | |
+| outline | box at most 44,200 um2 | 44,116 um2 | S18 | 44,116 um2, frozen | S20e |
+| static IR drop | <= 3% per rail | 1.71% VDD, 1.92% VSS at 137.08 mW (estimate, SRAMs at the specified powers) | S18 | 1.71% VDD, 1.92% VSS at 137.75 mW | S20e |
+| slew and capacitance | within the limits | no pin over a limit (four walker output buffers given a faster flavor by the tune stage) | S18 | no pin over a limit | S20e |
+| cells | about 51,000 | 49,882 synthesized, 10 range entries | S18 | as base, 360 buffers added | S20e |
+| routing layers | signals M1 to M7 | M2 to M7 routed, no violation | R18, E18 | M2 to M7, no violation; five nets open | X20, S20e |
+| scan | 16 chains, at most 600 flops | 15 of 599 or 600 core, 1 of 77 ring; all shift in simulation | P13, CI | as base | |
+| DRC and LVS | no class of error beyond a stock block's | pass | S18 | DRC passes; LVS fails on five opens | S20e |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS for `iotlb-base` | S18 | SIGNOFF FAIL (routing, LVS, parasitics: five opens) | S20e |
 
 ## Use
 
@@ -85,7 +97,8 @@ Vt check's failing cases (`make own-checks-fail`), `signoff run --early` on
 the stitched database, a shift through every scan chain of the stitched
 netlist (`make scan-sim`), and a comparison of the committed bump feed
 points with the grid (`make power-sources-check`). In runs from a clean
-clone with an empty HOME on 8 cores it took 672 s (commit 36c36b8, beside
+clone with an empty HOME on 8 cores it took 853 s (commit e5b5d33, beside
+the ECO sign-off S20e), 672 s (commit 36c36b8, beside
 the ECO stage's detailed route), 908 s (commit 3649580) and 1,421 s
 (commit f6d7fca), each beside a flow stage, and 1,168 s alone (commit
 0de5c47). The flow from synthesis to global route took about an
@@ -94,7 +107,9 @@ hour in the fourth pass (synthesis 183 s, grid 426 s, placement stages
 threads the detailed route took 6,625 s (R18) and the repair after routing
 4,290 s (E18), then the tune 138 s, the finish 142 s and the sign-off
 about 20 minutes on 6 threads (S18), so a whole pass takes about five
-hours. None of that is part of CI.
+hours. The ECO stage took 5,596 s on 14 threads (X20, of which about 32
+minutes went to a route attempt that stopped on DRT-1231) and its sign-off
+about 15 minutes (S20e). None of that is part of CI.
 
 Other targets:
 
@@ -103,11 +118,11 @@ Other targets:
 | `make bench` | builds the testbench with Verilator and runs every bench run |
 | `make place` | synthesis, scan, floorplan, grid, placement and stitching in `build/flow` |
 | `make cts global-route route route-repair route-tune finish` | clock tree, global route with repair, detailed route, repair on the extracted routed database with a detailed route of the changed nets, Vt swaps for the last slew and hold misses, fill, final database and GDS |
-| `make eco` | the ECO revision on the repaired routed base database (its detailed route has never completed: run X18 stopped on DRT-1231) |
-| `make wire-rc`, `make rc-correlation` | wire values per layer fitted to the extraction, and estimated against extracted setup on the worst 100 endpoints |
-| `make signoff` | rebuilds from a clean checkout to GDS and runs the whole sign-off of the base revision, then the project's own checks |
-| `make handoff` | GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode and pin order in `build/flow/handoff` (`VARIANT=eco` for the ECO revision), each checked against the ports |
-| `make check-vt` | SLVT share of the final netlist (at most 32%) |
+| `make eco` | the ECO revision on the tuned routed base database: walker pins to the notch, port buffers beside them, repair at the final budgets, global route, each detailed route attempt in a session of its own, fill, extraction and GDS in `build/iotlb-eco` |
+| `make wire-rc`, `make rc-correlation`, `make rc-correlation-global` | wire values per layer fitted to the extraction, and estimated (placement or global-route estimates) against extracted setup on the worst 100 endpoints |
+| `make signoff` | builds both revisions to GDS, runs the whole sign-off of `iotlb-base` at the base budgets and of `iotlb-eco` at the final ones, then the project's own checks; `make signoff-base` and `make signoff-eco` run one revision's sign-off |
+| `make handoff` | GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode and pin order of both revisions in `build/flow/handoff` and `build/iotlb-eco/handoff`, each checked against the ports (`make handoff-revision VARIANT=base` or `eco` for one) |
+| `make check-vt`, `make check-vt-eco` | SLVT share of each revision's final netlist (at most 32%) |
 | `make clock-report` | insertion delay and skew of each clock on the final database; fails on a clock with no built tree |
 | `make walker-check` | walker registers against the walker corridor on the placed database |
 | `make power-sources` | regenerates the bump feed points of `signoff/iotlb-power.toml` from the grid |
