@@ -314,7 +314,16 @@ close $report
 # last; in a new session (run X20) the same route ended clean. So each
 # attempt starts a new session, which destroys the wires of the nets of
 # every pin named so far and routes again.
+# Pins named by earlier runs of the stage start the list (eco/no_access_pins.txt)
 set no_access {}
+set file [open [file dirname [info script]]/../eco/no_access_pins.txt]
+foreach line [split [read $file] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+        lappend no_access $line
+    }
+}
+close $file
 set route_script [file dirname [info script]]/eco_route.tcl
 for {set attempt 1} {1} {incr attempt} {
     set ::env(ECO_NO_ACCESS) $no_access
