@@ -33,8 +33,9 @@ build folder of the fourth pass (flowC).
                                         opens, from swapped gate inputs
    ===== ============================== ===========================================
 
-The stage of commit 0ddad3d, which destroys the wires of the nets whose pins
-the repair swapped, has not run.
+Run X21 (commit 374a408), which also destroys the wires of the nets whose
+pins the repair swapped, was still routing when this record was written
+(section 4).
 
 Since commit a18475a moved the routing procedures shared by the global
 route, the repair after routing and the ECO stage into ``flow/common.tcl``,
@@ -202,9 +203,7 @@ whose pins had changed; 159 of them had lost their wires through a moved,
 added or resized cell, and exactly these five had not. The stage now
 records every net's pins at its start and destroys the wire of each net
 whose pins differ after the repair (commit 0ddad3d, ``nets_reconnected``
-in ``eco.rpt``), as the repair stage after routing already did. That
-version has not run; the run of about 95 minutes (the first attempt stops
-on DRT-1231 after about 32) did not fit before this record was written.
+in ``eco.rpt``), as the repair stage after routing already did.
 
 The other 26 checks passed at the final budgets. The sign-off's figures
 were written to ``runs/signoff.csv`` by ``--record`` and not committed,
@@ -245,6 +244,22 @@ x 177.12 um):
 
    Walker pins of X20 on the notch's vertical edge, routed.
 
+``make handoff-revision VARIANT=eco`` wrote the views of X20 and its check
+passed (13 views, 698 ports, the walker pins on the notch edge in the pin
+order), which exercises the view scripts on the ECO revision; these views
+are of a revision that has not been signed off. The base's views were
+written again with the same scripts and passed (13 views, 698 ports).
+
+Run X21 started the stage of commit 374a408 (the five reconnected nets
+rerouted, ``eco/no_access_pins.txt`` read) on the same base at 03:25. Its
+report read ``nets_reconnected 5`` and ``nets_rerouted 894``, and its
+figures up to the global route equalled X20's. The first route attempt,
+with ``net6229`` already without its wire, passed the third iteration
+without DRT-1231 and read 7,693, 841, 672, 38 and 22 violations after its
+first five iterations when this record was written, about an hour in. The
+run stops with the session, so X21 gave no routed database and no
+sign-off.
+
 5 Clean rebuild of the base
 ===========================
 
@@ -270,9 +285,10 @@ clone's stages resume from their content stamps.
 6 Not done
 ==========
 
-- The ECO revision is not signed off: the fixed stage (commit 0ddad3d) has
-  not run, so no ECO database without the five opens exists, and no
-  hand-off views of a signed-off ECO revision.
+- The ECO revision is not signed off: the fixed stage (run X21) did not
+  finish its route before the session ended, so no ECO database without
+  the five opens exists, and no hand-off views of a signed-off ECO
+  revision.
 - ``make signoff`` from a clean checkout has reached the global route
   (section 5), not GDS.
 - The in-session count of 792 violations after DRT-1231 (X19) was not

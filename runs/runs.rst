@@ -69,6 +69,7 @@ and the reasons.
    X20   commit 219b9ba          ECO, route    +16.8    0.0        +7.0 FF   0        0     n/r          ECO revision (3)
    S20e  commit 219b9ba          sign-off      +24.6    0.0        +7.0 FF   0        0     9,895        ECO revision (4), FAIL: 5 opens
    G18c  a18475a, clean clone    global route  +13.5    0.0        +4.7 FF   0        n/a   n/r          ECO revision (5), G18 again
+   X21   commit 374a408          ECO, route    +10.8 e. 0.0 e.     +9.5 e.   0        22    n/r          ECO revision (4), cut off
    ===== ======================= ============= ======== ========== ========= ======== ===== ============ ==========================
 
 "n/a" marks a figure that the stage does not give yet and "n/r" one that the

@@ -39,8 +39,9 @@ passes 26 checks at the final budgets (setup +24.6 ps at SS, hold +16.3,
 out against 410 ps, the frozen comparison with the base, equivalence, DRC,
 drop) and fails on five open nets. Setup repair had swapped the inputs of
 three gates, and those nets kept their base wires. The stage now reroutes
-every net whose pins changed (commit 0ddad3d); that version has not run
-(run record *ECO revision on the signed-off base*).
+every net whose pins changed (commit 0ddad3d); its run X21 was cut off in
+the detailed route at 22 violations, with no DRT-1231 (run record *ECO
+revision on the signed-off base*).
 
 `make signoff` now builds and signs off both revisions and then runs the
 project's checks. From a clean clone of commit a18475a it rebuilt every
