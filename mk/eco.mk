@@ -6,7 +6,8 @@
 # default is repeated here
 FLOW_OUT    ?= $(CURDIR)/build/flow
 ECO_OUT     ?= $(CURDIR)/build/iotlb-eco
-ECO_THREADS ?= $(BACKEND_THREADS)
+# The ECO's detailed route runs at the routing stages' fixed thread count
+ECO_THREADS := $(ROUTE_THREADS)
 ECO_SDC     := $(ECO_OUT)/constraints/iotlb_func.sdc
 
 .PHONY: eco signoff-eco signoff check-vt-eco
