@@ -104,8 +104,9 @@ against it says so.
        (3.12% VDD, 3.13% VSS) and that of S11 read 3.006% on VDD at the
        port 0 range SRAM. The grid of trial I7 (denser M8 and M9, straps
        over the range SRAMs) reads 1.27% VDD and 1.46% VSS at floorplan
-       (*Run record: static IR trials I0 to I7*); no sign-off has run on
-       it yet. Open.
+       (*Run record: static IR trials I0 to I7*). The fourth pass builds
+       that grid, and its sign-off S18 reads 1.71% on VDD and 1.92% on VSS
+       (*Run record: fourth full pass*, section 9). Closed.
    * - DR9
      - The stage budget is too generous. 909 ps less 30, 25 and 30 ps, 5%
        and 85 ps leaves about 700 ps, not 800, and a pin path at 455 ps
@@ -117,8 +118,9 @@ against it says so.
        first routed design*, section 4. The routed timing of run S9 missed
        setup by 101.6 ps on the range TLB compare and hold by 19.3 ps at
        the request inputs; S11 missed by 26.8 ps and 5.4 ps (*Run record:
-       second full pass*). The fourth pass (*Run record: fourth full
-       pass*) has not reached sign-off. Open.
+       second full pass*). Sign-off S18 of the fourth pass meets setup
+       by 30.8 ps at SS and hold at every corner (*Run record: fourth full
+       pass*, section 9). Closed.
    * - DR10
      - A base change holds R1 for three cycles, and writes can take a bank
        without bound, so a hit returns at cycle 8 or 9.
