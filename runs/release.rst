@@ -53,3 +53,58 @@ log were read, so its verdict and the failed checks were not read; the
 walker-check project check fails as listed in ``signoff/pending``, and the
 ECO's pending rows for the five opens of S20e were still in the pending
 list then.
+
+2. Run S23: clean clone of commit 8f6f685, on a new machine
+============================================================
+
+Commit 8f6f685 adds to 75fed60 the ECO figures of S22 in
+``runs/signoff.csv`` and drops the ECO's pending rows for the five opens of
+S20e. The machine was new, so every stage ran, from synthesis on, into an
+empty build folder. The commands were those of ``make signoff``, in this
+order: ``make signoff-views``; then ``make signoff-base
+SIGNOFF_ARGS=--record`` and the project checks beside ``make eco``; then
+``make signoff-eco SIGNOFF_ARGS=--record`` and ``make check-vt-eco``.
+
+Running the base sign-off beside the ECO stage was a mistake, in two ways.
+The two makes computed the same content stamps at the same moment, and the
+base sign-off's make stopped on a stamp file that the other make had just
+moved (nothing was rebuilt; the stamps kept their content and times). It
+was started again when the project checks had ended. And the ECO stage's
+detailed route (27.6 GB) was killed by the kernel for lack of memory while
+the project checks ran (run X23a). ``make signoff-eco`` then ran the ECO
+stage again on its own (run X23).
+
+.. table:: Stages of S23 (``build/flow/runtimes.txt``)
+
+   ================ ========== =================================================
+   stage            time (s)   result
+   ================ ========== =================================================
+   synth            121
+   scan             7
+   floorplan        7
+   power_grid       283
+   global_place     41
+   scan_stitch      23
+   detail_place     84
+   clock_tree       568
+   global_route     786
+   route            4,236      route.odb equal byte for byte to R18's and S22's
+                               (SHA-256 abfe13fd...)
+   route_repair     2,920      equal to S22's (4a6bcc2f...)
+   route_tune       85         equal to S22's (28127f0d...)
+   finish           115
+   ================ ========== =================================================
+
+The stage times are shorter than S22's on the same thread counts; the
+results are the same byte for byte, so the chain repeats on a new machine.
+
+Base revision: ``SIGNOFF PASS iotlb-base: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record``. With ``--record`` it
+left ``runs/signoff.csv`` unchanged.
+
+Project checks: flow-check, ci-flow, flow-check-fails, check-vt (SLVT
+11.70%), own-checks-fail and clock-report passed, and the checks that must
+fail did so on their bad inputs. walker-check failed as listed in
+``signoff/pending``: the walker registers lie outside the walker corridor
+(design review DR11), for example ``u_fill_unit.in_word[0]`` at 22.9,
+36.7 um.

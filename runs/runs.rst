@@ -70,6 +70,9 @@ and the reasons.
    S20e  commit 219b9ba          sign-off      +24.6    0.0        +7.0 FF   0        0     9,895        ECO revision (4), FAIL: 5 opens
    G18c  a18475a, clean clone    global route  +13.5    0.0        +4.7 FF   0        n/a   n/r          ECO revision (5), G18 again
    X21   commit 374a408          ECO, route    +10.8 e. 0.0 e.     +9.5 e.   0        22    n/r          ECO revision (4), cut off
+   X22   75fed60, clean clone    ECO, route    n/r      n/r        n/r       0        0     n/r          release runs (1)
+   S22   75fed60, clean clone    sign-off      +30.8    0.0        +2.7 FF   0        0     9,786        release runs (1), base PASS
+   S22e  75fed60, clean clone    sign-off      +22.1    n/r        +6.7      0        n/r   9,895        release runs (1), verdict lost
    ===== ======================= ============= ======== ========== ========= ======== ===== ============ ==========================
 
 "n/a" marks a figure that the stage does not give yet and "n/r" one that the
