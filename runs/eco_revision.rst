@@ -285,11 +285,10 @@ clone's stages resume from their content stamps.
 6 Not done
 ==========
 
-- The ECO revision is not signed off: the fixed stage (run X21) did not
-  finish its route before the session ended, so no ECO database without
-  the five opens exists, and no hand-off views of a signed-off ECO
-  revision.
-- ``make signoff`` from a clean checkout has reached the global route
-  (section 5), not GDS.
+The items this section listed (no ECO database without the five opens, no
+clean-checkout run to GDS) were closed by the release run S23 (run record
+*Release runs from a clean clone*, section 2): run X23 routed clean and
+S23e is SIGNOFF PASS. Still not done:
+
 - The in-session count of 792 violations after DRT-1231 (X19) was not
   explained further; each attempt now runs in a new session.

@@ -108,3 +108,63 @@ fail did so on their bad inputs. walker-check failed as listed in
 ``signoff/pending``: the walker registers lie outside the walker corridor
 (design review DR11), for example ``u_fill_unit.in_word[0]`` at 22.9,
 36.7 um.
+
+ECO revision. Run X23 (``make signoff-eco`` rebuilding the ECO stage on
+its own, 4,136 s) read from ``build/iotlb-eco/eco.rpt``: 212 walker pins and
+205 port buffers moved, 360 cells added, 3 removed, 115 resized, 244 moved
+(0.81% added or moved of 74,601 base instances), 5 nets reconnected, 894
+nets rerouted, global overflow 0, one detailed route attempt ending with 0
+violations (7,693 at the first iteration's end in S22's X22; in X23 the
+route log reads 2,326 at 30% of the first iteration, 20 at 90% of the last
+and 0 at its end), hold +14.3 ps at TT and walker links +38.6 ps in and
++51.7 ps out against 410 ps on the stage's own extraction.
+
+Sign-off S23e: ``SIGNOFF PASS iotlb-eco: 29 passed; not applicable:
+antenna, rebuilt, levels, faults, record``. ``make check-vt-eco``: SLVT
+11.67%. With ``--record`` it left ``runs/signoff.csv`` unchanged, so the
+ECO figures that S22 recorded are S23e's within sign-off's record bar.
+
+.. table:: Sign-off figures of the release run (``build/signoff/*/report.json``)
+
+   =================================== ===================== =====================
+   figure                              iotlb-base (S23)      iotlb-eco (S23e)
+   =================================== ===================== =====================
+   verdict                             SIGNOFF PASS          SIGNOFF PASS
+   setup slack SS, TT, FF (func)       +30.8 ps (as S18)     +22.1, +130.3,
+                                                             +187.1 ps
+   hold slack SS, TT, FF               +5.7, +5.1, +2.7 ps   +13.5, +10.3, +6.7 ps
+                                       (as S18)
+   slew and capacitance                0 pins over           0 pins over (worst
+                                                             slew 280.8 ps at SS
+                                                             against 320 ps)
+   static drop VDD, VSS                1.71%, 1.92%          1.71%, 1.92%
+   power (estimate)                    137.08 mW (as S18)    137.75 mW
+   core skew, port skew at SS          n/r here              61.4 ps, 23.8 ps
+   ``eco_changed_share`` (goal 3%)     n/a                   0.88%
+   frozen: ports, logic, clock tree,   n/a                   0 changes each
+   outline, V7 to M9
+   equivalence, DRC, LVS, routing,     pass                  pass
+   parasitics
+   wire length                         647,855 um            671,254 um
+   =================================== ===================== =====================
+
+3. Against the README
+=====================
+
+The README's figures for the base revision are those of S18; S22 and S23
+rebuilt its databases byte for byte and signed them off with the same
+figures. Its ECO column was S20e's (a failing sign-off of run X20); it now
+gives S23e's, which differ from S20e's because the stage changed since
+X20 (the wires of nets whose pins changed are removed): setup +22.1 ps
+against +24.6 ps, hold at SS +13.5 ps against +16.3 ps, walker links
++38.6 and +51.7 ps against +38.0 and +50.3 ps.
+
+Still open after the release run: walker-check (the walker registers are
+not in the walker corridor) and the estimate-to-extraction correlation
+(``make rc-correlation``), both in ``signoff/pending`` with their figures.
+``make signoff`` exits 1 on walker-check, since every project check must
+pass.
+
+Hand-off: ``make handoff`` on the same build wrote the views of both
+revisions and each check passed (``HANDOFF CHECK PASSED: 13 views, 698
+ports``, twice).

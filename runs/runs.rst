@@ -73,6 +73,10 @@ and the reasons.
    X22   75fed60, clean clone    ECO, route    n/r      n/r        n/r       0        0     n/r          release runs (1)
    S22   75fed60, clean clone    sign-off      +30.8    0.0        +2.7 FF   0        0     9,786        release runs (1), base PASS
    S22e  75fed60, clean clone    sign-off      +22.1    n/r        +6.7      0        n/r   9,895        release runs (1), verdict lost
+   X23a  8f6f685, clean clone    ECO, route    n/r      n/r        n/r       0        n/r   n/r          release runs (2), killed (memory)
+   X23   8f6f685, clean clone    ECO, route    n/r      n/r        +14.3 TT  0        0     n/r          release runs (2)
+   S23   8f6f685, clean clone    sign-off      +30.8    0.0        +2.7 FF   0        0     9,786        release runs (2), base PASS
+   S23e  8f6f685, clean clone    sign-off      +22.1    0.0        +6.7 FF   0        0     9,895        release runs (2), ECO PASS
    ===== ======================= ============= ======== ========== ========= ======== ===== ============ ==========================
 
 "n/a" marks a figure that the stage does not give yet and "n/r" one that the

@@ -31,58 +31,55 @@ detailed route of its changes (E18) and a Vt-only tune of the last slew and
 hold misses (T18). `make handoff-revision VARIANT=base` wrote and checked
 every view of F18 again with the scripts of commit e5b5d33.
 
-**The ECO revision `iotlb-eco` is not signed off.** Run X20 moved the 212
+**The ECO revision `iotlb-eco` is signed off: SIGNOFF PASS in run S23e**
+(release run on a clean clone of commit 8f6f685, run record *Release runs
+from a clean clone*, section 2). Its ECO stage (run X23) moved the 212
 walker pins to the notch's vertical edge on the signed-off base database,
-added or moved 0.88% of the instances, and routed clean; its sign-off S20e
-passes 26 checks at the final budgets (setup +24.6 ps at SS, hold +16.3,
-+13.9 and +7.0 ps at SS, TT and FF, walker links +38.0 ps in and +50.3 ps
-out against 410 ps, the frozen comparison with the base, equivalence, DRC,
-drop) and fails on five open nets. Setup repair had swapped the inputs of
-three gates, and those nets kept their base wires. The stage now reroutes
-every net whose pins changed (commit 0ddad3d); its run X21 was cut off in
-the detailed route at 22 violations, with no DRT-1231 (run record *ECO
-revision on the signed-off base*).
+added or moved 0.88% of the instances and routed clean in one attempt:
+setup +22.1 ps at SS, hold +13.5, +10.3 and +6.7 ps at SS, TT and FF,
+walker links +38.6 ps in and +51.7 ps out against 410 ps, static drop
+1.71% and 1.92%, the frozen comparison with the base unchanged, 29 checks
+pass. `make handoff` wrote and checked the views of both revisions from
+that build.
 
-`make signoff` now builds and signs off both revisions and then runs the
-project's checks. From a clean clone of commit a18475a it rebuilt every
-stage up to the global route byte for byte equal to the fourth pass's
-(section 5 of that record); the rest of that run, about five hours, has
-not been made. `make signoff` also exits with 1 on one project check, as
-listed in `signoff/pending`: the walker registers are not held in the
-walker corridor (design review DR11). Estimates against the extraction
-differ by up to 45.6 ps on the worst 100 endpoints of R18 against the
-10 ps goal (`make rc-correlation`; global-route estimates 48.2 ps). The
-RTL was frozen at commit a23de9e and has changed three times since, each
-for a report (`runs/runs.rst`, section *RTL freeze*).
+The same release run rebuilt every stage from synthesis on a new machine;
+the databases up to the tune stage are byte for byte equal to the fourth
+pass's, and the base sign-off S23 is again SIGNOFF PASS with S18's
+figures. `make signoff` exits with 1 on one project check, as listed in
+`signoff/pending`: the walker registers are not held in the walker
+corridor (design review DR11). Estimates against the extraction differ by
+up to 45.6 ps on the worst 100 endpoints of R18 against the 10 ps goal
+(`make rc-correlation`; global-route estimates 48.2 ps). The RTL was frozen
+at commit a23de9e and has changed three times since, each for a report
+(`runs/runs.rst`, section *RTL freeze*).
 
 The targets are compared below with what has been measured. Each figure names
 the run that gave it; figures that rest on the typical-only SRAM views are
-estimates. S20e is a failing sign-off, so its column is not a signed-off
-result.
+estimates.
 
 | target | specification | base revision | run | ECO revision | run |
 | --- | --- | --- | --- | --- | --- |
-| core clock, setup at SS | 909 ps, slack >= 0 | +30.8 ps on the extracted layout (+166.5 ps at TT, +208.2 ps at FF) | S18 | +24.6 ps (+133.7 ps at TT, +187.0 ps at FF) | S20e |
-| hold at SS, TT and FF | slack >= 0 | +5.7, +5.1, +2.7 ps, at the walker input capture registers | S18 | +16.3, +13.9, +7.0 ps | S20e |
-| request and response budget | 364 ps (base), 455 ps (ECO) | 364 ps in the SDC, checked by sign-off's sdc check and met | S18 | 455 ps, met | S20e |
-| walker links | 410 ps | at the south-edge pins, met | S18 | at the notch pins, +38.0 ps in, +50.3 ps out (the stage's extraction); slack check passes | X20, S20e |
-| invalidation 455 ps, ring 2.0 ns | budgets | in the SDC, checked by sign-off's sdc check and met | S18 | as base | S20e |
-| registers at ports near the mean clock | sign-off's window | met (clocks check passes) | S18 | port skew 23.9 ps at SS against 45.5 ps | S20e |
-| clock tree | built from the pins | core skew 65.5 ps at SS, 38.4 ps at FF, mean insertion 410.0 ps at SS; ring skew 4.6 ps; no clock pin over the clock slew limit (`make clock-report`, sign-off's clocks check) | S18 | frozen: unchanged against the base (sign-off's frozen check) | S20e |
-| ECO change | at most 3% of instances added or moved | n/a | | 0.88% (360 added, 244 moved, 115 resized, 3 removed) | S20e |
-| throughput, ports in two banks | >= 1.99 per cycle | 2.00 | S18 (bench `test=workload`) | 2.00 | S20e |
-| throughput, ports in one bank | >= 0.99 per cycle | 1.00 | S18 (bench `test=same_bank`) | 1.00 | S20e |
-| hit latency | <= 7 cycles | goal on the bench met | S18 | met | S20e |
-| SLVT share | <= 32% of cells | 11.70% of the final netlist | S18 (`make check-vt`) | 11.67% | X20 (`make check-vt-eco`) |
+| core clock, setup at SS | 909 ps, slack >= 0 | +30.8 ps on the extracted layout (+166.5 ps at TT, +208.2 ps at FF) | S18 | +22.1 ps (+130.3 ps at TT, +187.1 ps at FF) | S23e |
+| hold at SS, TT and FF | slack >= 0 | +5.7, +5.1, +2.7 ps, at the walker input capture registers | S18 | +13.5, +10.3, +6.7 ps | S23e |
+| request and response budget | 364 ps (base), 455 ps (ECO) | 364 ps in the SDC, checked by sign-off's sdc check and met | S18 | 455 ps, met | S23e |
+| walker links | 410 ps | at the south-edge pins, met | S18 | at the notch pins, +38.6 ps in, +51.7 ps out (the stage's extraction); slack check passes | X23, S23e |
+| invalidation 455 ps, ring 2.0 ns | budgets | in the SDC, checked by sign-off's sdc check and met | S18 | as base | S23e |
+| registers at ports near the mean clock | sign-off's window | met (clocks check passes) | S18 | port skew 23.8 ps at SS against 45.5 ps | S23e |
+| clock tree | built from the pins | core skew 65.5 ps at SS, 38.4 ps at FF, mean insertion 410.0 ps at SS; ring skew 4.6 ps; no clock pin over the clock slew limit (`make clock-report`, sign-off's clocks check) | S18 | frozen: unchanged against the base (sign-off's frozen check) | S23e |
+| ECO change | at most 3% of instances added or moved | n/a | | 0.88% (360 added, 244 moved, 115 resized, 3 removed) | S23e |
+| throughput, ports in two banks | >= 1.99 per cycle | 2.00 | S18 (bench `test=workload`) | 2.00 | S23e |
+| throughput, ports in one bank | >= 0.99 per cycle | 1.00 | S18 (bench `test=same_bank`) | 1.00 | S23e |
+| hit latency | <= 7 cycles | goal on the bench met | S18 | met | S23e |
+| SLVT share | <= 32% of cells | 11.70% of the final netlist | S18 (`make check-vt`) | 11.67% | X23 (`make check-vt-eco`) |
 | utilization over the L core | 52% at floorplan | 52.34% at floorplan (outline held at 265.68 x 166.05 um), 55.4% placed | P13 (`make flow-check`) | as base | |
-| outline | box at most 44,200 um2 | 44,116 um2 | S18 | 44,116 um2, frozen | S20e |
-| static IR drop | <= 3% per rail | 1.71% VDD, 1.92% VSS at 137.08 mW (estimate, SRAMs at the specified powers) | S18 | 1.71% VDD, 1.92% VSS at 137.75 mW | S20e |
-| slew and capacitance | within the limits | no pin over a limit (four walker output buffers given a faster flavor by the tune stage) | S18 | no pin over a limit | S20e |
-| cells | about 51,000 | 49,882 synthesized, 10 range entries | S18 | as base, 360 buffers added | S20e |
-| routing layers | signals M1 to M7 | M2 to M7 routed, no violation | R18, E18 | M2 to M7, no violation; five nets open | X20, S20e |
+| outline | box at most 44,200 um2 | 44,116 um2 | S18 | 44,116 um2, frozen | S23e |
+| static IR drop | <= 3% per rail | 1.71% VDD, 1.92% VSS at 137.08 mW (estimate, SRAMs at the specified powers) | S18 | 1.71% VDD, 1.92% VSS at 137.75 mW | S23e |
+| slew and capacitance | within the limits | no pin over a limit (four walker output buffers given a faster flavor by the tune stage) | S18 | no pin over a limit | S23e |
+| cells | about 51,000 | 49,882 synthesized, 10 range entries | S18 | as base, 360 buffers added | S23e |
+| routing layers | signals M1 to M7 | M2 to M7 routed, no violation | R18, E18 | M2 to M7, no violation | X23, S23e |
 | scan | 16 chains, at most 600 flops | 15 of 599 or 600 core, 1 of 77 ring; all shift in simulation | P13, CI | as base | |
-| DRC and LVS | no class of error beyond a stock block's | pass | S18 | DRC passes; LVS fails on five opens | S20e |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS for `iotlb-base` | S18 | SIGNOFF FAIL (routing, LVS, parasitics: five opens) | S20e |
+| DRC and LVS | no class of error beyond a stock block's | pass | S18 | pass | S23e |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS for `iotlb-base` | S18, S23 | SIGNOFF PASS for `iotlb-eco` | S23e |
 
 ## Use
 
@@ -98,7 +95,8 @@ Vt check's failing cases (`make own-checks-fail`), `signoff run --early` on
 the stitched database, a shift through every scan chain of the stitched
 netlist (`make scan-sim`), and a comparison of the committed bump feed
 points with the grid (`make power-sources-check`). In runs from a clean
-clone with an empty HOME on 8 cores it took 853 s (commit e5b5d33, beside
+clone with an empty HOME on 8 cores it took 685 s (commit c82ba05, beside
+the ECO sign-off S23e), 853 s (commit e5b5d33, beside
 the ECO sign-off S20e), 672 s (commit 36c36b8, beside
 the ECO stage's detailed route), 908 s (commit 3649580) and 1,421 s
 (commit f6d7fca), each beside a flow stage, and 1,168 s alone (commit
@@ -110,7 +108,9 @@ threads the detailed route took 6,625 s (R18) and the repair after routing
 about 20 minutes on 6 threads (S18), so a whole pass takes about five
 hours. The ECO stage took 5,596 s on 14 threads (X20, of which about 32
 minutes went to a route attempt that stopped on DRT-1231) and its sign-off
-about 15 minutes (S20e). None of that is part of CI.
+about 15 minutes (S20e). In the release run S23 on a new machine the whole
+chain from synthesis to the tune took 9,276 s and the ECO stage 4,136 s
+(run record *Release runs from a clean clone*). None of that is part of CI.
 
 Other targets:
 
