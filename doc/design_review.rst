@@ -14,7 +14,7 @@ through it against the statement of work. Every case below held against the
 specification as it then stood, and the specification was fixed. Rows DR1
 to DR11 come from the first review and rows R2-1 to R2-6 from the second.
 Rows M1 to M4 are the cases that the protocol models found (document
-*Protocol and pipeline models*, section 5), and rows PD1 and PD2 record where
+*Protocol and pipeline models*, section 5), and rows PD1 to PD3 record where
 the block departs from the plan. Sections named in the decision column are
 those of the document *I/O TLB specification*.
 
@@ -144,17 +144,20 @@ against it says so.
        buffers only (7.3, 10). From the placer's own positions the ECO
        repair leaves ``miss_valid`` 74.6 ps short; held, every walker link
        meets 410 ps with 349 cells added (placement estimates).
-     - Run record *Walker pin trial W10*, sections 4 to 7. Written into
+     - Run record *Walker pin trial W10*, sections 4 to 8. Written into
        global placement (run P12), the hold cost the placed design 85 to
        165 ps on the miss queue's own paths (-212.2 ps with 210 registers
        held, -131.2 ps with 185, -46.8 ps with none), so the base is placed
-       without it. ``make walker-check`` fails. From the placer's positions
-       the ECO run X20 meets the walker links at the notch pins on its
-       extraction (+38.0 ps in, +50.3 ps out at SS), and sign-off S20e
-       passes slack, port skew (23.9 ps at SS) and the frozen comparison
-       with 0.88% of the instances added or moved, but fails on five open
-       nets (*Run record: ECO revision on the signed-off base*, section
-       4). Open.
+       without it, and ``make walker-check`` fails. The queue cannot follow
+       its walker registers into the corridor: the registers of the miss
+       queue and fill unit alone need 1.79 times the corridor's area at the
+       placer's density (run P24, ``make register-area``; row PD3). From
+       the placer's positions the ECO run X23 meets the walker links at the
+       notch pins (+38.6 ps in, +51.7 ps out at SS on its extraction), and
+       sign-off S23e passes slack, port skew (23.8 ps at SS) and the frozen
+       comparison with 0.88% of the instances added or moved (*Run record:
+       Release runs from a clean clone*, section 2). The walker registers
+       in the corridor stay open.
    * - R2-1
      - Both ports stream hits to bank 0, so every cycle has a request that
        has already waited. A write that has waited two cycles never gets the
@@ -269,6 +272,21 @@ against it says so.
        scan chain capacity (7.1).
      - *Run record: range entry count sizing*, *Run record: trial
        placements P1 to P5*
+   * - PD3
+     - The plan puts the miss queue and the walker registers in the 25 um
+       corridor near the inner corner. The registers of the miss queue
+       (3,124) and fill unit (422) alone take 1,292.5 um2, 2,154.2 um2 at
+       the global placer's density of 0.60, against the corridor's
+       1,201.1 um2 (x 149.9 to 175.0 um, y 75.6 to 123.6 um).
+     - medium
+     - The queue and the walker registers are placed where the placer puts
+       them; the queue's registers lie across the south half of the west
+       leg (their median at x 52 um, y 22 um in P24). The ECO meets
+       the walker links at the notch pins from there and moves no register
+       (10).
+     - Run P24 (``make register-area`` on the global placement of commit
+       76626b1), *Run record: walker pin trial W10*, section 8; the ECO
+       sign-off S23e
 
 2 Surviving mutant
 ==================

@@ -252,3 +252,43 @@ placed without the hold, the walker registers stay where the placer puts
 them, and ``make walker-check`` keeps failing. The ECO revision's walker
 links remain open under this placement (section 5: ``miss_valid`` about
 75 ps short on a fresh placement).
+
+8 Area of the units against the corridor, run P24
+=================================================
+
+The plan puts the miss queue and the walker registers in the corridor, and
+section 7 showed that holding the walker side of the queue there costs the
+queue's own paths. Run P24 measured whether the whole queue could stand
+there: ``make register-area`` (``scripts/register_area.tcl``) on the global
+placement of commit 76626b1, built from an empty folder. The netlist is
+flat, so only registers keep their unit's name, and their area is a lower
+bound of each unit's area.
+
+.. code-block:: text
+
+   unit             registers   area (um2)
+   g_bank\[0\]            713        259.9
+   g_bank\[1\]            714        260.3
+   u_fill_unit            422        153.8
+   u_miss_queue          3124       1138.7
+   u_range_tlb           1759        641.2
+   u_req_front            494        180.1
+   u_rsp_path            1758        640.8
+   corridor x 149.9..175.0 um, y 75.6..123.6 um: 1201.1 um2
+   miss queue and fill unit registers: 1292.5 um2, 2154.2 um2 at density 0.60, 1.79 times the corridor
+
+(The configuration and reset units, 90 registers, are left out of the
+excerpt.) The registers of the miss queue and the fill unit alone need 1.79
+times the corridor at the placer's density, before any of their logic, so
+the queue cannot stand in the corridor at its built size. In P24 the
+placer put the queue's registers across the south half of the west leg
+(10th to 90th percentile x 12 to 113 um, y 10 to 65 um; median x 52 um,
+y 22 um).
+
+The ECO run X23 later met the walker links at the notch pins from the
+placer's positions (+38.6 ps in, +51.7 ps out at SS) with 0.88% of the
+instances added or moved, and sign-off S23e passed (*Run record: Release
+runs from a clean clone*, section 2). The decision of section 5, that the
+budgets need the registers held, is superseded by that run; the walker
+registers stay outside the corridor and ``make walker-check`` fails, as
+listed in the pending list.
