@@ -18,7 +18,14 @@ walker bus on the south edge.
 
 ## Status
 
-**The base revision `iotlb-base` is signed off: SIGNOFF PASS in run S18**
+**The block is not signed off yet.** The `signoff` command gives SIGNOFF
+PASS for both revisions, but one of the project's own checks that
+`make signoff` runs fails: the walker registers do not stand in the walker
+corridor that the plan gives them (`make walker-check`, design review DR11
+and PD3). That miss and the estimate-to-extraction correlation stand in
+`signoff/pending` with their figures and causes, each after three attempts.
+
+**The base revision `iotlb-base`: SIGNOFF PASS in run S18**
 (fourth full pass, `make signoff` on the build of commit ef94edd, figures
 in `runs/signoff.csv`): setup +30.8 ps at SS, hold +5.7, +5.1 and +2.7 ps
 at SS, TT and FF, no pin over a slew or capacitance limit, static drop
@@ -31,10 +38,10 @@ detailed route of its changes (E18) and a Vt-only tune of the last slew and
 hold misses (T18). `make handoff-revision VARIANT=base` wrote and checked
 every view of F18 again with the scripts of commit e5b5d33.
 
-**The ECO revision `iotlb-eco` is signed off: SIGNOFF PASS in run S23e**
+**The ECO revision `iotlb-eco`: SIGNOFF PASS in run S23e**
 (release run on a clean clone of commit 8f6f685, run record *Release runs
 from a clean clone*, section 2). Its ECO stage (run X23) moved the 212
-walker pins to the notch's vertical edge on the signed-off base database,
+walker pins to the notch's vertical edge on the base database of S18,
 added or moved 0.88% of the instances and routed clean in one attempt:
 setup +22.1 ps at SS, hold +13.5, +10.3 and +6.7 ps at SS, TT and FF,
 walker links +38.6 ps in and +51.7 ps out against 410 ps, static drop
@@ -80,6 +87,7 @@ estimates.
 | scan | 16 chains, at most 600 flops | 15 of 599 or 600 core, 1 of 77 ring; all shift in simulation | P13, CI | as base | |
 | DRC and LVS | no class of error beyond a stock block's | pass | S18 | pass | S23e |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS for `iotlb-base` | S18, S23 | SIGNOFF PASS for `iotlb-eco` | S23e |
+| project checks of `make signoff` | all pass | all pass but `make walker-check` (185 walker registers outside the corridor) | S23 | as base (the check reads the base placement) | S23 |
 
 ## Use
 
