@@ -713,9 +713,12 @@ The walker corridor runs from x 149.94 to 174.96 um and from the notch's
 lower edge to the north edge of the core, about 1,660 um2 in the P5 outline.
 The miss queue and the walker registers are meant to sit at its south end,
 around the inner corner of the L, in both revisions. The placer is not held
-to that. In the placement of run P9 all 185 of them lie outside the
-corridor, next to the south pins and the fill unit (``make walker-check``),
-so this part of the floorplan is not met yet. Outside
+to that. In the placement of run P13, the base of both revisions, all 185
+walker registers lie outside the corridor (``make walker-check``), so this
+part of the floorplan is not met. The registers of the miss queue and the
+fill unit alone take 1,292.5 um2, 1.79 times the south end of the corridor
+(x 149.9 to 175.0 um, y 75.6 to 123.6 um) at the placer's density of 0.60
+(run P24), so the queue cannot stand there at its built size. Outside
 the two bank blocks the L core has about 21,540 um2 for the 7,191 um2 of
 cells of P5.
 
@@ -756,8 +759,7 @@ revision they are spread evenly from x = 0.4 X to X - 2.16 um on the south
 edge, where X = 2W/3 is the x of the notch's vertical edge, one every
 0.49 um in the P5 outline. In the ECO revision they are to be spread evenly
 down the notch's vertical edge, from 2.16 um below the north edge to 2.16 um
-above the notch's lower edge, one every 0.29 um. The ECO placement has not
-been built. The document *I/O TLB
+above the notch's lower edge, one every 0.29 um. The ECO stage places them so (run X23). The document *I/O TLB
 integration notes*, section 6, gives the order and the positions.
 
 7.5 Distances and wire delay
@@ -830,8 +832,9 @@ floorplan run is the stricter of the two for the same currents.
 Each 256x64 macro is taken at 3.5 mW and each 32x46 macro at 1 mW, 58 mW in
 all. These powers are estimates, since the macro views are typical only. A
 bank draws 28 mW in 82.9 x 88 um, about 3.8 W/mm2 and 44 mA at 0.63 V. The
-cells' power comes from the power analysis of the sustained workload, which
-has not been run.
+cells' power was to come from a power analysis of the sustained workload,
+which has not been run. Sign-off's power check, with its default activity
+and these macro powers, reads 137.08 mW for the block (run S18).
 
 The grid is sized by an IR run on the floorplan with these macro powers,
 before placement. When that run reads more than 2.5% (15.8 mV), the rows of a
@@ -954,12 +957,14 @@ The revised netlist must be proved equivalent to the RTL.
 
 The revision must meet the 455 ps request and response budgets, and it moves
 the walker pins from the south edge of the west leg to the notch's vertical
-edge, in the same order. The walker registers stay in the corridor and the
-request and response registers stand at their pins in both revisions. The ECO therefore
-needs only new pin shapes, about 212 moved or added port buffers (0.4% of the
-instances, estimate) and resized cells, and no register moves under the
-frozen clock tree. The ECO revision has not been built at this revision. Its sign-off uses the same limits, a frozen table, and
-named entries that tighten the ``req`` and ``rsp`` port budgets to 50%.
+edge, in the same order. The walker registers stay where the base placement
+puts them and the request and response registers stand at their pins in
+both revisions. The ECO therefore needs only new pin shapes, moved or added
+port buffers and resized cells, and no register moves under the frozen
+clock tree. Its sign-off uses the same limits, a frozen table, and named
+entries that tighten the ``req`` and ``rsp`` port budgets to 50%. Run X23
+added or moved 0.88% of the instances (360 added, 244 moved) and its
+sign-off S23e passed.
 
 11 Microarchitecture
 ====================
