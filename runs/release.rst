@@ -6,8 +6,8 @@
 Release runs from a clean clone
 =====================================
 
-Two runs built both revisions from a clean clone of the repository into an
-empty build folder, with the commands of ``make signoff``. Neither reused a
+Three runs built both revisions from a clean clone of the repository into
+an empty build folder, with the commands of ``make signoff``. Neither reused a
 database of an earlier run.
 
 1. Run S22: clean clone of commit 75fed60
@@ -148,18 +148,96 @@ ECO figures that S22 recorded are S23e's within sign-off's record bar.
    wire length                         647,855 um            671,254 um
    =================================== ===================== =====================
 
-3. Against the README
+3. Run S24: release bars, clean clone of commit 76626b1
+=======================================================
+
+The machine had been replaced again, so run S24 built both revisions from
+synthesis into an empty build folder on a clean clone of commit 76626b1,
+with ``make signoff-views eco`` and then ``make signoff
+SIGNOFF_ARGS=--release``, which applies sign-off's release bars: every
+check runs and an open item fails. Nothing else ran beside the stages
+except, during the placement stages, the CI replica and the placement of
+run P24 in another build folder.
+
+.. table:: Stages of S24 (``build/flow/runtimes.txt``)
+
+   ================ ========== =================================================
+   stage            time (s)   result
+   ================ ========== =================================================
+   synth            112
+   scan             7
+   floorplan        6
+   power_grid       300
+   global_place     46
+   scan_stitch      31
+   detail_place     94
+   clock_tree       569
+   global_route     833
+   route            4,367      route.odb equal byte for byte to S23's
+                               (abfe13fd...)
+   route_repair     2,911      equal to S23's (4a6bcc2f...)
+   route_tune       94         equal to S23's (28127f0d...)
+   finish           132
+   eco (run X24)    4,144      routed clean in one attempt
+   ================ ========== =================================================
+
+Run X24's report (``build/iotlb-eco/eco.rpt``) gives the figures of X23:
+212 walker pins and 205 port buffers moved, 360 cells added, 3 removed,
+115 resized, 244 moved, 0 global overflow, one detailed route attempt with
+0 violations, hold +14.3 ps at TT, walker links +38.6 ps in and +51.7 ps
+out.
+
+A first call with ``SIGNOFF_ARGS="--release --record"`` stopped at once on
+both revisions (``SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own``), and its make went on to the
+project checks. ``make signoff SIGNOFF_ARGS=--release`` was then run as
+is:
+
+.. code-block:: text
+
+   SIGNOFF PASS iotlb-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS iotlb-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+With the release bars, sign-off also compares every figure with
+``runs/signoff.csv``: the record check passed 37 of 37 items for the base
+and 38 of 38 for the ECO revision, so the figures of S24 are those
+recorded from S18 and S22. The mutants check passed with its listed
+survivor, control mutant 101.
+
+.. table:: Sign-off figures of S24 (``build/signoff/*/report.json``)
+
+   =================================== ===================== =====================
+   figure                              iotlb-base (S24)      iotlb-eco (S24e)
+   =================================== ===================== =====================
+   verdict with ``--release``          SIGNOFF PASS          SIGNOFF PASS
+   setup slack SS, TT, FF (func)       +30.8, +166.5,        +22.1, +130.3,
+                                       +208.2 ps             +187.1 ps
+   hold slack SS, TT, FF               +5.7, +5.1, +2.7 ps   +13.5, +10.3, +6.7 ps
+   static drop (worse rail)            1.92%                 1.92%
+   power (estimate)                    137.08 mW             137.75 mW
+   core skew, port skew at SS          61.3 ps, 23.3 ps      61.4 ps, 23.8 ps
+   cells added, moved                  n/a                   360, 244 (0.88%)
+   =================================== ===================== =====================
+
+The project checks ran twice, once after the first call and once in
+``make signoff``. Each time flow-check, ci-flow, flow-check-fails,
+check-vt (SLVT 11.70%), own-checks-fail, clock-report, clock-report-fails
+and check-vt-eco (SLVT 11.67%) passed, and walker-check failed as listed
+in ``signoff/pending`` (185 of 185 walker registers outside the corridor),
+so the recipe of ``make signoff`` exits with 1 and make with 2.
+
+4. Against the README
 =====================
 
-The README's figures for the base revision are those of S18; S22 and S23
-rebuilt its databases byte for byte and signed them off with the same
-figures. Its ECO column was S20e's (a failing sign-off of run X20); it now
+The README's figures for the base revision are those of S18; S22, S23 and
+S24 rebuilt its databases byte for byte and signed them off with the same
+figures, S24 with the release bars. Its ECO column was S20e's (a failing sign-off of run X20); it now
 gives S23e's, which differ from S20e's because the stage changed since
 X20 (the wires of nets whose pins changed are removed): setup +22.1 ps
 against +24.6 ps, hold at SS +13.5 ps against +16.3 ps, walker links
 +38.6 and +51.7 ps against +38.0 and +50.3 ps.
 
-Still open after the release run: walker-check (the walker registers are
+Still open after the release runs: walker-check (the walker registers are
 not in the walker corridor) and the estimate-to-extraction correlation
 (``make rc-correlation``), both in ``signoff/pending`` with their figures.
 ``make signoff`` exits 1 on walker-check, since every project check must

@@ -52,7 +52,13 @@ that build.
 The same release run rebuilt every stage from synthesis on a new machine;
 the databases up to the tune stage are byte for byte equal to the fourth
 pass's, and the base sign-off S23 is again SIGNOFF PASS with S18's
-figures. `make signoff` exits with 1 on one project check, as listed in
+figures. Run S24, on another new machine from a clean clone of commit
+76626b1, rebuilt both revisions again, equal byte for byte to the tune
+stage, and ran `make signoff SIGNOFF_ARGS=--release`. With sign-off's
+release bars, which run every check, fail on any open item and compare
+every figure with `runs/signoff.csv`, it gave SIGNOFF PASS for `iotlb-base`
+(29 checks) and `iotlb-eco` (30 checks) with the recorded figures (run
+record *Release runs from a clean clone*, section 3). `make signoff` fails on one project check, as listed in
 `signoff/pending`: the walker registers are not held in the walker
 corridor (design review DR11). Estimates against the extraction differ by
 up to 45.6 ps on the worst 100 endpoints of R18 against the 10 ps goal
@@ -86,8 +92,8 @@ estimates.
 | routing layers | signals M1 to M7 | M2 to M7 routed, no violation | R18, E18 | M2 to M7, no violation | X23, S23e |
 | scan | 16 chains, at most 600 flops | 15 of 599 or 600 core, 1 of 77 ring; all shift in simulation | P13, CI | as base | |
 | DRC and LVS | no class of error beyond a stock block's | pass | S18 | pass | S23e |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS for `iotlb-base` | S18, S23 | SIGNOFF PASS for `iotlb-eco` | S23e |
-| project checks of `make signoff` | all pass | all pass but `make walker-check` (185 walker registers outside the corridor) | S23 | as base (the check reads the base placement) | S23 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS for `iotlb-base`, also with the release bars | S18, S23, S24 | SIGNOFF PASS for `iotlb-eco`, also with the release bars | S23e, S24e |
+| project checks of `make signoff` | all pass | all pass but `make walker-check` (185 walker registers outside the corridor) | S23, S24 | as base (the check reads the base placement) | S23, S24 |
 
 ## Use
 
