@@ -243,6 +243,6 @@ not in the walker corridor) and the estimate-to-extraction correlation
 ``make signoff`` exits 1 on walker-check, since every project check must
 pass.
 
-Hand-off: ``make handoff`` on the same build wrote the views of both
-revisions and each check passed (``HANDOFF CHECK PASSED: 13 views, 698
-ports``, twice).
+Hand-off: ``make handoff`` on the build of S23, and again on that of S24,
+wrote the views of both revisions, and each check passed (``HANDOFF CHECK
+PASSED: 13 views, 698 ports``, twice in each run).
