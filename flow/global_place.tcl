@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/settings.tcl
 
 load_checkpoint power_grid
 read_constraints $::env(FLOW_SDC)
@@ -16,6 +17,44 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 set density 0.60
 global_placement -timing_driven -routability_driven -density $density -skip_io
+
+# ----------------------------------------------------------------------------
+# Walker registers into the corridor
+# ----------------------------------------------------------------------------
+
+# The registers at the miss and fill pins stand in the walker corridor
+# (Architecture, section 7), so that the ECO revision moves pins and port
+# buffers only. They are moved there once the placer has placed everything
+# else, in the order that the placer gave them, over the corridor's south
+# 20 um (3 um kept free along the notch edge for the ECO's port buffers),
+# and left to legalisation and repair. Holding them through global placement
+# pulled the miss queue apart (run P12); moved afterwards they cost nothing
+# at detailed placement (run P25).
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+lassign [walker_corridor $floorplan(core_margin)] west low east high
+set box_w   [expr {$west + round(0.5 * $dbu)}]
+set box_e   [expr {$east - round(3.0 * $dbu)}]
+set box_s   [expr {$low + round(2.0 * $dbu)}]
+set box_n   [expr {$low + round(22.0 * $dbu)}]
+set walkers [walker_registers]
+set count   [llength $walkers]
+foreach axis {0 1} {
+    set order [lsort -integer -index 1 [lmap inst $walkers {list $inst [lindex [$inst getLocation] $axis]}]]
+    set rank 0
+    foreach entry $order {
+        dict set place [lindex $entry 0] $axis $rank
+        incr rank
+    }
+}
+foreach inst $walkers {
+    set x [expr {round($box_w + ([dict get $place $inst 0] + 0.5) / $count * ($box_e - $box_w))}]
+    set y [expr {round($box_s + ([dict get $place $inst 1] + 0.5) / $count * ($box_n - $box_s))}]
+    $inst setLocation $x $y
+}
+puts [format "walker registers: %d moved into x %.1f..%.1f um, y %.1f..%.1f um" $count \
+    [expr {double($box_w) / $dbu}] [expr {double($box_e) / $dbu}] \
+    [expr {double($box_s) / $dbu}] [expr {double($box_n) / $dbu}]]
 
 # Every data port gets a buffer of its own beside its pin, so the block's
 # input loads and output drives do not depend on the logic behind them (run
