@@ -18,7 +18,7 @@ OPENROAD := openroad -no_init -threads $(FLOW_THREADS) -exit
 COMMON   := flow/common.tcl flow/settings.tcl
 
 .PHONY: flow-synth flow-scan flow-floorplan flow-grid flow-global-place flow-stitch \
-        place flow-check flow-check-fails ci-flow walker-check register-area power-sources power-sources-check flow-clean FORCE
+        place flow-check flow-check-fails ci-flow walker-check walker-picture register-area power-sources power-sources-check flow-clean FORCE
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -131,6 +131,11 @@ ci-flow: $(FLOW_OUT)/scan_stitch.odb
 # Walker registers in the corridor, on the placed database
 walker-check: $(FLOW_OUT)/place.odb
 	FLOW_DB=$(FLOW_OUT)/place.odb $(OPENROAD) scripts/check_walker.tcl
+
+# Picture of the walker registers and the corridor on the placed database
+walker-picture: $(FLOW_OUT)/place.odb
+	FLOW_DB=$< BOXES=$(FLOW_OUT)/walker.boxes $(OPENROAD) scripts/walker_picture.tcl
+	scripts/walker_picture.py $(FLOW_OUT)/walker.boxes $(FLOW_OUT)/walker.png
 
 # Register count and area of each unit against the walker corridor's area
 register-area: $(FLOW_OUT)/global_place.odb

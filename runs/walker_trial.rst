@@ -292,3 +292,75 @@ runs from a clean clone*, section 2). The decision of section 5, that the
 budgets need the registers held, is superseded by that run; the walker
 registers stay outside the corridor and ``make walker-check`` fails, as
 listed in the pending list.
+
+9 Moved after global placement, run P25
+=======================================
+
+Section 7 held the registers through global placement, and the placer then
+pulled the miss queue's walk states and slots toward them. Run P25 leaves
+global placement as it was and moves only the 185 registers that ``make
+walker-check`` finds once the placer is done, before the port buffers and
+the repair of the stage: each register keeps its rank in x and in y among
+the 185, and the ranks are spread over a box in the corridor's south part.
+Legalisation, repair and the rest of the flow then run unchanged, so the
+queue's logic stays where the placer put it and only the wires into and
+out of the 185 registers grow.
+
+The trial ran the stages global placement, scan stitching and detailed
+placement in a scratch folder from the power grid database of release run
+S24 (commit 76626b1), with 7 threads, the calibrated wire values and ideal
+clocks. Each row changes the box only.
+
+.. table:: Box of the moved registers, run P25, SS setup at detailed placement (ps)
+
+   ====================================== ============== ========== ===================================
+   box in the corridor                    outside after  placed     note
+                                          legalisation   WNS
+   ====================================== ============== ========== ===================================
+   none (S24's placement)                 185            -11.3      reference
+   y 76.1..85.6, 1 um from the notch      7              -10.5      pushed below the corridor's
+                                                                    south edge
+   the same, held FIRM through a second   7              -10.5      the incremental global placer
+   (incremental) global placement                                   moved nothing; result equal
+   y 77.6..87.6, 1 um from the notch      4              -10.5      scan flops crossed the east edge
+   y 77.6..97.6, 1 um from the notch      3              -5.1       the same
+   y 77.6..97.6, 3 um from the notch      0              -9.3       committed (d74dd33)
+   ====================================== ============== ========== ===================================
+
+The committed version, rebuilt by ``make`` in the project's build folder
+with 8 threads, gave the same figures (placed WNS and TNS -9.3 ps, 57,172
+cells, 9,074 registers) and ``make walker-check`` passed:
+
+.. code-block:: text
+
+   walker registers: 185 moved into x 150.4..172.0 um, y 77.6..97.6 um
+   checked /work/main/build/flow/place.odb: 185 walker registers, 0 outside x 149.9..175.0 um, y 75.6..123.6 um
+   WALKER CHECK PASSED
+
+The walker links at the base pins, and the paths into and out of the 185
+registers, on the same placed databases (ideal clocks, SS setup, the
+base's constraints):
+
+.. table:: Walker links at detailed placement, SS setup (ps)
+
+   ===================================== ================= ===============
+   worst slack                           S24 placement     P25 placement
+   ===================================== ================= ===============
+   from the walker input ports           +124.7            +125.2
+   to the walker output ports            +56.4             +14.2
+   into the 185 registers                +93.7             +23.7
+   out of the 185 registers              +148.4            +14.2
+   whole design                          -11.3             -9.3
+   ===================================== ================= ===============
+
+The move costs the register to pin outputs 42 ps, which still meet the
+base budget, and the paths into the registers 70 ps, which still have
+23.7 ps at placement. Pictures: ``runs/walker_s24.png`` (placement of S24)
+and ``runs/walker_p25.png`` (placement of P25), both written by ``make
+walker-picture`` (``scripts/walker_picture.tcl`` and
+``scripts/walker_picture.py``): walker registers in red, other registers in
+grey, macros in green, the corridor as a yellow frame.
+
+This is the fourth attempt, and the first that keeps the queue's own
+placement. Section 10 gives its run through the clock tree, routing, the
+ECO and sign-off.
