@@ -711,14 +711,17 @@ at x = W/6, the port 0 copy at 0.3 H and the port 1 copy at 0.7 H.
 
 The walker corridor runs from x 149.94 to 174.96 um and from the notch's
 lower edge to the north edge of the core, about 1,660 um2 in the P5 outline.
-The miss queue and the walker registers are meant to sit at its south end,
-around the inner corner of the L, in both revisions. The placer is not held
-to that. In the placement of run P13, the base of both revisions, all 185
-walker registers lie outside the corridor (``make walker-check``), so this
-part of the floorplan is not met. The registers of the miss queue and the
-fill unit alone take 1,292.5 um2, 1.79 times the south end of the corridor
-(x 149.9 to 175.0 um, y 75.6 to 123.6 um) at the placer's density of 0.60
-(run P24), so the queue cannot stand there at its built size. Outside
+The walker registers sit at its south end, near the inner corner of the L,
+in both revisions. The global placement stage places the design freely and
+then moves the 185 walker registers into the corridor's south 20 um (x 150.4
+to 172.0 um, y 77.6 to 97.6 um), each keeping its rank in x and y, before
+legalisation and repair. In the placement of run P25 all 185 lie in the
+corridor (``make walker-check``) and the placed design's setup is -9.3 ps
+against -11.3 ps without the move. The miss queue itself is not in the
+corridor: its registers and those of the fill unit alone take 1,292.5 um2,
+1.79 times the south end of the corridor (x 149.9 to 175.0 um, y 75.6 to
+123.6 um) at the placer's density of 0.60 (run P24), so it stays where the
+placer puts it, across the south half of the west leg. Outside
 the two bank blocks the L core has about 21,540 um2 for the 7,191 um2 of
 cells of P5.
 
@@ -957,9 +960,9 @@ The revised netlist must be proved equivalent to the RTL.
 
 The revision must meet the 455 ps request and response budgets, and it moves
 the walker pins from the south edge of the west leg to the notch's vertical
-edge, in the same order. The walker registers stay where the base placement
-puts them and the request and response registers stand at their pins in
-both revisions. The ECO therefore needs only new pin shapes, moved or added
+edge, in the same order. The walker registers stand in the corridor
+(section 7.3) and the request and response registers at their pins in both
+revisions. The ECO therefore needs only new pin shapes, moved or added
 port buffers and resized cells, and no register moves under the frozen
 clock tree. Its sign-off uses the same limits, a frozen table, and named
 entries that tighten the ``req`` and ``rsp`` port budgets to 50%. Run X23
