@@ -80,8 +80,8 @@ and the reasons.
    P24   76626b1, empty folder   global place  -197.4   -7,101.4   n/r       n/a      n/a   n/r          walker pin trial (8), areas
    X24   76626b1, clean clone    ECO, route    n/r      n/r        +14.3 TT  0        0     n/r          release runs (3)
    S24   76626b1, clean clone    sign-off      +30.8    0.0        +2.7 FF   0        0     9,786        release runs (3), base PASS, release bars
-   P25   d74dd33                 placement     -9.3     -9.3       +19.3     n/a      n/a   n/r          walker pin trial (9), registers in the corridor
    S24e  76626b1, clean clone    sign-off      +22.1    0.0        +6.7 FF   0        0     9,895        release runs (3), ECO PASS, release bars
+   P25   d74dd33                 placement     -9.3     -9.3       +19.3     n/a      n/a   n/r          walker pin trial (9), registers in the corridor
    ===== ======================= ============= ======== ========== ========= ======== ===== ============ ==========================
 
 "n/a" marks a figure that the stage does not give yet and "n/r" one that the
