@@ -202,6 +202,48 @@ read_spef -corner ff $out/route.spef
 # 10 ps of slack.
 set start [clock seconds]
 repair_design -slew_margin 10 -cap_margin 10
+
+# Repair does not split a routed wire, so a load far from its driver keeps
+# its slew. Run S25 read 357.5 ps against 320 ps at the scan enable pin of
+# the fill unit's input clock gate, 90 um from its leaf buffer once the walker
+# registers stood in the corridor, and repair left it. Each load still over
+# the limit at SS, more than 20 um from its driver, gets a buffer of its own
+# halfway along.
+tee -variable slews -quiet {report_check_types -max_slew -violators -scenes ss}
+set split_report [open $out/route_repair_slew_split.rpt w]
+set index 0
+foreach line [split $slews "\n"] {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)\s*$} $line -> name limit slew slack]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [get_property $pin direction] ne "input"} {
+        puts $split_report [format "%-52s %6.1f ps  not a cell input, left" $name $slew]
+        continue
+    }
+    set load [sta::sta_to_db_pin $pin]
+    set driver ""
+    foreach iterm [[$load getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        error "$name: its net has no driving cell pin"
+    }
+    lassign [$load getAvgXY] found load_x load_y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {double(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / $dbu}]
+    if {$distance <= 20.0} {
+        puts $split_report [format "%-52s %6.1f ps  %5.1f um from its driver, left" $name $slew $distance]
+        continue
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin \
+        -location [list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]] \
+        -buffer_name slew_split_$index
+    incr index
+    puts $split_report [format "%-52s %6.1f ps  %5.1f um from its driver, buffer halfway" $name $slew $distance]
+}
+close $split_report
+puts [exec cat $out/route_repair_slew_split.rpt]
 repair_timing -setup -setup_margin 10 -max_passes 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -setup_margin 10
 dict set counts repair_s [expr {[clock seconds] - $start}]
