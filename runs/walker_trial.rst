@@ -364,3 +364,62 @@ grey, macros in green, the corridor as a yellow frame.
 This is the fourth attempt, and the first that keeps the queue's own
 placement. Section 10 gives its run through the clock tree, routing, the
 ECO and sign-off.
+
+10 The corridor placement through sign-off, runs G25 to S25
+===========================================================
+
+The committed placement (d74dd33) was taken through the rest of the base
+chain in the project's build folder with ``make eco``, which builds the
+base up to the tune stage; the stages before global placement were those of
+commit 76626b1, equal in content. Thread counts were the flow's own (8, and
+14 for routing).
+
+.. table:: Base chain with the walker registers in the corridor, against release run S24 (SS setup, FF hold, ps)
+
+   ============================= ===================== ======================= ==============================
+   stage                         S24 (76626b1)         corridor (d74dd33)      note
+   ============================= ===================== ======================= ==============================
+   detailed placement            -11.3                 -9.3                    ideal clocks
+   clock tree, after repair      -13.5, hold +7.4      -10.8, hold +4.9        core skew 62.4 ps at SS
+   global route, before repair   -23.9 (TNS -994.8)    -40.1 (TNS -2,641.1)    wire 745.8 mm against 813.0 mm
+   global route, after repair    +13.5, hold +4.7      +14.0, hold +3.4        no overflow
+   detailed route                +30.6, hold -0.8      +34.5, hold -5.7        0 violations; 4,367 s
+                                                                               against 5,025 s
+   repair after routing          +30.6, hold +4.3      +33.5, hold +8.1        150 cells added; one slew
+                                                                               violator left
+   ============================= ===================== ======================= ==============================
+
+The registers' wires make the design longer: placement's half-perimeter
+wire length grew from 529.0 to 562.7 mm (6.4%), 7.9 mm of it on the
+walker registers' own nets and most of the rest on the buffers that repair
+put on them. Global routing grew 9.7% and detailed routing took 11% longer,
+with 17% more violations after the first two passes (6,552 against 5,090),
+all cleared.
+
+Sign-off S25a (``make finish`` and ``make signoff-base``) on that database
+failed one check, electrical, on one pin, and passed 27:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 370 s
+           fail slew/func/SS: 1 pins over; worst u_fill_unit.u_in_gate.u_icg/SE 0.3575 ns (at most 0.32)
+   SIGNOFF FAIL iotlb-base (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clock gate of the fill unit's input registers follows its registers
+into the corridor, while its scan enable pin stays on a leaf of the scan
+enable tree, built at scan stitching, whose other twelve loads lie 90 um
+away at x 73 um. The wire of that net is 36.9 fF on a ``BUFx12f``, and the
+placement estimate that scan stitching repaired against read it under the
+limit. Repair after routing left it, because ``repair_design`` does not
+split a routed net; lifting the case analysis of ``scan_en`` and
+``test_mode`` around it, tried first, changed nothing (the same 33
+buffers in 23 nets). The stage now gives each load that is still over the
+limit at SS and more than 20 um from its driver a buffer of its own halfway
+along (commit cb1ec75). On the rerun it put one buffer on that pin
+(124.5 um from its driver), and the repair left no slew violator at SS.
+
+Every other figure of S25a met its limit: setup +33.5, +153.2 and
++201.7 ps at SS, TT and FF; hold +8.6, +13.7 and +9.3 ps; core skew
+52.6 ps; port skew 30.1 ps at SS against 45.5 ps; the walker outputs
++36.8 ps at the base pins (``miss_data[3]``); static drop 1.72% and 1.92%;
+137.75 mW; cell area 9,904.1 um2; no DRC violation.
