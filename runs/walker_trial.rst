@@ -385,8 +385,9 @@ commit 76626b1, equal in content. Thread counts were the flow's own (8, and
    global route, after repair    +13.5, hold +4.7      +14.0, hold +3.4        no overflow
    detailed route                +30.6, hold -0.8      +34.5, hold -5.7        0 violations; 4,367 s
                                                                                against 5,025 s
-   repair after routing          +30.6, hold +4.3      +33.5, hold +8.1        150 cells added; one slew
-                                                                               violator left
+   repair after routing          +30.8, hold +1.6      +33.5, hold +8.1        150 cells added against
+                                                                               104; one slew violator
+                                                                               left in each
    ============================= ===================== ======================= ==============================
 
 The registers' wires make the design longer: placement's half-perimeter
@@ -405,12 +406,12 @@ failed one check, electrical, on one pin, and passed 27:
            fail slew/func/SS: 1 pins over; worst u_fill_unit.u_in_gate.u_icg/SE 0.3575 ns (at most 0.32)
    SIGNOFF FAIL iotlb-base (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The clock gate of the fill unit's input registers follows its registers
-into the corridor, while its scan enable pin stays on a leaf of the scan
-enable tree, built at scan stitching, whose other twelve loads lie 90 um
-away at x 73 um. The wire of that net is 36.9 fF on a ``BUFx12f``, and the
-placement estimate that scan stitching repaired against read it under the
-limit. Repair after routing left it, because ``repair_design`` does not
+The clock gate of the fill unit's input registers stood at x 73.9 um,
+y 56.4 um through detailed placement, where scan stitching hung its scan
+enable pin on a leaf of the scan enable tree with twelve registers beside
+it. The clock tree stage then moved the gate to x 162.6 um, y 91.3 um,
+beside its registers in the corridor, about 125 um from that leaf's
+buffer. The net carries 36.9 fF of wire on a ``BUFx12f``. Repair after routing left it, because ``repair_design`` does not
 split a routed net; lifting the case analysis of ``scan_en`` and
 ``test_mode`` around it, tried first, changed nothing (the same 33
 buffers in 23 nets). The stage now gives each load that is still over the
