@@ -135,29 +135,25 @@ against it says so.
        Moving 212 port registers 94 um under a frozen clock tree adds about
        35 ps to their clock.
      - medium
-     - The walker registers, and the 25 registers of the ``miss_ready``,
-       ``fill_valid``, ``miss_valid`` and ``fill_ready`` paths, were to be
-       held in the south end of the corridor from global placement on:
-       placed over it and fixed while the global placer runs, because a
-       placement region makes it diverge (GPL-0305, GPL-0307) and a fence
-       at detailed placement moved 8,937 cells. The ECO moves pins and port
-       buffers only (7.3, 10). From the placer's own positions the ECO
-       repair leaves ``miss_valid`` 74.6 ps short; held, every walker link
-       meets 410 ps with 349 cells added (placement estimates).
-     - Run record *Walker pin trial W10*, sections 4 to 8. Written into
-       global placement (run P12), the hold cost the placed design 85 to
-       165 ps on the miss queue's own paths (-212.2 ps with 210 registers
-       held, -131.2 ps with 185, -46.8 ps with none), so the base is placed
-       without it, and ``make walker-check`` fails. The queue cannot follow
-       its walker registers into the corridor: the registers of the miss
-       queue and fill unit alone need 1.79 times the corridor's area at the
-       placer's density (run P24, ``make register-area``; row PD3). From
-       the placer's positions the ECO run X23 meets the walker links at the
-       notch pins (+38.6 ps in, +51.7 ps out at SS on its extraction), and
-       sign-off S23e passes slack, port skew (23.8 ps at SS) and the frozen
-       comparison with 0.88% of the instances added or moved (*Run record:
-       Release runs from a clean clone*, section 2). The walker registers
-       in the corridor stay open.
+     - The walker registers stand in the south end of the corridor in both
+       revisions; the ECO moves pins and port buffers only (7.3, 10).
+       Holding them through global placement pulled the miss queue apart
+       (run P12: the placed design lost 85 to 165 ps on the queue's own
+       paths), and a placement region makes the global placer diverge
+       (GPL-0305, GPL-0307). The global placement stage therefore places
+       the design freely and then moves the 185 registers into the
+       corridor, each keeping its rank in x and y, before legalisation and
+       repair (run P25).
+     - Run record *Walker pin trial W10*, sections 4 to 10. P25: ``make
+       walker-check`` passes (0 of 185 outside) and the placed design reads
+       -9.3 ps against -11.3 ps without the move. The base built on it
+       signs off in run S25 (section 10), after the repair after routing
+       was given a split of far loads for the one slew miss that the move
+       brought (S25a). The ECO revision on this base has not been run: its
+       last sign-off, S23e and S24e (0.88% of the instances added or moved,
+       walker links +38.6 ps in and +51.7 ps out at the notch pins), is on
+       the base of commit 76626b1, whose walker registers lay outside the
+       corridor.
    * - R2-1
      - Both ports stream hits to bank 0, so every cycle has a request that
        has already waited. A write that has waited two cycles never gets the
@@ -279,14 +275,13 @@ against it says so.
        the global placer's density of 0.60, against the corridor's
        1,201.1 um2 (x 149.9 to 175.0 um, y 75.6 to 123.6 um).
      - medium
-     - The queue and the walker registers are placed where the placer puts
-       them; the queue's registers lie across the south half of the west
-       leg (their median at x 52 um, y 22 um in P24). The ECO meets
-       the walker links at the notch pins from there and moves no register
-       (10).
+     - The walker registers stand in the corridor (row DR11, run P25); the
+       miss queue stays where the placer puts it, its registers across the
+       south half of the west leg (their median at x 52 um, y 22 um in
+       P24), and only the wires into and out of the walker registers cross
+       to the corridor.
      - Run P24 (``make register-area`` on the global placement of commit
-       76626b1), *Run record: walker pin trial W10*, section 8; the ECO
-       sign-off S23e
+       76626b1), *Run record: walker pin trial W10*, sections 8 to 10
 
 2 Surviving mutant
 ==================

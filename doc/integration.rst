@@ -157,10 +157,13 @@ each end, 166.05 - 99.63 - 4.32 = 62.10 um, which gives a pitch of
 from 0.4 X to X - 2.16 um (X = 177.12 um), 104.11 / 212 = 0.4911 um. The base rows describe where the floorplan puts the pins, which
 it computes from the outline by the same rule. The ECO moves pin shapes
 and the walker ports' own buffers and reroutes their wires, and moves no
-register. The walker registers stand where the placer puts them, outside
-the corridor that the plan gives them, and the ECO meets the walker budgets
-at the notch pins from there (run X23: +38.6 ps in, +51.7 ps out at SS;
-*Run record: Release runs from a clean clone*, section 2).
+register. The walker registers stand in the walker corridor, at x 150 to
+172 um and y 77 to 98 um, 0 to 25 um from the notch's vertical edge (run
+P25, *Run record: walker pin trial W10*, sections 9 and 10). The ECO's
+figures at the notch pins (run X23: +38.6 ps in, +51.7 ps out at SS;
+*Run record: Release runs from a clean clone*, section 2) come from the
+earlier base, whose walker registers lay outside the corridor; the ECO has
+not yet been run on the corridor base.
 
 7 Boundary timing
 =================
@@ -188,14 +191,14 @@ the reset gating. The incoming readies ``rspP_ready`` and ``miss_ready`` act in 
 cycle in which they are high, through the budget above. Every outgoing ready
 also falls without a clock when its domain's reset is asserted.
 
-The base revision's least hold slack is at the walker input capture
-registers, with the minimum external delay at 0: +5.7, +5.1 and +2.7 ps at
-SS, TT and FF (sign-off S18). The ECO revision's least hold slack is +13.5,
-+10.3 and +6.7 ps (sign-off S23e). Timing the block flat inside the chip can read
-hold inside it a few picoseconds worse than the block's own sign-off, so the
-base revision's 2.7 ps at FF is a thin margin: a top that times the base
-flat, or drives the walker inputs with less than 0 ps of minimum delay,
-must recheck those inputs. Neither revision has been timed inside a top.
+The base revision's least hold slack is +10.7, +14.6 and +9.3 ps at SS,
+TT and FF (sign-off S25), at SS and TT at the walker input capture
+registers with the minimum external delay at 0. The earlier base read
++5.7, +5.1 and +2.7 ps (S18). The ECO revision, built on that earlier
+base, read +13.5, +10.3 and +6.7 ps (sign-off S23e). Timing the block flat
+inside the chip can read hold inside it 4 to 6 ps worse than the block's
+own sign-off, so a top that times the block flat, or drives the walker
+inputs with less than 0 ps of minimum delay, must recheck those inputs. Neither revision has been timed inside a top.
 
 8 Scan
 ======

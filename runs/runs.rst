@@ -82,6 +82,10 @@ and the reasons.
    S24   76626b1, clean clone    sign-off      +30.8    0.0        +2.7 FF   0        0     9,786        release runs (3), base PASS, release bars
    S24e  76626b1, clean clone    sign-off      +22.1    0.0        +6.7 FF   0        0     9,895        release runs (3), ECO PASS, release bars
    P25   d74dd33                 placement     -9.3     -9.3       +19.3     n/a      n/a   n/r          walker pin trial (9), registers in the corridor
+   G25   d74dd33                 global route  +14.0    0.0        +3.4 FF   0        n/r   n/r          walker pin trial (10)
+   R25   d74dd33                 detail route  +34.5    0.0        -5.7 FF   0        0     n/r          walker pin trial (10)
+   S25a  d74dd33                 sign-off      +33.5    0.0        +8.6 SS   0        0     9,904        walker pin trial (10), base FAIL: one SE pin's slew
+   S25   cb1ec75                 sign-off      +33.4    0.0        +9.3 FF   0        0     9,904        walker pin trial (10), base PASS, walker-check passes
    ===== ======================= ============= ======== ========== ========= ======== ===== ============ ==========================
 
 "n/a" marks a figure that the stage does not give yet and "n/r" one that the

@@ -424,3 +424,41 @@ Every other figure of S25a met its limit: setup +33.5, +153.2 and
 52.6 ps; port skew 30.1 ps at SS against 45.5 ps; the walker outputs
 +36.8 ps at the base pins (``miss_data[3]``); static drop 1.72% and 1.92%;
 137.75 mW; cell area 9,904.1 um2; no DRC violation.
+
+The rerun of the repair after routing (3,905 s, 151 cells added, setup
++33.4 ps, hold +8.0 ps at FF after its detailed route, 0 violations),
+the tune (no slew or hold miss left) and the finish were followed by
+``make signoff-base SIGNOFF_ARGS=--record`` (run S25) and the project
+checks of ``make signoff`` on the same build:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 346 s
+   SIGNOFF PASS iotlb-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   checked /work/main/build/flow/place.odb: 185 walker registers, 0 outside x 149.9..175.0 um, y 75.6..123.6 um
+   WALKER CHECK PASSED
+   VT PASS SLVT share 11.90% is within the limit of 32%
+   CLOCK REPORT PASSED
+
+.. table:: Sign-off of the base, S24 against S25 (ps unless stated)
+
+   =============================== ================== ==================
+   figure                          S24 (76626b1)      S25 (cb1ec75)
+   =============================== ================== ==================
+   setup SS, TT, FF                +30.8, +166.5,     +33.4, +152.2,
+                                   +208.2             +201.2
+   hold SS, TT, FF                 +5.7, +5.1, +2.7   +10.7, +14.6, +9.3
+   core skew at SS                 61.3               52.7
+   port skew at SS (limit 45.5)    23.3               30.1
+   walker outputs at the base pins n/r                +34.5
+   static drop VDD, VSS            1.71%, 1.92%       1.72%, 1.92%
+   power at TT                     137.08 mW          137.75 mW
+   cell area                       9,786.3 um2        9,904.2 um2
+   wire length                     647.9 mm           710.6 mm
+   walker registers outside        185 of 185         0 of 185
+   =============================== ================== ==================
+
+The registers in the corridor cost 62.7 mm of wire (10%) and 118 um2 of
+cells, and the base keeps its setup and gains hold. The ECO stage has not
+been run on this base; its walker links start from registers 0 to 25 um
+from the notch pins instead of from the west leg.

@@ -9,91 +9,79 @@ register ring in its own clock domain. It is built flat as the level `iotlb`
 in ASAP7 at 1.1 GHz, with about 49,900 standard cells and 18 SRAM macros on
 an L-shaped outline.
 
-![Routed design](runs/route.png)
+![Routed design](runs/final_s25.png)
 
-The picture is the routed and filled layout of run F18 (run record *Fourth
-full pass*, section 9): bank 1 against the north edge of the west leg,
-bank 0 in the foot, request and response pins on the west edge and the
-walker bus on the south edge.
+The picture is the routed and filled layout of the base revision signed off
+in run S25 (written by the finish stage): bank 1 against the north edge of
+the west leg, bank 0 in the foot, request and response pins on the west
+edge and the walker bus on the south edge. The walker registers stand in
+the walker corridor between bank 1 and the notch (`runs/walker_p25.png`).
 
 ## Status
 
-**The block is not signed off yet.** The `signoff` command gives SIGNOFF
-PASS for both revisions, but one of the project's own checks that
-`make signoff` runs fails: the walker registers do not stand in the walker
-corridor that the plan gives them (`make walker-check`, design review DR11
-and PD3). That miss and the estimate-to-extraction correlation stand in
-`signoff/pending` with their figures and causes, each after three attempts.
+**The base revision `iotlb-base`: SIGNOFF PASS in run S25** (`make
+signoff-base SIGNOFF_ARGS=--record` on the build of commit cb1ec75, figures
+in `runs/signoff.csv`, run record *Walker pin trial W10*, section 10):
+setup +33.4, +152.2 and +201.2 ps at SS, TT and FF, hold +10.7, +14.6 and
++9.3 ps, no pin over a slew or capacitance limit, static drop 1.72% on VDD
+and 1.92% on VSS, DRC, LVS and equivalence pass, 28 checks pass. Every
+project check that `make signoff` runs on the base passes on that build,
+`make walker-check` included: the global placement stage now moves the 185
+walker registers into the walker corridor once the placer is done (run
+P25), which the earlier bases did not (design review DR11 and PD3). The
+move brought one slew miss at sign-off S25a, on a clock gate's scan enable
+pin 125 um from its driver, which the repair after routing now splits.
 
-**The base revision `iotlb-base`: SIGNOFF PASS in run S18**
-(fourth full pass, `make signoff` on the build of commit ef94edd, figures
-in `runs/signoff.csv`): setup +30.8 ps at SS, hold +5.7, +5.1 and +2.7 ps
-at SS, TT and FF, no pin over a slew or capacitance limit, static drop
-1.71% on VDD and 1.92% on VSS, DRC, LVS and equivalence pass, 28 checks
-pass. The chain that gave it is the flow from synthesis with the
-invalidation size decoded per table (commit fd629e3), the tree stage's
-SRAM clock and leaf changes, the hold repair at global route with setup
-room (G18), a clean detailed route (R18), the repair after routing with a
-detailed route of its changes (E18) and a Vt-only tune of the last slew and
-hold misses (T18). `make handoff-revision VARIANT=base` wrote and checked
-every view of F18 again with the scripts of commit e5b5d33.
+**The ECO revision `iotlb-eco` is not signed off on this base.** Its last
+SIGNOFF PASS, S23e and S24e (release runs on clean clones of commits
+8f6f685 and 76626b1, run record *Release runs from a clean clone*,
+sections 2 and 3), was on the earlier base, whose walker registers lay
+outside the corridor: the ECO stage moved the 212 walker pins to the
+notch's vertical edge, added or moved 0.88% of the instances and routed
+clean in one attempt, with setup +22.1 ps at SS, hold +13.5, +10.3 and
++6.7 ps at SS, TT and FF, and the walker links +38.6 ps in and +51.7 ps out
+against 410 ps. The ECO stage has not been run on the base of S25, so
+`make signoff`, which rebuilds both revisions, has not been run to its end
+on this commit; that stands in `signoff/pending`. Release run S24 of commit
+76626b1 gave SIGNOFF PASS for both revisions with sign-off's release bars,
+with walker-check failing; no release run has been made of this commit.
 
-**The ECO revision `iotlb-eco`: SIGNOFF PASS in run S23e**
-(release run on a clean clone of commit 8f6f685, run record *Release runs
-from a clean clone*, section 2). Its ECO stage (run X23) moved the 212
-walker pins to the notch's vertical edge on the base database of S18,
-added or moved 0.88% of the instances and routed clean in one attempt:
-setup +22.1 ps at SS, hold +13.5, +10.3 and +6.7 ps at SS, TT and FF,
-walker links +38.6 ps in and +51.7 ps out against 410 ps, static drop
-1.71% and 1.92%, the frozen comparison with the base unchanged, 29 checks
-pass. `make handoff` wrote and checked the views of both revisions from
-that build.
+Estimates against the extraction differ by up to 45.6 ps on the worst 100
+endpoints of R18 against the 10 ps goal (`make rc-correlation`;
+global-route estimates 48.2 ps), as listed in `signoff/pending`. The RTL
+was frozen at commit a23de9e and has changed three times since, each for a
+report (`runs/runs.rst`, section *RTL freeze*).
 
-The same release run rebuilt every stage from synthesis on a new machine;
-the databases up to the tune stage are byte for byte equal to the fourth
-pass's, and the base sign-off S23 is again SIGNOFF PASS with S18's
-figures. Run S24, on another new machine from a clean clone of commit
-76626b1, rebuilt both revisions again, equal byte for byte to the tune
-stage, and ran `make signoff SIGNOFF_ARGS=--release`. With sign-off's
-release bars, which run every check, fail on any open item and compare
-every figure with `runs/signoff.csv`, it gave SIGNOFF PASS for `iotlb-base`
-(29 checks) and `iotlb-eco` (30 checks) with the recorded figures (run
-record *Release runs from a clean clone*, section 3). `make signoff` fails on one project check, as listed in
-`signoff/pending`: the walker registers are not held in the walker
-corridor (design review DR11). Estimates against the extraction differ by
-up to 45.6 ps on the worst 100 endpoints of R18 against the 10 ps goal
-(`make rc-correlation`; global-route estimates 48.2 ps). The RTL was frozen
-at commit a23de9e and has changed three times since, each for a report
-(`runs/runs.rst`, section *RTL freeze*).
-
-The targets are compared below with what has been measured. Each figure names
+The targets are compared below with what has been measured. The ECO
+column gives the ECO revision built on the earlier base (commits 8f6f685
+and 76626b1), since the ECO has not been run on the base of S25. Each figure names
 the run that gave it; figures that rest on the typical-only SRAM views are
 estimates.
 
 | target | specification | base revision | run | ECO revision | run |
 | --- | --- | --- | --- | --- | --- |
-| core clock, setup at SS | 909 ps, slack >= 0 | +30.8 ps on the extracted layout (+166.5 ps at TT, +208.2 ps at FF) | S18 | +22.1 ps (+130.3 ps at TT, +187.1 ps at FF) | S23e |
-| hold at SS, TT and FF | slack >= 0 | +5.7, +5.1, +2.7 ps, at the walker input capture registers | S18 | +13.5, +10.3, +6.7 ps | S23e |
-| request and response budget | 364 ps (base), 455 ps (ECO) | 364 ps in the SDC, checked by sign-off's sdc check and met | S18 | 455 ps, met | S23e |
-| walker links | 410 ps | at the south-edge pins, met | S18 | at the notch pins, +38.6 ps in, +51.7 ps out (the stage's extraction); slack check passes | X23, S23e |
-| invalidation 455 ps, ring 2.0 ns | budgets | in the SDC, checked by sign-off's sdc check and met | S18 | as base | S23e |
-| registers at ports near the mean clock | sign-off's window | met (clocks check passes) | S18 | port skew 23.8 ps at SS against 45.5 ps | S23e |
-| clock tree | built from the pins | core skew 65.5 ps at SS, 38.4 ps at FF, mean insertion 410.0 ps at SS; ring skew 4.6 ps; no clock pin over the clock slew limit (`make clock-report`, sign-off's clocks check) | S18 | frozen: unchanged against the base (sign-off's frozen check) | S23e |
+| core clock, setup at SS | 909 ps, slack >= 0 | +33.4 ps on the extracted layout (+152.2 ps at TT, +201.2 ps at FF) | S25 | +22.1 ps (+130.3 ps at TT, +187.1 ps at FF) | S23e |
+| hold at SS, TT and FF | slack >= 0 | +10.7, +14.6, +9.3 ps (walker input capture registers at SS and TT) | S25 | +13.5, +10.3, +6.7 ps | S23e |
+| request and response budget | 364 ps (base), 455 ps (ECO) | 364 ps in the SDC, checked by sign-off's sdc check and met | S25 | 455 ps, met | S23e |
+| walker links | 410 ps | at the south-edge pins from the corridor, met (+34.5 ps on `miss_data[3]`) | S25 | at the notch pins, +38.6 ps in, +51.7 ps out (the stage's extraction); slack check passes | X23, S23e |
+| invalidation 455 ps, ring 2.0 ns | budgets | in the SDC, checked by sign-off's sdc check and met | S25 | as base | S23e |
+| registers at ports near the mean clock | sign-off's window | port skew 30.1 ps at SS against 45.5 ps | S25 | port skew 23.8 ps at SS against 45.5 ps | S23e |
+| clock tree | built from the pins | core skew 56.4 ps at SS, 31.1 ps at FF, mean insertion 418.3 ps at SS; ring skew 4.1 ps; no clock pin over the clock slew limit (`make clock-report`, sign-off's clocks check) | S25 | frozen: unchanged against the base (sign-off's frozen check) | S23e |
 | ECO change | at most 3% of instances added or moved | n/a | | 0.88% (360 added, 244 moved, 115 resized, 3 removed) | S23e |
-| throughput, ports in two banks | >= 1.99 per cycle | 2.00 | S18 (bench `test=workload`) | 2.00 | S23e |
-| throughput, ports in one bank | >= 0.99 per cycle | 1.00 | S18 (bench `test=same_bank`) | 1.00 | S23e |
-| hit latency | <= 7 cycles | goal on the bench met | S18 | met | S23e |
-| SLVT share | <= 32% of cells | 11.70% of the final netlist | S18 (`make check-vt`) | 11.67% | X23 (`make check-vt-eco`) |
-| utilization over the L core | 52% at floorplan | 52.34% at floorplan (outline held at 265.68 x 166.05 um), 55.4% placed | P13 (`make flow-check`) | as base | |
-| outline | box at most 44,200 um2 | 44,116 um2 | S18 | 44,116 um2, frozen | S23e |
-| static IR drop | <= 3% per rail | 1.71% VDD, 1.92% VSS at 137.08 mW (estimate, SRAMs at the specified powers) | S18 | 1.71% VDD, 1.92% VSS at 137.75 mW | S23e |
-| slew and capacitance | within the limits | no pin over a limit (four walker output buffers given a faster flavor by the tune stage) | S18 | no pin over a limit | S23e |
-| cells | about 51,000 | 49,882 synthesized, 10 range entries | S18 | as base, 360 buffers added | S23e |
-| routing layers | signals M1 to M7 | M2 to M7 routed, no violation | R18, E18 | M2 to M7, no violation | X23, S23e |
+| throughput, ports in two banks | >= 1.99 per cycle | 2.00 | S25 (bench `test=workload`) | 2.00 | S23e |
+| throughput, ports in one bank | >= 0.99 per cycle | 1.00 | S25 (bench `test=same_bank`) | 1.00 | S23e |
+| hit latency | <= 7 cycles | goal on the bench met | S25 | met | S23e |
+| SLVT share | <= 32% of cells | 11.90% of the final netlist | S25 (`make check-vt`) | 11.67% | X23 (`make check-vt-eco`) |
+| utilization over the L core | 52% at floorplan | 52.34% at floorplan (outline held at 265.68 x 166.05 um), 55.7% placed | P13, P25 (`make flow-check`) | as base | |
+| outline | box at most 44,200 um2 | 44,116 um2 | S25 | 44,116 um2, frozen | S23e |
+| static IR drop | <= 3% per rail | 1.72% VDD, 1.92% VSS at 137.75 mW (estimate, SRAMs at the specified powers) | S25 | 1.71% VDD, 1.92% VSS at 137.75 mW | S23e |
+| slew and capacitance | within the limits | no pin over a limit (one far scan enable load given a buffer halfway by the repair after routing) | S25 | no pin over a limit | S23e |
+| cells | about 51,000 | 49,882 synthesized, 10 range entries | S25 | as base, 360 buffers added | S23e |
+| routing layers | signals M1 to M7 | M2 to M7 routed, no violation | R25, S25 | M2 to M7, no violation | X23, S23e |
 | scan | 16 chains, at most 600 flops | 15 of 599 or 600 core, 1 of 77 ring; all shift in simulation | P13, CI | as base | |
-| DRC and LVS | no class of error beyond a stock block's | pass | S18 | pass | S23e |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS for `iotlb-base`, also with the release bars | S18, S23, S24 | SIGNOFF PASS for `iotlb-eco`, also with the release bars | S23e, S24e |
-| project checks of `make signoff` | all pass | all pass but `make walker-check` (185 walker registers outside the corridor) | S23, S24 | as base (the check reads the base placement) | S23, S24 |
+| DRC and LVS | no class of error beyond a stock block's | pass | S25 | pass | S23e |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS for `iotlb-base` (earlier bases: S18, S23, S24, also with the release bars) | S25 | SIGNOFF PASS for `iotlb-eco` on the earlier base, also with the release bars; not run on the base of S25 | S23e, S24e |
+| project checks of `make signoff` | all pass | all pass, `make walker-check` included (0 of 185 walker registers outside the corridor) | S25 | `make check-vt-eco` not run on the base of S25 | |
 
 ## Use
 
@@ -142,6 +130,7 @@ Other targets:
 | `make check-vt`, `make check-vt-eco` | SLVT share of each revision's final netlist (at most 32%) |
 | `make clock-report` | insertion delay and skew of each clock on the final database; fails on a clock with no built tree |
 | `make walker-check` | walker registers against the walker corridor on the placed database |
+| `make walker-picture` | picture of the registers, the walker registers and the corridor on the placed database (`build/flow/walker.png`) |
 | `make power-sources` | regenerates the bump feed points of `signoff/iotlb-power.toml` from the grid |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make flow-check-fails` | shows the floorplan and stage checks failing on bad inputs |
