@@ -119,6 +119,14 @@ if {$notch_x eq ""} {
     error "the outline has no notch"
 }
 
+# The centre of each walker pin on the base, to find the buffers that stand
+# at it
+set old_pin {}
+foreach entry $walker {
+    set box [[lindex [[$block findBTerm [lindex $entry 0]] getBPins] 0] getBBox]
+    dict set old_pin [lindex $entry 0] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Each pin ends on the notch edge and reaches inwards by the layer's minimum
 # area, centred on the track nearest its place in the table
 set step [$tech getManufacturingGrid]
@@ -149,20 +157,77 @@ foreach entry $walker {
 }
 puts $report [format "walker_pins_moved     %d" [llength $walker]]
 
-# A walker port's own buffer moves beside its new pin, so that no wire runs
-# back to the old edge. Detailed placement puts it on a free site.
-set buffers_moved 0
-foreach entry $walker {
-    set bterm  [$block findBTerm [lindex $entry 0]]
-    set iterms [[$bterm getNet] getITerms]
-    if {[llength $iterms] != 1} continue
-    set buffer [[lindex $iterms 0] getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} continue
-    set pin [[lindex [$bterm getBPins] 0] getBBox]
-    $buffer setLocation [expr {$notch_x - round($floorplan(core_margin) * $dbu) - [[$buffer getMaster] getWidth]}] [$pin yMin]
-    incr buffers_moved
+# The buffers that stand at a walker port's old pin move beside its new pin,
+# so that no wire runs back to the old edge: the port's own buffer and the
+# hold buffers that the repair after routing put between the pin and it (on
+# the base of run S25, 102 walker inputs have such a chain; run X26a moved
+# the first buffer only, and fill_data[8] ran from the notch to the south
+# edge and back, -33.7 ps). A chain is followed from the port through
+# buffers that drive or load nothing else, as far as they stand within
+# 10 um of the old pin. The chain's buffers stand in a row westward from the
+# notch edge, and detailed placement puts each on a free site.
+proc buffer_net {inst output} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}
+            && ($output ? [$iterm isOutputSignal] : [$iterm isInputSignal])} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
 }
-puts $report [format "port_buffers_moved    %d" $buffers_moved]
+proc port_buffer_chain {bterm} {
+    set chain {}
+    set net [$bterm getNet]
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    while {$net ne ""} {
+        set drivers {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$input} {
+            if {[llength $loads] != 1 || [llength $drivers] != [expr {[llength $chain] ? 1 : 0}]} break
+            set inst [[lindex $loads 0] getInst]
+        } else {
+            if {[llength $drivers] != 1 || [llength $loads] != [expr {[llength $chain] ? 1 : 0}]} break
+            set inst [[lindex $drivers 0] getInst]
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        lappend chain $inst
+        set net [buffer_net $inst $input]
+    }
+    return $chain
+}
+set buffers_moved 0
+set ports_moved 0
+set chain_buffers {}
+set reach [expr {10 * $dbu}]
+foreach entry $walker {
+    set name   [lindex $entry 0]
+    set bterm  [$block findBTerm $name]
+    lassign [dict get $old_pin $name] old_x old_y
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {$notch_x - round($floorplan(core_margin) * $dbu)}]
+    set moved_here 0
+    foreach buffer [port_buffer_chain $bterm] {
+        set box [$buffer getBBox]
+        if {abs(([$box xMin] + [$box xMax]) / 2 - $old_x) + abs(([$box yMin] + [$box yMax]) / 2 - $old_y) > $reach} break
+        set x [expr {$x - [[$buffer getMaster] getWidth]}]
+        $buffer setLocation $x [$pin yMin]
+        lappend chain_buffers [$buffer getName]
+        incr buffers_moved
+        incr moved_here
+    }
+    if {$moved_here} {
+        incr ports_moved
+    }
+}
+puts $report [format "port_buffers_moved    %d" $ports_moved]
+puts $report [format "chain_buffers_moved   %d" $buffers_moved]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -173,6 +238,60 @@ puts $report [format "port_buffers_moved    %d" $buffers_moved]
 # repair runs on placement estimates before the global route is rebuilt
 estimate_parasitics -placement
 timing_summary eco_pins_moved
+
+# A walker input that reaches a clock gate's enable is checked against the
+# gate's own clock, which leaves the root of the gated branch about 195 ps
+# before the registers' clock. On the base of run S25 the logic from
+# miss_ready to the miss queue's gate stood by the base's south pins, 90 um
+# from the gate, behind four repeaters of the base, and run X26a read
+# -78.5 ps at SS on that enable after repair. The cells of each such path
+# that misses the setup margin move to the gate, and the base's repeaters
+# on the path are removed, so that the long wire runs from the pin to the
+# logic beside the gate and the repair buffers it.
+set gate_enables {}
+foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "ENA"} {
+            lappend gate_enables $pin
+        }
+    }
+}
+set walker_inputs {}
+foreach entry $walker {
+    if {[[$block findBTerm [lindex $entry 0]] getIoType] eq "INPUT"} {
+        lappend walker_inputs [get_ports [lindex $entry 0]]
+    }
+}
+set enable_cells {}
+set enable_repeaters {}
+foreach path [find_timing_paths -from $walker_inputs -to $gate_enables -path_delay max -corner ss \
+                  -group_path_count 1000 -endpoint_path_count 1 -slack_max 10] {
+    set gate [sta::sta_to_db_inst [get_cells -of_objects [get_property [lindex [get_property $path points] end] pin]]]
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set cell [get_cells -of_objects $pin]
+        set inst [sta::sta_to_db_inst $cell]
+        set name [$inst getName]
+        if {$inst eq $gate || $name in $chain_buffers || [is_flop $inst]} continue
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            dict set enable_repeaters $name $cell
+        } else {
+            dict set enable_cells $name [list $inst $gate]
+        }
+    }
+}
+if {[dict size $enable_repeaters]} {
+    remove_buffers [dict values $enable_repeaters]
+}
+dict for {name entry} $enable_cells {
+    lassign $entry inst gate
+    $inst setLocation {*}[$gate getLocation]
+}
+puts $report [format "enable_cells_moved    %d" [dict size $enable_cells]]
+puts $report [format "enable_repeaters_removed %d" [dict size $enable_repeaters]]
+estimate_parasitics -placement
+timing_summary eco_enables_moved
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
