@@ -248,6 +248,18 @@ timing_summary eco_pins_moved
 # that misses the setup margin move to the gate, and the base's repeaters
 # on the path are removed, so that the long wire runs from the pin to the
 # logic beside the gate and the repair buffers it.
+# remove_buffers with no instance it can find removes every buffer of the
+# design, so the count is checked
+proc remove_path_buffers {cells} {
+    if {![llength $cells]} return
+    set before [llength [[ord::get_db_block] getInsts]]
+    remove_buffers {*}$cells
+    set removed [expr {$before - [llength [[ord::get_db_block] getInsts]]}]
+    if {$removed != [llength $cells]} {
+        error "remove_buffers removed $removed instances, not the [llength $cells] asked for"
+    }
+}
+
 set gate_enables {}
 foreach cell [get_cells -quiet -filter "ref_name =~ ICG*" *] {
     foreach pin [get_pins -of_objects $cell] {
@@ -281,17 +293,56 @@ foreach path [find_timing_paths -from $walker_inputs -to $gate_enables -path_del
         }
     }
 }
-if {[dict size $enable_repeaters]} {
-    remove_buffers [dict values $enable_repeaters]
-}
+remove_path_buffers [dict values $enable_repeaters]
 dict for {name entry} $enable_cells {
     lassign $entry inst gate
     $inst setLocation {*}[$gate getLocation]
 }
 puts $report [format "enable_cells_moved    %d" [dict size $enable_cells]]
 puts $report [format "enable_repeaters_removed %d" [dict size $enable_repeaters]]
+
+# The base's repeaters between a walker register and its old pin lead to
+# the south edge, and the ECO's new wire ran back from there to the notch
+# (run X26: miss_data[33] from the corridor to x 71.5, y 26.2 um and back up
+# to y 153.5 um, -31.5 ps at SS on the stage's extraction). Each walker
+# output's path loses the base's repeaters, and its logic moves beside the
+# register that launches it, so that the repair buffers one wire from the
+# register to the pin. Outputs that are tied, or whose worst path starts
+# outside the walker corridor (fill_ready from the reset stage), are left.
+set output_cells {}
+set output_repeaters {}
+lassign [walker_corridor 0] corridor_x0 corridor_y0 corridor_x1 corridor_y1
+foreach entry $walker {
+    set port [get_ports [lindex $entry 0]]
+    if {[get_property $port direction] ne "output"} continue
+    set path [find_timing_paths -to $port -path_delay max -corner ss]
+    if {$path eq ""} continue
+    set start [sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]]
+    lassign [$start getLocation] start_x start_y
+    if {$start_x < $corridor_x0 || $start_x > $corridor_x1 || $start_y < $corridor_y0 || $start_y > $corridor_y1} continue
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set cell [get_cells -of_objects $pin]
+        set inst [sta::sta_to_db_inst $cell]
+        set name [$inst getName]
+        if {$inst eq $start || $name in $chain_buffers || [is_flop $inst]} continue
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            dict set output_repeaters $name $cell
+        } else {
+            dict set output_cells $name [list $inst $start]
+        }
+    }
+}
+remove_path_buffers [dict values $output_repeaters]
+dict for {name entry} $output_cells {
+    lassign $entry inst start
+    $inst setLocation {*}[$start getLocation]
+}
+puts $report [format "output_cells_moved    %d" [dict size $output_cells]]
+puts $report [format "output_repeaters_removed %d" [dict size $output_repeaters]]
 estimate_parasitics -placement
-timing_summary eco_enables_moved
+timing_summary eco_paths_moved
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
@@ -315,10 +366,12 @@ if {$unbuffered} {
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 10 -max_passes 5
 
-# Hold is repaired to zero. With a margin of 10 ps the ECO run X10 on the
-# database of run R9 took 2,437 hold buffers, half of them on scan chain
-# paths, more than the ECO may add on its own.
-repair_timing -hold
+# Hold is repaired with 5 ps over the SDC's uncertainty. Repaired to zero,
+# the walker inputs of run X26 read -2.5 ps at FF on the stage's
+# extraction; with the repair's estimates only walker input paths lie
+# within 8 ps (57 endpoints). With 10 ps the ECO run X10 on the database of
+# run R9 took 2,437 hold buffers, half of them on scan chain paths.
+repair_timing -hold -hold_margin 5
 timing_summary eco_repaired
 
 # ----------------------------------------------------------------------------
