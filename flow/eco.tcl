@@ -317,27 +317,27 @@ foreach entry $walker {
     if {[get_property $port direction] ne "output"} continue
     set path [find_timing_paths -to $port -path_delay max -corner ss]
     if {$path eq ""} continue
-    set start [sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]]
-    lassign [$start getLocation] start_x start_y
-    if {$start_x < $corridor_x0 || $start_x > $corridor_x1 || $start_y < $corridor_y0 || $start_y > $corridor_y1} continue
+    set launch [sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]]
+    lassign [$launch getLocation] launch_x launch_y
+    if {$launch_x < $corridor_x0 || $launch_x > $corridor_x1 || $launch_y < $corridor_y0 || $launch_y > $corridor_y1} continue
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin is_port]} continue
         set cell [get_cells -of_objects $pin]
         set inst [sta::sta_to_db_inst $cell]
         set name [$inst getName]
-        if {$inst eq $start || $name in $chain_buffers || [is_flop $inst]} continue
+        if {$inst eq $launch || $name in $chain_buffers || [is_flop $inst]} continue
         if {[string match BUF* [[$inst getMaster] getName]]} {
             dict set output_repeaters $name $cell
         } else {
-            dict set output_cells $name [list $inst $start]
+            dict set output_cells $name [list $inst $launch]
         }
     }
 }
 remove_path_buffers [dict values $output_repeaters]
 dict for {name entry} $output_cells {
-    lassign $entry inst start
-    $inst setLocation {*}[$start getLocation]
+    lassign $entry inst launch
+    $inst setLocation {*}[$launch getLocation]
 }
 puts $report [format "output_cells_moved    %d" [dict size $output_cells]]
 puts $report [format "output_repeaters_removed %d" [dict size $output_repeaters]]
@@ -446,6 +446,9 @@ puts $report [format "cells_moved           %d" $moved]
 puts $report [format "added_or_moved_pct    %.2f" [expr {100.0 * ($added + $moved) / $base_count}]]
 puts $report [format "nets_reconnected      %d" $reconnected]
 flush $report
+if {$added + $moved > 0.03 * $base_count} {
+    error "the ECO adds or moves [expr {$added + $moved}] of $base_count instances, more than 3%"
+}
 
 # ----------------------------------------------------------------------------
 # Routing
