@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. eco_revision.rst   ECO revision on the signed-off base, runs X19 and X20
+.. eco_revision.rst   ECO revision on the signed-off bases, runs X19 to X27
 .. ----------------------------------------------------------------------------
 
 ==================================================
@@ -292,3 +292,87 @@ S23e is SIGNOFF PASS. Still not done:
 
 - The in-session count of 792 violations after DRT-1231 (X19) was not
   explained further; each attempt now runs in a new session.
+
+7 Runs X26a, X26 and X27 on the corridor base
+=============================================
+
+The base of run S25 (commit cb1ec75) has its walker registers in the walker
+corridor, and its repair after routing added hold buffers between many
+walker input pins and their port buffers. The ECO stage of commit 0ba2bfe
+was run on it (X26a) and stopped in its detailed route, because the repair
+on placement estimates had ended at -72.5 ps at SS (``RSZ-0062``). Three
+causes were read on its placed database:
+
+- ``miss_ready`` drives the enable of the miss queue's clock gate through
+  three gates that stood by the base's south pins at x 70 to 73, y 38 to
+  41 um, 90 um from the gate at x 160.1, y 81.3 um. The enable is checked
+  against the gate's own clock, about 195 ps before the registers' clock,
+  and read -78.5 ps.
+- 102 walker inputs have a chain of hold buffers in front of their port
+  buffer. The stage moved only the buffer on the pin, so ``fill_data[8]``
+  ran from the notch to the port buffer at the south edge (x 116.3, y
+  2.2 um) and back to the corridor, -33.7 ps.
+- Phantom misses of the estimates, such as bank 1's ``res_ppn`` (-39.1 ps)
+  and the miss queue's ``inv_keep_q`` (-21.2 ps), are paths that the
+  base's extraction passes at the same budgets (``rc_correlation`` in
+  ``signoff/pending``). They cost resized cells, not slack.
+
+Commit 5c2634c moves every buffer of a walker port's chain that stands
+within 10 um of the old pin beside the new pin, and moves the cells of
+each walker input path to a clock gate's enable that misses the setup
+margin beside the gate. Run X26 routed clean in one attempt, but on the
+stage's own extraction the walker outputs read -31.5 ps at SS and the
+fill inputs' hold -2.5 ps at FF:
+
+.. code-block:: text
+
+   Startpoint: u_miss_queue.miss_word[33]$_DFF_P_
+   Endpoint: miss_data[33] (output port clocked by core_clk)
+    29.9  545.0 ^ wire3071/Y (BUFx6f_ASAP7_75t_L)     x 144.4, y 69.9
+    33.7  578.7 ^ wire3070/Y (BUFx6f_ASAP7_75t_L)     x 120.7, y 56.2
+    39.5  618.3 ^ wire3069/Y (BUFx6f_ASAP7_75t_L)     x  96.8, y 41.6
+    22.9  641.1 v _57622_/Y (INVx1_ASAP7_75t_R)        x  71.5, y 26.2
+    72.4  780.1 v wire17646/Y (BUFx16f_ASAP7_75t_R)   x 105.8, y 63.5
+    88.8  868.9 v wire17645/Y (BUFx16f_ASAP7_75t_R)   x 133.5, y 117.7
+   -31.5   slack (VIOLATED)
+
+The base's repeaters on a walker output led from the register toward the
+old south pin, and the ECO's new wire ran back from there to the notch.
+Commit e333305 removes the base's repeaters on each walker output path
+whose register stands in the corridor (309 of them) and moves the path's
+logic beside that register, and repairs hold with 5 ps over the SDC's
+uncertainty (on X26's estimates only walker input paths lay within 8 ps).
+Its first start (X27a) reused the name of the stage's table of base
+instances, counted every instance as added and removed the wires of
+70,240 nets, and was stopped in its global route. Commit dbcbbee fixes the
+name and makes the stage stop before routing when more than 3% of the
+instances are added or moved.
+
+.. table:: ECO stage runs on the base of S25 (``eco.rpt``, timing at SS on
+           placement estimates, then on the stage's extraction)
+
+   ================================== ============== ============== ==============
+   figure                             X26a (0ba2bfe) X26 (5c2634c)  X27 (dbcbbee)
+   ================================== ============== ============== ==============
+   walker buffers moved to the notch  205            317            317
+   enable cells moved to the gate     0              3              3
+   output repeaters removed, cells    0, 0           0, 0           309, 66
+   moved to the register
+   setup after moving pins            -332.8         -354.9         -355.7
+   setup after repair                 -72.5          +10.1          +10.2
+   hold at FF after repair            +0.4           0.0            +5.0
+   cells added, moved, resized        442, 256, 275  412, 371, 249  321, 399, 93
+   added or moved                     0.92%          1.04%          0.95%
+   nets rerouted                      1,190          1,251          1,015
+   detailed route                     stopped        0 violations   0 violations
+   setup (extraction), worst          n/a            -31.5          +18.1
+   walker inputs, outputs (410 ps)    n/a            +22.2, -31.5   +24.2, +128.4
+   hold at FF, TT, SS (extraction)    n/a            -2.5, +3.3,    +1.6, +9.5,
+                                                     +5.6           +13.7
+   stage time                         stopped        4,467 s        4,078 s
+   ================================== ============== ============== ==============
+
+X27's detailed route read 3,583, 653, 568, 22, 1, 1 and 0 violations
+(58 min on 14 threads, peak 33.4 GB). Its worst walker input path runs
+from ``miss_ready`` to the miss queue's ``send_count[2]``, and the walker
+outputs now keep 128.4 ps.
