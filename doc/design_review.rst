@@ -149,11 +149,10 @@ against it says so.
        -9.3 ps against -11.3 ps without the move. The base built on it
        signs off in run S25 (section 10), after the repair after routing
        was given a split of far loads for the one slew miss that the move
-       brought (S25a). The ECO revision on this base has not been run: its
-       last sign-off, S23e and S24e (0.88% of the instances added or moved,
-       walker links +38.6 ps in and +51.7 ps out at the notch pins), is on
-       the base of commit 76626b1, whose walker registers lay outside the
-       corridor.
+       brought (S25a). The ECO revision on this base (run X27, *Run record:
+       ECO revision on the signed-off base*, section 7) moves no register
+       and signs off in S27e with 1.04% of the instances added or moved and
+       the walker links at +24.2 ps in and +128.4 ps out at the notch pins.
    * - R2-1
      - Both ports stream hits to bank 0, so every cycle has a request that
        has already waited. A write that has waited two cycles never gets the

@@ -159,11 +159,11 @@ it computes from the outline by the same rule. The ECO moves pin shapes
 and the walker ports' own buffers and reroutes their wires, and moves no
 register. The walker registers stand in the walker corridor, at x 150 to
 172 um and y 77 to 98 um, 0 to 25 um from the notch's vertical edge (run
-P25, *Run record: walker pin trial W10*, sections 9 and 10). The ECO's
-figures at the notch pins (run X23: +38.6 ps in, +51.7 ps out at SS;
-*Run record: Release runs from a clean clone*, section 2) come from the
-earlier base, whose walker registers lay outside the corridor; the ECO has
-not yet been run on the corridor base.
+P25, *Run record: walker pin trial W10*, sections 9 and 10). At the notch
+pins the walker links keep +24.2 ps in and +128.4 ps out at SS against
+410 ps (run X27 on the base of S25, the ECO stage's own extraction; *Run
+record: ECO revision on the signed-off base*, section 7). The worst input
+path runs from ``miss_ready`` to the miss queue's send count.
 
 7 Boundary timing
 =================
@@ -194,8 +194,8 @@ also falls without a clock when its domain's reset is asserted.
 The base revision's least hold slack is +10.7, +14.6 and +9.3 ps at SS,
 TT and FF (sign-off S25), at SS and TT at the walker input capture
 registers with the minimum external delay at 0. The earlier base read
-+5.7, +5.1 and +2.7 ps (S18). The ECO revision, built on that earlier
-base, read +13.5, +10.3 and +6.7 ps (sign-off S23e). Timing the block flat
++5.7, +5.1 and +2.7 ps (S18). The ECO revision reads +11.8, +8.5 and
++3.3 ps (sign-off S27e), at the ``fill_data`` capture registers. Timing the block flat
 inside the chip can read hold inside it 4 to 6 ps worse than the block's
 own sign-off, so a top that times the block flat, or drives the walker
 inputs with less than 0 ps of minimum delay, must recheck those inputs. Neither revision has been timed inside a top.
@@ -259,7 +259,7 @@ its revision give in section 6, and that the SPEF and SDC name the design and
    view       files                      content                                   difference between revisions
    ========== ========================== ========================================= ==============================
    GDS        ``iotlb.gds``              the layout of the L outline, SRAMs as     walker pins, port buffers,
-                                         empty cells                               resized cells
+                                         empty cells                               resized and moved cells
    LEF        ``iotlb.lef``              abstract with outline, pins and           walker pins on another edge
                                          obstructions
    Liberty    ``iotlb_ss.lib``,          timing model of the ports in the func     request and response arcs,

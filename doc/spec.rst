@@ -762,7 +762,7 @@ revision they are spread evenly from x = 0.4 X to X - 2.16 um on the south
 edge, where X = 2W/3 is the x of the notch's vertical edge, one every
 0.49 um in the P5 outline. In the ECO revision they are to be spread evenly
 down the notch's vertical edge, from 2.16 um below the north edge to 2.16 um
-above the notch's lower edge, one every 0.29 um. The ECO stage places them so (run X23). The document *I/O TLB
+above the notch's lower edge, one every 0.29 um. The ECO stage places them so (runs X23 and X27). The document *I/O TLB
 integration notes*, section 6, gives the order and the positions.
 
 7.5 Distances and wire delay
@@ -962,12 +962,18 @@ The revision must meet the 455 ps request and response budgets, and it moves
 the walker pins from the south edge of the west leg to the notch's vertical
 edge, in the same order. The walker registers stand in the corridor
 (section 7.3) and the request and response registers at their pins in both
-revisions. The ECO therefore needs only new pin shapes, moved or added
-port buffers and resized cells, and no register moves under the frozen
-clock tree. Its sign-off uses the same limits, a frozen table, and named
-entries that tighten the ``req`` and ``rsp`` port budgets to 50%. Run X23
-added or moved 0.88% of the instances (360 added, 244 moved) and its
-sign-off S23e passed.
+revisions. The ECO therefore needs new pin shapes, moved or added port
+buffers, resized cells and a few moved gates, and no register moves under
+the frozen clock tree. The buffers at each walker pin (the port buffer and
+any hold buffers before it) move with the pin. The gates between
+``miss_ready`` and the miss queue's clock gate move beside the gate, whose
+enable is checked against the gate's early clock. The base's repeaters on
+each walker output are removed and its gates move beside the register that
+launches it. Its sign-off uses the same limits, a frozen table, and named
+entries that tighten the ``req`` and ``rsp`` port budgets to 50%. On the
+base of run S25, run X27 added or moved 0.95% of the instances (321 added,
+399 moved, 309 repeaters removed), and its sign-off S27e passed with 1.04%
+in sign-off's count.
 
 11 Microarchitecture
 ====================

@@ -246,3 +246,81 @@ pass.
 Hand-off: ``make handoff`` on the build of S23, and again on that of S24,
 wrote the views of both revisions, and each check passed (``HANDOFF CHECK
 PASSED: 13 views, 698 ports``, twice in each run).
+
+5. Run S27r: release bars on the project build of the corridor base
+===================================================================
+
+The base of run S25 (commit cb1ec75) and the ECO revision of run X27
+(commit dbcbbee) were built stage by stage in the project's build folder,
+whose content stamps equal the inputs of commit 7f944da. On that build,
+``make signoff SIGNOFF_ARGS=--release`` rebuilt nothing and gave:
+
+.. code-block:: text
+
+   PASS  record       37 of 37 items passed, 0 s
+   SIGNOFF PASS iotlb-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       38 of 38 items passed, 0 s
+   SIGNOFF PASS iotlb-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   checked /work/main/build/flow/place.odb: 185 walker registers, 0 outside x 149.9..175.0 um, y 75.6..123.6 um
+   VT PASS SLVT share 11.90% is within the limit of 32%
+   CLOCK REPORT PASSED
+   VT PASS SLVT share 11.94% is within the limit of 32%
+
+Every project check passed (flow-check, ci-flow, flow-check-fails,
+walker-check, check-vt, own-checks-fail, clock-report, clock-report-fails
+and check-vt-eco), so make exited 0. This is the first run in which
+``make signoff`` ends without a failure, but it is not a run from a clean
+checkout. The record bar on slack is 18.2 ps (2% of the period), on power
+2.76 mW and on wire length 14,200 um.
+
+``make handoff-revision VARIANT=base`` and ``VARIANT=eco`` on the same
+build wrote the views of both revisions, and each check passed
+(``HANDOFF CHECK PASSED: 13 views, 698 ports``). The ECO revision's pin
+order puts the 212 walker pins on ``notch_east``.
+
+.. table:: Sign-off figures of S27r (``build/signoff/*/report.json``)
+
+   =================================== ===================== =====================
+   figure                              iotlb-base            iotlb-eco
+   =================================== ===================== =====================
+   verdict with ``--release``          SIGNOFF PASS          SIGNOFF PASS
+   setup slack SS, TT, FF (func)       +33.4, +152.2,        +15.5, +121.5,
+                                       +201.2 ps             +177.4 ps
+   hold slack SS, TT, FF               +10.7, +14.6, +9.3 ps +11.8, +8.5, +3.3 ps
+   static drop VDD, VSS                1.72%, 1.92%          1.72%, 1.92%
+   power (estimate)                    137.75 mW             137.65 mW
+   port skew at SS                     30.1 ps               29.4 ps
+   ``eco_changed_share`` (goal 3%)     n/a                   1.04%
+   wire length                         710,574 um            695,154 um
+   =================================== ===================== =====================
+
+6. Clean clone of commit 0ba2bfe, stopped after the global route
+================================================================
+
+A clean clone of commit 0ba2bfe, with its own empty build folder, ran
+``make global-route`` beside the ECO stage's runs X26a and X26, at nice 10.
+Every stage up to the detailed placement rebuilt the project build's
+databases byte for byte (``place.odb`` ``ff6fdc28...``), but its clock
+tree database differs (``32c8f782...`` against ``9ec3e0b3...``). The two
+clock tree logs differ in two lines only:
+
+.. code-block:: text
+
+   clean clone    [INFO DPL-0020] Mirrored 25160 instances
+                  [INFO DPL-0022] HPWL after           598570.2 u
+   project build  [INFO DPL-0020] Mirrored 25161 instances
+                  [INFO DPL-0022] HPWL after           598570.4 u
+
+Its global route read the same figures as the project build's G25
+(setup +14.0 ps at SS, hold +3.4 ps at FF, no overflow). The clock tree
+stage was then run twice more on a copy of the same placed
+database, with the same 8 threads, in a scratch folder. The run beside the
+repair steps of X27a and X27 gave the clean clone's result (whose clock
+tree stage ran beside X26's detailed route), and the run beside the
+sign-off S27r gave the project build's. The stage therefore does not
+repeat on one input, and the difference appears in ``optimize_mirroring``
+after a legalization whose log lines are equal. The cause was not found.
+In the release runs S22 to S24 the same stage repeated byte for byte. The
+clean clone was stopped in its detailed route to leave the memory to the
+ECO stage, so it gave no sign-off, and whether a clean rebuild of this
+commit stays within the record bars was not measured.

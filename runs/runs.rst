@@ -86,6 +86,14 @@ and the reasons.
    R25   d74dd33                 detail route  +34.5    0.0        -5.7 FF   0        0     n/r          walker pin trial (10)
    S25a  d74dd33                 sign-off      +33.5    0.0        +8.6 SS   0        0     9,904        walker pin trial (10), base FAIL: one SE pin's slew
    S25   cb1ec75                 sign-off      +33.4    0.0        +9.3 FF   0        0     9,904        walker pin trial (10), base PASS, walker-check passes
+   X26a  0ba2bfe                 ECO, repair   -72.5 e. -1,348 e.  +0.4 e.   0        n/r   n/r          ECO revision (7), stopped in route
+   X26   5c2634c                 ECO, route    -31.5    -178.3     -2.5 FF   0        0     n/r          ECO revision (7), walker outputs fail
+   X27a  e333305                 ECO, repair   +10.2 e. 0.0 e.     +5.0 e.   n/r      n/r   n/r          ECO revision (7), every instance counted as added, stopped
+   X27   dbcbbee                 ECO, route    +18.1    0.0        +1.6 FF   0        0     n/r          ECO revision (7)
+   S27e  dbcbbee                 sign-off      +15.5    0.0        +3.3 FF   0        0     9,898        ECO revision (7), ECO PASS
+   G27c  0ba2bfe, clean clone    global route  +14.0    0.0        +3.4 FF   0        n/a   n/r          release runs (6), clock tree differs, stopped
+   S27r  7f944da, project build  sign-off      +33.4    0.0        +9.3 FF   0        0     9,904        release runs (5), base PASS, release bars
+   S27r  7f944da, project build  sign-off      +15.5    0.0        +3.3 FF   0        0     9,898        release runs (5), ECO PASS, release bars
    ===== ======================= ============= ======== ========== ========= ======== ===== ============ ==========================
 
 "n/a" marks a figure that the stage does not give yet and "n/r" one that the

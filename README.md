@@ -32,19 +32,35 @@ P25), which the earlier bases did not (design review DR11 and PD3). The
 move brought one slew miss at sign-off S25a, on a clock gate's scan enable
 pin 125 um from its driver, which the repair after routing now splits.
 
-**The ECO revision `iotlb-eco` is not signed off on this base.** Its last
-SIGNOFF PASS, S23e and S24e (release runs on clean clones of commits
-8f6f685 and 76626b1, run record *Release runs from a clean clone*,
-sections 2 and 3), was on the earlier base, whose walker registers lay
-outside the corridor: the ECO stage moved the 212 walker pins to the
-notch's vertical edge, added or moved 0.88% of the instances and routed
-clean in one attempt, with setup +22.1 ps at SS, hold +13.5, +10.3 and
-+6.7 ps at SS, TT and FF, and the walker links +38.6 ps in and +51.7 ps out
-against 410 ps. The ECO stage has not been run on the base of S25, so
-`make signoff`, which rebuilds both revisions, has not been run to its end
-on this commit; that stands in `signoff/pending`. Release run S24 of commit
-76626b1 gave SIGNOFF PASS for both revisions with sign-off's release bars,
-with walker-check failing; no release run has been made of this commit.
+**The ECO revision `iotlb-eco`: SIGNOFF PASS in run S27e** (`make
+signoff-eco SIGNOFF_ARGS=--record` on run X27 of commit dbcbbee, built on
+the base of S25, figures in `runs/signoff.csv`, run record *ECO revision
+on the signed-off base*, section 7). The ECO stage moves the 212 walker
+pins to the notch's vertical edge together with the buffers at each pin,
+moves the three gates of the miss queue's clock-gate enable beside the
+gate, and removes the base's 309 repeaters on the walker outputs, which
+led toward the old south pins. It adds or moves 0.95% of the instances
+(1.04% in sign-off's `eco_changed_share`) against 3%. Setup is +15.5,
++121.5 and +177.4 ps at SS, TT and FF, hold +11.8, +8.5 and +3.3 ps, the
+walker links keep +24.2 ps in and +128.4 ps out against 410 ps, no pin is
+over a slew or capacitance limit, the drop is 1.72% and 1.92%, the frozen
+items are unchanged, and 29 checks pass. `make check-vt-eco` reads SLVT
+11.94%, and `make handoff` wrote and checked the views of both revisions
+(13 views and 698 ports each).
+
+`make signoff SIGNOFF_ARGS=--release` then ran to its end on the
+project's build folder at commit 7f944da (run S27r, run record *Release
+runs from a clean clone*, section 5): SIGNOFF PASS for both revisions with
+sign-off's release bars (29 and 30 checks, every figure within the record
+bar of `runs/signoff.csv`), and every project check passed, so make exited
+0. That build was made stage by stage from committed files, with content
+stamps equal to this commit's inputs; no clean clone of this commit has
+been built to GDS. A clean clone of commit 0ba2bfe was stopped after its
+global route, and its clock tree database differs from the project
+build's by one mirrored instance. Four runs of the clock tree stage on the
+same placed database gave two different results, so a rebuild from a clean
+checkout may not repeat the base's figures exactly; that stands in
+`signoff/pending`.
 
 Estimates against the extraction differ by up to 45.6 ps on the worst 100
 endpoints of R18 against the 10 ps goal (`make rc-correlation`;
@@ -52,36 +68,34 @@ global-route estimates 48.2 ps), as listed in `signoff/pending`. The RTL
 was frozen at commit a23de9e and has changed three times since, each for a
 report (`runs/runs.rst`, section *RTL freeze*).
 
-The targets are compared below with what has been measured. The ECO
-column gives the ECO revision built on the earlier base (commits 8f6f685
-and 76626b1), since the ECO has not been run on the base of S25. Each figure names
-the run that gave it; figures that rest on the typical-only SRAM views are
-estimates.
+The targets are compared below with what has been measured. Each figure
+names the run that gave it; figures that rest on the typical-only SRAM
+views are estimates.
 
 | target | specification | base revision | run | ECO revision | run |
 | --- | --- | --- | --- | --- | --- |
-| core clock, setup at SS | 909 ps, slack >= 0 | +33.4 ps on the extracted layout (+152.2 ps at TT, +201.2 ps at FF) | S25 | +22.1 ps (+130.3 ps at TT, +187.1 ps at FF) | S23e |
-| hold at SS, TT and FF | slack >= 0 | +10.7, +14.6, +9.3 ps (walker input capture registers at SS and TT) | S25 | +13.5, +10.3, +6.7 ps | S23e |
-| request and response budget | 364 ps (base), 455 ps (ECO) | 364 ps in the SDC, checked by sign-off's sdc check and met | S25 | 455 ps, met | S23e |
-| walker links | 410 ps | at the south-edge pins from the corridor, met (+34.5 ps on `miss_data[3]`) | S25 | at the notch pins, +38.6 ps in, +51.7 ps out (the stage's extraction); slack check passes | X23, S23e |
-| invalidation 455 ps, ring 2.0 ns | budgets | in the SDC, checked by sign-off's sdc check and met | S25 | as base | S23e |
-| registers at ports near the mean clock | sign-off's window | port skew 30.1 ps at SS against 45.5 ps | S25 | port skew 23.8 ps at SS against 45.5 ps | S23e |
-| clock tree | built from the pins | core skew 56.4 ps at SS, 31.1 ps at FF, mean insertion 418.3 ps at SS; ring skew 4.1 ps; no clock pin over the clock slew limit (`make clock-report`, sign-off's clocks check) | S25 | frozen: unchanged against the base (sign-off's frozen check) | S23e |
-| ECO change | at most 3% of instances added or moved | n/a | | 0.88% (360 added, 244 moved, 115 resized, 3 removed) | S23e |
-| throughput, ports in two banks | >= 1.99 per cycle | 2.00 | S25 (bench `test=workload`) | 2.00 | S23e |
-| throughput, ports in one bank | >= 0.99 per cycle | 1.00 | S25 (bench `test=same_bank`) | 1.00 | S23e |
-| hit latency | <= 7 cycles | goal on the bench met | S25 | met | S23e |
-| SLVT share | <= 32% of cells | 11.90% of the final netlist | S25 (`make check-vt`) | 11.67% | X23 (`make check-vt-eco`) |
+| core clock, setup at SS | 909 ps, slack >= 0 | +33.4 ps on the extracted layout (+152.2 ps at TT, +201.2 ps at FF) | S25 | +15.5 ps (+121.5 ps at TT, +177.4 ps at FF), at `req0_ready` from the reset gating; worst register path +26.7 ps | S27e |
+| hold at SS, TT and FF | slack >= 0 | +10.7, +14.6, +9.3 ps (walker input capture registers at SS and TT) | S25 | +11.8, +8.5, +3.3 ps (`fill_data` capture registers) | S27e |
+| request and response budget | 364 ps (base), 455 ps (ECO) | 364 ps in the SDC, checked by sign-off's sdc check and met | S25 | 455 ps, met | S27e |
+| walker links | 410 ps | at the south-edge pins from the corridor, met (+34.5 ps on `miss_data[3]`) | S25 | at the notch pins, +24.2 ps in, +128.4 ps out (the stage's extraction); slack check passes | X27, S27e |
+| invalidation 455 ps, ring 2.0 ns | budgets | in the SDC, checked by sign-off's sdc check and met | S25 | as base | S27e |
+| registers at ports near the mean clock | sign-off's window | port skew 30.1 ps at SS against 45.5 ps | S25 | port skew 29.4 ps at SS against 45.5 ps | S27e |
+| clock tree | built from the pins | core skew 56.4 ps at SS, 31.1 ps at FF, mean insertion 418.3 ps at SS; ring skew 4.1 ps; no clock pin over the clock slew limit (`make clock-report`, sign-off's clocks check) | S25 | frozen: unchanged against the base (sign-off's frozen check) | S27e |
+| ECO change | at most 3% of instances added or moved | n/a | | 0.95% in the stage's count (321 added, 399 moved, 93 resized, 309 repeaters removed), 1.04% in sign-off's | X27, S27e |
+| throughput, ports in two banks | >= 1.99 per cycle | 2.00 | S25 (bench `test=workload`) | 2.00 | S27e |
+| throughput, ports in one bank | >= 0.99 per cycle | 1.00 | S25 (bench `test=same_bank`) | 1.00 | S27e |
+| hit latency | <= 7 cycles | goal on the bench met | S25 | met | S27e |
+| SLVT share | <= 32% of cells | 11.90% of the final netlist | S25 (`make check-vt`) | 11.94% | X27 (`make check-vt-eco`) |
 | utilization over the L core | 52% at floorplan | 52.34% at floorplan (outline held at 265.68 x 166.05 um), 55.7% placed | P13, P25 (`make flow-check`) | as base | |
-| outline | box at most 44,200 um2 | 44,116 um2 | S25 | 44,116 um2, frozen | S23e |
-| static IR drop | <= 3% per rail | 1.72% VDD, 1.92% VSS at 137.75 mW (estimate, SRAMs at the specified powers) | S25 | 1.71% VDD, 1.92% VSS at 137.75 mW | S23e |
-| slew and capacitance | within the limits | no pin over a limit (one far scan enable load given a buffer halfway by the repair after routing) | S25 | no pin over a limit | S23e |
-| cells | about 51,000 | 49,882 synthesized, 10 range entries | S25 | as base, 360 buffers added | S23e |
-| routing layers | signals M1 to M7 | M2 to M7 routed, no violation | R25, S25 | M2 to M7, no violation | X23, S23e |
+| outline | box at most 44,200 um2 | 44,116 um2 | S25 | 44,116 um2, frozen | S27e |
+| static IR drop | <= 3% per rail | 1.72% VDD, 1.92% VSS at 137.75 mW (estimate, SRAMs at the specified powers) | S25 | 1.72% VDD, 1.92% VSS at 137.65 mW | S27e |
+| slew and capacitance | within the limits | no pin over a limit (one far scan enable load given a buffer halfway by the repair after routing) | S25 | no pin over a limit (worst slew 285.4 ps at SS against 320 ps) | S27e |
+| cells | about 51,000 | 49,882 synthesized, 10 range entries | S25 | as base, 12 more instances after the ECO | S27e |
+| routing layers | signals M1 to M7 | M2 to M7 routed, no violation | R25, S25 | M2 to M7, no violation | X27, S27e |
 | scan | 16 chains, at most 600 flops | 15 of 599 or 600 core, 1 of 77 ring; all shift in simulation | P13, CI | as base | |
-| DRC and LVS | no class of error beyond a stock block's | pass | S25 | pass | S23e |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS for `iotlb-base` (earlier bases: S18, S23, S24, also with the release bars) | S25 | SIGNOFF PASS for `iotlb-eco` on the earlier base, also with the release bars; not run on the base of S25 | S23e, S24e |
-| project checks of `make signoff` | all pass | all pass, `make walker-check` included (0 of 185 walker registers outside the corridor) | S25 | `make check-vt-eco` not run on the base of S25 | |
+| DRC and LVS | no class of error beyond a stock block's | pass | S25 | pass | S27e |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS for `iotlb-base`, also with the release bars (earlier bases: S18, S23, S24) | S25, S27r | SIGNOFF PASS for `iotlb-eco`, also with the release bars | S27e, S27r |
+| project checks of `make signoff` | all pass | all pass, `make walker-check` included (0 of 185 walker registers outside the corridor) | S25, S27r | `make check-vt-eco` passes | X27, S27r |
 
 ## Use
 
@@ -112,9 +126,9 @@ hour in the fourth pass (synthesis 183 s, grid 426 s, placement stages
 threads the detailed route took 6,625 s (R18) and the repair after routing
 4,290 s (E18), then the tune 138 s, the finish 142 s and the sign-off
 about 20 minutes on 6 threads (S18), so a whole pass takes about five
-hours. The ECO stage took 5,596 s on 14 threads (X20, of which about 32
-minutes went to a route attempt that stopped on DRT-1231) and its sign-off
-about 15 minutes (S20e). In the release run S23 on a new machine the whole
+hours. The ECO stage took 4,078 s on 14 threads (X27, 58 minutes of it
+the detailed route, peak 33.4 GB) and its sign-off about 19 minutes on 8
+threads (S27e). In the release run S23 on a new machine the whole
 chain from synthesis to the tune took 9,276 s and the ECO stage 4,136 s
 (run record *Release runs from a clean clone*). None of that is part of CI.
 
@@ -125,7 +139,7 @@ Other targets:
 | `make bench` | builds the testbench with Verilator and runs every bench run |
 | `make place` | synthesis, scan, floorplan, grid, placement and stitching in `build/flow` |
 | `make cts global-route route route-repair route-tune finish` | clock tree, global route with repair, detailed route, repair on the extracted routed database with a detailed route of the changed nets, Vt swaps for the last slew and hold misses, fill, final database and GDS |
-| `make eco` | the ECO revision on the tuned routed base database: walker pins to the notch, port buffers beside them, repair at the final budgets, global route, each detailed route attempt in a session of its own, fill, extraction and GDS in `build/iotlb-eco` |
+| `make eco` | the ECO revision on the tuned routed base database: walker pins to the notch with the buffers at each pin, the clock-gate enable logic of `miss_ready` beside its gate, the base's repeaters on the walker outputs removed, repair at the final budgets, global route, each detailed route attempt in a session of its own, fill, extraction and GDS in `build/iotlb-eco` |
 | `make wire-rc`, `make rc-correlation`, `make rc-correlation-global` | wire values per layer fitted to the extraction, and estimated (placement or global-route estimates) against extracted setup on the worst 100 endpoints |
 | `make signoff` | builds both revisions to GDS, runs the whole sign-off of `iotlb-base` at the base budgets and of `iotlb-eco` at the final ones, then the project's own checks; `make signoff-base` and `make signoff-eco` run one revision's sign-off |
 | `make handoff` | GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode and pin order of both revisions in `build/flow/handoff` and `build/iotlb-eco/handoff`, each checked against the ports (`make handoff-revision VARIANT=base` or `eco` for one) |
