@@ -376,3 +376,16 @@ X27's detailed route read 3,583, 653, 568, 22, 1, 1 and 0 violations
 (58 min on 14 threads, peak 33.4 GB). Its worst walker input path runs
 from ``miss_ready`` to the miss queue's ``send_count[2]``, and the walker
 outputs now keep 128.4 ps.
+
+Not done in these runs:
+
+- The two new steps of the stage, the enable paths and the walker
+  outputs, repeat the same loop over a path's cells (the duplicates tool
+  pairs them). They were left as they are, because merging them changes
+  the stage's inputs and would rebuild X27 and its sign-off.
+- Sign-off counts 1.04% of the instances as changed (784 of 75,514), the
+  stage 0.95% (321 added and 399 moved); how sign-off counts was not read.
+- The repair still runs on placement estimates, which call bank 1's
+  ``res_ppn`` and the miss queue's ``inv_keep_q`` late by 20 to 40 ps where
+  the extraction passes them; the resized cells that this costs were not
+  counted separately.
