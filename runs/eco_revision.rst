@@ -383,8 +383,10 @@ Not done in these runs:
   outputs, repeat the same loop over a path's cells (the duplicates tool
   pairs them). They were left as they are, because merging them changes
   the stage's inputs and would rebuild X27 and its sign-off.
-- Sign-off counts 1.04% of the instances as changed (784 of 75,514), the
-  stage 0.95% (321 added and 399 moved); how sign-off counts was not read.
+- Sign-off's share of 1.04% equals the stage's 720 added or moved
+  instances over 69,381, the base's 75,514 instances less its 6,115 taps
+  and 18 SRAMs, while the stage divides by all 75,514 (0.95%). That
+  reading is arithmetic on the two figures; sign-off's rule was not read.
 - The repair still runs on placement estimates, which call bank 1's
   ``res_ppn`` and the miss queue's ``inv_keep_q`` late by 20 to 40 ps where
   the extraction passes them; the resized cells that this costs were not
