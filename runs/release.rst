@@ -319,7 +319,14 @@ repair steps of X27a and X27 gave the clean clone's result (whose clock
 tree stage ran beside X26's detailed route), and the run beside the
 sign-off S27r gave the project build's. The stage therefore does not
 repeat on one input, and the difference appears in ``optimize_mirroring``
-after a legalization whose log lines are equal. The cause was not found.
+after a legalization whose log lines are equal. A fifth run of the stage
+was stopped just before ``optimize_mirroring`` and its database saved.
+``optimize_mirroring`` on that database, in seven sessions of 8 threads
+(three one after the other, four side by side), mirrored 25,161 instances
+each time and wrote the same database (``51816b49...``). The command
+repeats on one input, so the two results come from a difference in the
+database before it that the stage's log does not show. Where it arises
+was not found.
 In the release runs S22 to S24 the same stage repeated byte for byte. The
 clean clone was stopped in its detailed route to leave the memory to the
 ECO stage, so it gave no sign-off, and whether a clean rebuild of this
