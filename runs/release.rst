@@ -325,9 +325,44 @@ was stopped just before ``optimize_mirroring`` and its database saved.
 (three one after the other, four side by side), mirrored 25,161 instances
 each time and wrote the same database (``51816b49...``). The command
 repeats on one input, so the two results come from a difference in the
-database before it that the stage's log does not show. Where it arises
-was not found.
+database before it that the stage's log does not show. Section 7 shows
+that this last inference was wrong.
 In the release runs S22 to S24 the same stage repeated byte for byte. The
 clean clone was stopped in its detailed route to leave the memory to the
 ECO stage, so it gave no sign-off, and whether a clean rebuild of this
 commit stays within the record bars was not measured.
+
+7. Clock tree stage: the mirroring depends on the session, not the database
+===========================================================================
+
+Two more runs of the clock tree stage, side by side with 8 threads each on
+copies of the same placed database (``ff6fdc28...``), were stopped after the
+legalization that follows hold repair. Each saved its database there and
+then ran ``optimize_mirroring`` in the same session. The clean clone of
+commit f9d1a93 (section 8) had run the whole stage just before.
+
+.. table:: Clock tree stage on one placed database
+
+   ============================== ======================= ===================== =====================
+   run                            database before the     instances mirrored    database after the
+                                  mirroring                                     mirroring
+   ============================== ======================= ===================== =====================
+   probe 1, in the stage session  ``1b6c4e91...``         25,160                ``10e06e76...``
+   probe 2, in the stage session  ``1b6c4e91...``         25,161                ``51816b49...``
+   probe 1's database, three new  ``1b6c4e91...``         25,161 each           ``51816b49...`` each
+   sessions (1, 8 and 8 threads)
+   clean clone of f9d1a93, whole  not saved               25,162                (``cts.odb``
+   stage                                                                        ``ed8da4c4...``)
+   ============================== ======================= ===================== =====================
+
+Both sessions reached the mirroring with the same database, byte for byte,
+and mirrored a different number of instances. A new session on that
+database gives one result, whatever its thread count, as the seven sessions
+of section 6 did. The mirroring therefore depends on the state of the
+session that ran the tree builder and the repairs before it, not on the
+database that it is given. Which state that is (the order of objects in
+memory after the multi-threaded steps is the likeliest) was not traced in
+the tool's source. A stage that writes its database before the mirroring
+and mirrors in a new session, or that leaves the mirroring to the start of
+the global route stage, should repeat; that change alters the clock tree
+stage's input, so it needs a full rebuild and has not been made.
