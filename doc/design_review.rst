@@ -289,12 +289,58 @@ The mutants check of the function sign-off keeps one survivor, control
 mutant 101. It is listed in the sign-off run S9 (*Run record: first routed
 design*, section 6) and survives again on the current RTL. The check's own
 proof found no difference within 8 time frames and did not decide, so the
-mutant stays a survivor. It is described below, with the reasons why no port
-can observe it. The reasons come from reading the RTL. The two facts they
-rest on (a queued record is never filled, and a record is read only while
-queued) were also held as assertions in a copy of the RTL through all
-twelve bench runs without a failure; that copy is not kept, and no proof of
-them has been run.
+mutant stays a survivor of that check. It has since been proven
+unobservable at the outputs of the miss queue and fill unit, by the proofs
+below.
+
+Both proofs run on ``miss_queue`` and ``fill_unit`` connected as in
+``iotlb``, with one clock, one reset, ``core_up`` and the scan enable
+shared. Every other input of the two units is left free, so the rest of
+the block, the walker and the SRAM contents are over-approximated. The scan
+enable is held low, because it opens every clock gate and the RTL leaves
+shift mode to the scan chains inserted later. The clock gates are the
+behavioural model of the testbench, which Yosys turns into load enables
+(``formalff -declockgate``). Both proofs are k-induction in SymbiYosys with
+``smtbmc`` and Yices, at depth 2, and both returned PASS. They are stated in
+the following table.
+
+.. list-table:: Proofs of mutant 101
+   :header-rows: 1
+   :widths: 14 44 28 14
+
+   * - proof
+     - what is proven
+     - assumptions
+     - run time
+   * - walk facts
+     - After any reset, ``fa_valid`` is high only for a walk record in
+       the sent state, and the walk request register loads only while the
+       record at the head of the send queue is queued. Auxiliary
+       invariants: the send queue holds at most 8 distinct queued records
+       between head and tail, and the record in the walk request register
+       is queued and not in the queue.
+     - none beyond the level; resets in mid-traffic are included, and
+       registers without a reset start at any value
+     - 559 s
+   * - miter
+     - A copy with mutant 101 applied, driven by the same inputs, gives
+       equal values on every output of both units in every cycle after
+       reset. Every register of the two copies is equal, except the
+       mutated ``access`` field, which is equal while its record is queued.
+     - reset in the first cycle; both copies start in one state, with the
+       registers that have no reset at zero
+     - 471 s
+
+The miter does not cover other power-up values of the registers without a
+reset, because with free values the two copies form an equivalence problem
+that the solver did not finish in 15 minutes. The walk facts, which do
+cover them, are the reason the mutated field is never read after a fill.
+Neither proof covers shift mode. Since the outputs of both units are equal
+for every input sequence, the rest of the block sees no difference. The
+proofs run with ``make mutant-proof``. ``make mutant-proof-fails`` runs
+them on broken copies and passes only on FAIL: the fill unit answering a
+fill of a walk that was not sent fails the walk facts at step 4, and
+mutant 109 fails the miter at step 13.
 
 .. list-table:: Surviving mutant
    :header-rows: 1
@@ -305,19 +351,17 @@ them has been run.
      - why no port observes it
      - covered by
    * - 101
-     - ``miss_queue`` line 490, walk record 1: ``allocate_here`` stuck at 1
-       as the select of the ``access`` field. The field then also loads the
-       attach register's type when the record takes its fill.
+     - ``miss_queue`` line 511, walk record 1: ``allocate_here`` stuck at 1
+       as the condition that loads the ``access`` field. The field then
+       also loads the attach register's type when the record takes its
+       fill.
      - The record's fields are clocked by a gate that opens only for
        ``allocate_here`` or ``fill_here``, so the mutant changes ``access``
        only at a fill. ``access`` is read in one place, the walk request
-       register, when the record is at the head of the send queue. A record
-       enters that queue once, at allocation, and leaves it at the read,
-       while it is queued and not yet sent. The fill unit raises
-       ``fa_valid`` only for a walk that has been sent and waits for its
-       fill, so a fill always comes after the read. After the fill the
-       record answers, is freed, and is read again only after a new
-       allocation, which loads ``access`` in the RTL and in the mutant
-       alike.
-     - nothing can; mutant 109 (the same line stuck at 0 in walk record 4)
-       is caught by ``test=core_reset``
+       register, and only while the record is queued. A fill reaches only
+       a sent record. After the fill the record answers, is freed, and is
+       queued again only by a new allocation, which loads ``access`` in
+       the RTL and in the mutant alike.
+     - ``make mutant-proof`` (walk facts and miter, PASS);
+       mutant 109 (the same line stuck at 0 in walk record 4) is caught by
+       ``test=ring_reset`` in the latest mutants check and fails the miter
