@@ -149,6 +149,7 @@ Other targets:
 | `make walker-picture` | picture of the registers, the walker registers and the corridor on the placed database (`build/flow/walker.png`) |
 | `make power-sources` | regenerates the bump feed points of `signoff/iotlb-power.toml` from the grid |
 | `make model` | the Murphi protocol models (outside CI) |
+| `make mutant-proof`, `make mutant-proof-fails` | k-induction proofs in SymbiYosys that control mutant 101 cannot change an output of the miss queue and fill unit, and their failing cases on broken copies (about 17 minutes, outside CI) |
 | `make flow-check-fails` | shows the floorplan and stage checks failing on bad inputs |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make scan-sim` | shift simulation through all 16 chains of the stitched netlist |
@@ -161,7 +162,8 @@ committed files.
 The project needs the installed `signoff` command (the sign-off checks),
 Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 platform
 of OpenROAD-flow-scripts in `$FLOW_HOME` (`/opt/orfs/flow`). `make model`
-needs rumur (Debian package `rumur`) and gcc.
+needs rumur (Debian package `rumur`) and gcc, and `make mutant-proof`
+needs SymbiYosys (`sby`) with the Yices solver.
 
 The level is flat, so its own sign-off timing is the flat timing.
 
