@@ -321,7 +321,7 @@ the following table.
        is queued and not in the queue.
      - none beyond the level; resets in mid-traffic are included, and
        registers without a reset start at any value
-     - 559 s
+     - 613 s
    * - miter
      - A copy with mutant 101 applied, driven by the same inputs, gives
        equal values on every output of both units in every cycle after
@@ -329,7 +329,7 @@ the following table.
        mutated ``access`` field, which is equal while its record is queued.
      - reset in the first cycle; both copies start in one state, with the
        registers that have no reset at zero
-     - 471 s
+     - 504 s
 
 The miter does not cover other power-up values of the registers without a
 reset, because with free values the two copies form an equivalence problem
@@ -337,10 +337,11 @@ that the solver did not finish in 15 minutes. The walk facts, which do
 cover them, are the reason the mutated field is never read after a fill.
 Neither proof covers shift mode. Since the outputs of both units are equal
 for every input sequence, the rest of the block sees no difference. The
-proofs run with ``make mutant-proof``. ``make mutant-proof-fails`` runs
+proofs run with ``make mutant-proof`` in about 19 minutes on two solver
+processes. ``make mutant-proof-fails`` runs
 them on broken copies and passes only on FAIL: the fill unit answering a
 fill of a walk that was not sent fails the walk facts at step 4, and
-mutant 109 fails the miter at step 13.
+mutant 109 fails the miter at step 13, in 25 s together.
 
 .. list-table:: Surviving mutant
    :header-rows: 1
