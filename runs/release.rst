@@ -366,3 +366,98 @@ the tool's source. A stage that writes its database before the mirroring
 and mirrors in a new session, or that leaves the mirroring to the start of
 the global route stage, should repeat; that change alters the clock tree
 stage's input, so it needs a full rebuild and has not been made.
+
+8. Runs S28 and S28e: release bars, clean clone of commit f9d1a93
+==================================================================
+
+A clean clone of commit f9d1a93, with an empty build folder of its own,
+ran ``make signoff-views eco`` and then ``make signoff
+SIGNOFF_ARGS=--release``. Beside it ran only the two clock tree probes of
+section 7 (during its global route), the mutant proofs of ``make
+mutant-proof`` on 2 processes, and, during its sign-off, ``make
+handoff-revision`` for each revision on the same build. The first make
+took 14,333 s and the whole run 16,377 s, and both exited 0.
+
+.. table:: Stages of S28 (``build/flow/runtimes.txt``, ``build/iotlb-eco/runtimes.txt``)
+
+   ================ ========== =================================================
+   stage            time (s)   database against the project build of S25 and X27
+   ================ ========== =================================================
+   synth            112
+   scan             7
+   floorplan        7
+   power_grid       328
+   global_place     47
+   scan_stitch      29
+   detail_place     96         ``place.odb`` equal (``ff6fdc28...``)
+   clock_tree       595        differs (``ed8da4c4...``, 25,162 mirrored),
+                               section 7
+   global_route     1,426      figures equal (setup +14.0 ps, hold +3.4 ps at
+                               FF, no overflow)
+   route            4,921      differs, same course of violations (29,945,
+                               6,552, 6,091, 333, 50, 27, 27, 0)
+   route_repair     3,617      differs, figures equal
+   route_tune       90         differs, figures equal (setup +33.4 ps, hold
+                               +9.0, +13.0 and +8.0 ps at SS, TT and FF)
+   finish           120
+   eco (run X28)    2,938      differs, ``eco.rpt`` equal to X27's line for
+                               line
+   ================ ========== =================================================
+
+Sign-off then gave, with the release bars:
+
+.. code-block:: text
+
+   PASS  record       37 of 37 items passed, 0 s
+   SIGNOFF PASS iotlb-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       38 of 38 items passed, 0 s
+   SIGNOFF PASS iotlb-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   checked /work/release/build/flow/place.odb: 185 walker registers, 0 outside x 149.9..175.0 um, y 75.6..123.6 um
+   VT PASS SLVT share 11.90% is within the limit of 32%
+   CLOCK REPORT PASSED
+   VT PASS SLVT share 11.94% is within the limit of 32%
+
+Every project check passed (flow-check, ci-flow, flow-check-fails,
+walker-check, check-vt, own-checks-fail, clock-report, clock-report-fails
+and check-vt-eco). Of the 154 figures of the base's report and the 160 of
+the ECO revision's, every one equals that of S27r except the bench's
+simulation time, although the databases from the clock tree on are not
+the same bytes. The mutants check kept its listed survivor, control mutant
+101.
+
+.. table:: Sign-off figures of S28 and S28e (``build/signoff/*/report.json``)
+
+   =================================== ===================== =====================
+   figure                              iotlb-base (S28)      iotlb-eco (S28e)
+   =================================== ===================== =====================
+   verdict with ``--release``          SIGNOFF PASS          SIGNOFF PASS
+   setup slack SS, TT, FF (func)       +33.4, +152.2,        +15.5, +121.5,
+                                       +201.2 ps             +177.4 ps
+   hold slack SS, TT, FF               +10.7, +14.6, +9.3 ps +11.8, +8.5, +3.3 ps
+   static drop VDD, VSS                1.72%, 1.92%          1.72%, 1.92%
+   power (estimate)                    137.75 mW             137.65 mW
+   port skew at SS                     30.1 ps               29.4 ps
+   ``eco_changed_share`` (goal 3%)     n/a                   1.04%
+   cells added, moved                  n/a                   321, 399
+   wire length                         710,574 um            695,154 um
+   =================================== ===================== =====================
+
+``make handoff-revision VARIANT=base`` and ``VARIANT=eco`` on the build of
+S28 wrote the views of both revisions, and each check passed (``HANDOFF
+CHECK PASSED: 13 views, 698 ports``).
+
+9. Against the README
+=====================
+
+The README's figures are those of S25 (base) and S27e (ECO revision); S28
+and S28e repeat each of them from a clean clone with the release bars, so
+the README now names S28 as the release run. The commits after f9d1a93 up
+to the release change records, documents and the mutant proofs of ``make
+mutant-proof`` only, none of them an input of a flow stage or of
+sign-off's configuration. What stays open: the estimate-to-extraction
+correlation (``signoff/pending``), the clock tree stage that does not
+repeat byte for byte (section 7, with no effect on any sign-off figure in
+S27r and S28), and the weaknesses that the README lists.
+The duplicates tool pairs the port lists of the three proof wrappers
+(``formal/``) with each other and with the units they wrap; they were left
+as they are.

@@ -94,6 +94,8 @@ and the reasons.
    G27c  0ba2bfe, clean clone    global route  +14.0    0.0        +3.4 FF   0        n/a   n/r          release runs (6), clock tree differs, stopped
    S27r  7f944da, project build  sign-off      +33.4    0.0        +9.3 FF   0        0     9,904        release runs (5), base PASS, release bars
    S27r  7f944da, project build  sign-off      +15.5    0.0        +3.3 FF   0        0     9,898        release runs (5), ECO PASS, release bars
+   S28   f9d1a93, clean clone    sign-off      +33.4    0.0        +9.3 FF   0        0     9,904        release runs (8), base PASS, release bars
+   S28e  f9d1a93, clean clone    sign-off      +15.5    0.0        +3.3 FF   0        0     9,898        release runs (8), ECO PASS, release bars
    ===== ======================= ============= ======== ========== ========= ======== ===== ============ ==========================
 
 "n/a" marks a figure that the stage does not give yet and "n/r" one that the

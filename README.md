@@ -48,25 +48,38 @@ items are unchanged, and 29 checks pass. `make check-vt-eco` reads SLVT
 11.94%, and `make handoff` wrote and checked the views of both revisions
 (13 views and 698 ports each).
 
-`make signoff SIGNOFF_ARGS=--release` then ran to its end on the
-project's build folder at commit 7f944da (run S27r, run record *Release
-runs from a clean clone*, section 5): SIGNOFF PASS for both revisions with
-sign-off's release bars (29 and 30 checks, every figure within the record
-bar of `runs/signoff.csv`), and every project check passed, so make exited
-0. That build was made stage by stage from committed files, with content
-stamps equal to this commit's inputs; no clean clone of this commit has
-been built to GDS. A clean clone of commit 0ba2bfe was stopped after its
-global route, and its clock tree database differs from the project
-build's by one mirrored instance. Four runs of the clock tree stage on the
-same placed database gave two different results, so a rebuild from a clean
-checkout may not repeat the base's figures exactly; that stands in
-`signoff/pending`.
+**Release run S28 from a clean checkout.** A clean clone of commit
+f9d1a93 ran `make signoff-views eco` and then `make signoff
+SIGNOFF_ARGS=--release` in an empty build folder (16,377 s in all, run
+record *Release runs from a clean clone*, section 8). It rebuilt both
+revisions from synthesis to GDS and gave SIGNOFF PASS for `iotlb-base`
+(29 checks) and `iotlb-eco` (30 checks) with sign-off's release bars, and
+every project check passed, so make exited 0. Every sign-off figure equals
+the one recorded from S25 and S27e. `make handoff-revision` on that build
+wrote and checked the views of both revisions (13 views and 698 ports
+each). The clock tree stage does not repeat byte for byte: two runs reached
+its mirroring step with one database and mirrored 25,160 and 25,161
+instances, so its result depends on the session (section 7). The
+databases from the clock tree on therefore differ between builds, but no
+sign-off figure of S27r and S28 differs. Commits after f9d1a93 change
+records, documents and the mutant proofs only.
 
 Estimates against the extraction differ by up to 45.6 ps on the worst 100
 endpoints of R18 against the 10 ps goal (`make rc-correlation`;
 global-route estimates 48.2 ps), as listed in `signoff/pending`. The RTL
 was frozen at commit a23de9e and has changed three times since, each for a
 report (`runs/runs.rst`, section *RTL freeze*).
+
+Open beside the pending row: control mutant 101 survives sign-off's
+mutants check, whose own proof does not decide it. `make mutant-proof`
+proves by k-induction that it changes no output of the miss queue and
+fill unit, with registers without a reset starting at zero (design
+review, section 2). The ECO revision's hold slack at FF (+3.3 ps) is less
+than the 4 to 6 ps by which flat timing inside a chip can read hold
+worse (integration notes, section 7). Known weaknesses of the scripts
+are listed in the run record *ECO revision on the signed-off base*,
+section 7 (a repeated path loop in the ECO stage, repair on placement
+estimates that chases misses the extraction does not show).
 
 The targets are compared below with what has been measured. Each figure
 names the run that gave it; figures that rest on the typical-only SRAM
@@ -94,8 +107,8 @@ views are estimates.
 | routing layers | signals M1 to M7 | M2 to M7 routed, no violation | R25, S25 | M2 to M7, no violation | X27, S27e |
 | scan | 16 chains, at most 600 flops | 15 of 599 or 600 core, 1 of 77 ring; all shift in simulation | P13, CI | as base | |
 | DRC and LVS | no class of error beyond a stock block's | pass | S25 | pass | S27e |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS for `iotlb-base`, also with the release bars (earlier bases: S18, S23, S24) | S25, S27r | SIGNOFF PASS for `iotlb-eco`, also with the release bars | S27e, S27r |
-| project checks of `make signoff` | all pass | all pass, `make walker-check` included (0 of 185 walker registers outside the corridor) | S25, S27r | `make check-vt-eco` passes | X27, S27r |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS for `iotlb-base`, also with the release bars from a clean checkout (earlier bases: S18, S23, S24) | S25, S28 | SIGNOFF PASS for `iotlb-eco`, also with the release bars from a clean checkout | S27e, S28e |
+| project checks of `make signoff` | all pass | all pass, `make walker-check` included (0 of 185 walker registers outside the corridor) | S25, S28 | `make check-vt-eco` passes | X27, S28 |
 
 ## Use
 
