@@ -454,7 +454,9 @@ and S28e repeat each of them from a clean clone with the release bars, so
 the README now names S28 as the release run. The commits after f9d1a93 up
 to the release change records, documents and the mutant proofs of ``make
 mutant-proof`` only, none of them an input of a flow stage or of
-sign-off's configuration. What stays open: the estimate-to-extraction
+sign-off's configuration. On the build of S28, with the clone moved to commit
+ea2ef84, ``make signoff-views eco`` found every stage's input stamps equal
+and rebuilt nothing. What stays open: the estimate-to-extraction
 correlation (``signoff/pending``), the clock tree stage that does not
 repeat byte for byte (section 7, with no effect on any sign-off figure in
 S27r and S28), and the weaknesses that the README lists.
