@@ -188,6 +188,7 @@ module iotlb #(
   logic [1:0][35:0] inv_keep;
   logic [19:0]      inv_pasid;
   logic             inv_all;
+  logic             inv_keep_global;
   logic [1:0]       sweep_done;
 
   // page writes
@@ -345,6 +346,7 @@ module iotlb #(
       .inv_keep   (inv_keep[b]),
       .inv_pasid  (inv_pasid),
       .inv_all    (inv_all),
+      .inv_keep_global (inv_keep_global),
       .sweep_done (sweep_done[b]),
       .clear_done (clear_done[b]),
       .hold       (bank_hold[b])
@@ -386,7 +388,8 @@ module iotlb #(
     .inv_vpn     (inv_vpn),
     .inv_mask    (inv_mask),
     .inv_pasid   (inv_pasid),
-    .inv_all     (inv_all)
+    .inv_all     (inv_all),
+    .inv_keep_global (inv_keep_global)
   );
 
   // --------------------------------------------------------------------------
@@ -520,6 +523,7 @@ module iotlb #(
     .inv_keep        (inv_keep),
     .inv_pasid       (inv_pasid),
     .inv_all         (inv_all),
+    .inv_keep_global (inv_keep_global),
     .sweep_done      (sweep_done),
     .walk_waiting    (walk_waiting),
     .walk_stale      (walk_stale),

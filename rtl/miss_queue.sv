@@ -35,6 +35,7 @@ module miss_queue (
   output logic [1:0][35:0]  inv_keep,
   output logic [19:0]       inv_pasid,
   output logic              inv_all,
+  output logic              inv_keep_global,
   input  logic [1:0]        sweep_done,
 
   // walker pins
@@ -326,7 +327,7 @@ module miss_queue (
 
   logic [1:0]  inv_state;
   logic        inv_held;
-  logic [62:0] inv_word;
+  logic [63:0] inv_word;
   logic [5:0]  inv_size;
   logic        inv_load;
   logic        inv_clk;
@@ -344,8 +345,9 @@ module miss_queue (
     .gated_clk (inv_clk)
   );
 
+  // Bit 63 is KEEP_GLOBAL, behind the same clock gate as the other bits
   always_ff @(posedge inv_clk) begin
-    inv_word <= inv_data[62:0];
+    inv_word <= inv_data;
   end
 
   // The size is decoded into page-number masks as the invalidation is held,
@@ -371,6 +373,7 @@ module miss_queue (
   assign inv_pasid = inv_word[55:36];
   assign inv_size  = inv_word[61:56];
   assign inv_all   = inv_word[62];
+  assign inv_keep_global = inv_word[63];
 
   // inv_start fans out to the range TLB, both page banks and the fill unit,
   // so it comes straight from a flop set one cycle ahead. An invalidation

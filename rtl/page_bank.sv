@@ -36,6 +36,7 @@ module page_bank (
   input  logic [35:0]           inv_keep,
   input  logic [19:0]           inv_pasid,
   input  logic                  inv_all,
+  input  logic                  inv_keep_global,
   output logic                  sweep_done,
 
   output logic                  clear_done,
@@ -51,16 +52,20 @@ module page_bank (
   localparam int TAG_VALID = 58;
 
   // inv_keep marks the page number bits at or above the invalidation size,
-  // which must match; the miss queue decodes it as the invalidation is held
+  // which must match; the miss queue decodes it as the invalidation is held.
+  // The PASID test is the specification's one term for every user: with
+  // every (ALL) set, all entries but the global ones (stored PASID 0) under
+  // keep_global (KEEP_GLOBAL); with it clear, the entries of the PASID.
 
   function automatic logic inv_match(input logic [63:0] tag, input logic [35:0] keep,
                                      input logic [35:0] vpn, input logic [19:0] pasid,
-                                     input logic every);
+                                     input logic every, input logic keep_global);
     logic [35:0] compared;
     compared = keep & (tag[TAG_SIZE] ? {27'h7ffffff, 9'h000} : {36{1'b1}});
     return tag[TAG_VALID]
          & (((tag[35:0] ^ vpn) & compared) == 36'd0)
-         & (every | (tag[TAG_PASID +: 20] == pasid));
+         & (every ? ~(keep_global & (tag[TAG_PASID +: 20] == 20'd0))
+                  : (tag[TAG_PASID +: 20] == pasid));
   endfunction
 
   // --------------------------------------------------------------------------
@@ -396,7 +401,7 @@ module page_bank (
   end
 
   always_ff @(posedge clk) begin
-    wr_match <= inv_check & inv_match(pw_tag, inv_keep, inv_vpn, inv_pasid, inv_all);
+    wr_match <= inv_check & inv_match(pw_tag, inv_keep, inv_vpn, inv_pasid, inv_all, inv_keep_global);
     wr_way   <= pw_way3 ? 2'd3 : victim;
   end
 
@@ -439,7 +444,7 @@ module page_bank (
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      sweep_hit[w] = inv_match(tag_read[w], inv_keep, inv_vpn, inv_pasid, inv_all);
+      sweep_hit[w] = inv_match(tag_read[w], inv_keep, inv_vpn, inv_pasid, inv_all, inv_keep_global);
     end
   end
 

@@ -38,7 +38,8 @@ module range_tlb #(
   input  logic [35:0]      inv_vpn,
   input  logic [35:0]      inv_mask,
   input  logic [19:0]      inv_pasid,
-  input  logic             inv_all
+  input  logic             inv_all,
+  input  logic             inv_keep_global
 );
 
   localparam int INDEX_BITS = 5;
@@ -179,7 +180,8 @@ module range_tlb #(
                               & (entry_offset[e] == rf_offset);
     assign span_next[e]       = inv_start
                               ? (~inv_base_above[e] & ~inv_limit_below[e]
-                                 & (inv_all | inv_pasid_equal[e]))
+                                 & (inv_all ? ~(inv_keep_global & (entry_pasid[e] == 20'd0))
+                                            : inv_pasid_equal[e]))
                               : (~base_above[e] & ~limit_below[e] & key_equal[e]);
     assign above_next[e]      = key_equal[e] & ({1'b0, entry_limit[e]} == rf_before);
     assign below_next[e]      = key_equal[e] & ({1'b0, entry_base[e]} == rf_after);

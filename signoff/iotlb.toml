@@ -81,8 +81,8 @@ reason = "reserved fields of the walk request and the fault code, driven 0 as th
 
 [[allow]]
 what   = "unread_input"
-names  = ["fill_data[121]", "fill_data[122]", "fill_data[123]", "fill_data[124]", "fill_data[125]", "fill_data[126]", "fill_data[127]", "inv_data[63]"]
-reason = "reserved fields of the fill and the invalidation, which the interface leaves unread"
+names  = ["fill_data[121]", "fill_data[122]", "fill_data[123]", "fill_data[124]", "fill_data[125]", "fill_data[126]", "fill_data[127]"]
+reason = "reserved field of the fill, which the interface leaves unread"
 
 # ----------------------------------------------------------------------------
 # Size
