@@ -10,7 +10,9 @@ VARIANT ?= base
 
 all: place
 
-include $(wildcard mk/*.mk)
+# The start's paths come first, since later rules name them as prerequisites
+include mk/start.mk
+include $(filter-out mk/start.mk,$(wildcard mk/*.mk))
 
 # ----------------------------------------------------------------------------
 # Function

@@ -5,6 +5,7 @@
 # This file is read before flow.mk, so the defaults are repeated here and the
 # stage inputs are expanded late
 FLOW_OUT        ?= $(CURDIR)/build/flow
+BASE_OUT        ?= $(CURDIR)/build/iotlb-base
 BACKEND_THREADS ?= 8
 export BACKEND_THREADS
 
@@ -124,12 +125,13 @@ finish: $(FLOW_OUT)/final/iotlb.gds
 # ----------------------------------------------------------------------------
 
 # The sign-off configuration names fixed paths; they link to this build by
-# relative paths
-signoff-views: $(FLOW_OUT)/final/iotlb.gds
+# relative paths. The base revision is the functional ECO on the start, and
+# its netlist is proved against the synthesis of the RTL as it stands.
+signoff-views: $(BASE_OUT)/final/iotlb.gds $(FLOW_OUT)/synth.v
 	mkdir -p build/iotlb/synth build/iotlb/final
 	ln -sfr $(FLOW_OUT)/synth.v build/iotlb/synth/iotlb.v
-	ln -sfr $(FLOW_OUT)/final/iotlb.odb build/iotlb/final/iotlb.odb
-	ln -sfr $(FLOW_OUT)/final/iotlb.gds build/iotlb/final/iotlb.gds
+	ln -sfr $(BASE_OUT)/final/iotlb.odb build/iotlb/final/iotlb.odb
+	ln -sfr $(BASE_OUT)/final/iotlb.gds build/iotlb/final/iotlb.gds
 
 # The base revision alone: every check of the command at the base budgets
 signoff-base: signoff-views

@@ -5,6 +5,7 @@
 # This file is read before flow.mk, like backend.mk, so the base folder's
 # default is repeated here
 FLOW_OUT    ?= $(CURDIR)/build/flow
+BASE_OUT    ?= $(CURDIR)/build/iotlb-base
 ECO_OUT     ?= $(CURDIR)/build/iotlb-eco
 # The ECO's detailed route runs at the routing stages' fixed thread count
 ECO_THREADS := $(ROUTE_THREADS)
@@ -28,7 +29,7 @@ $(ECO_SDC): constraints/iotlb_func.sdc eco/iotlb_func.sdc.patch
 # ECO stage
 # ----------------------------------------------------------------------------
 
-INPUTS_eco = $(FLOW_OUT)/route_tune.odb flow/eco.tcl flow/eco_route.tcl eco/no_access_pins.txt doc/walker_pins.rst $(ECO_SDC) $(BACKEND_COMMON)
+INPUTS_eco = $(BASE_OUT)/final/iotlb.odb flow/eco.tcl flow/eco_attempts.tcl flow/eco_route.tcl eco/no_access_pins.txt doc/walker_pins.rst $(ECO_SDC) $(BACKEND_COMMON)
 
 $(ECO_OUT)/eco.inputs: $(INPUTS_eco) FORCE
 	@mkdir -p $(@D)
@@ -38,7 +39,7 @@ $(ECO_OUT)/eco.inputs: $(INPUTS_eco) FORCE
 $(ECO_OUT)/final/iotlb.gds: $(ECO_OUT)/eco.inputs
 	@echo "== eco"
 	@start=$$(date +%s); \
-	FLOW_OUT=$(ECO_OUT) FLOW_SDC=$(ECO_SDC) ECO_BASE_DB=$(FLOW_OUT)/route_tune.odb ECO_THREADS=$(ECO_THREADS) \
+	FLOW_OUT=$(ECO_OUT) FLOW_SDC=$(ECO_SDC) ECO_BASE_DB=$(BASE_OUT)/final/iotlb.odb ECO_THREADS=$(ECO_THREADS) \
 	    openroad -no_init -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_OUT)/eco.log 2>&1 \
 	    || { tail -40 $(ECO_OUT)/eco.log; exit 1; }; \
 	echo "eco $$(( $$(date +%s) - start )) s" >> $(ECO_OUT)/runtimes.txt
@@ -58,14 +59,28 @@ signoff-eco: signoff-views $(ECO_OUT)/final/iotlb.gds
 check-vt-eco: $(ECO_OUT)/final/iotlb.gds
 	scripts/check_vt.py $(ECO_OUT)/final/iotlb.v
 
+# The project's own checks read the shipped layouts: floorplan, scan and
+# walker targets and the clock trees on the base revision, the failing cases
+# on the start's placement
+RELEASE_CHECKS = FLOORPLAN_DB=$(BASE_OUT)/final/iotlb.odb PLACED_DB=$(START_OUT)/place.odb \
+                 VT_INPUT=$(BASE_OUT)/final/iotlb.v CLOCK_DB=$(BASE_OUT)/final/iotlb.odb \
+                 CLOCK_REPORT=$(BASE_OUT)/clock_report.rpt
+SIGNOFF_THREADS = 7
+
 # Both revisions to GDS, every check of the command on each (the base at the
-# base budgets, the ECO at the final ones), then the project's own checks.
-# All of them run before the result is given.
+# base budgets, the ECO at the final ones), side by side, then the project's
+# own checks. All of them run before the result is given.
 signoff: signoff-views $(ECO_OUT)/final/iotlb.gds
+	mkdir -p build/signoff
 	status=0; \
 	for variant in base eco; do \
-	    signoff run signoff/iotlb.toml -D variant=$$variant -j $(BACKEND_THREADS) \
-	        --out build/signoff/iotlb-$$variant $(SIGNOFF_ARGS) || status=1; \
+	    signoff run signoff/iotlb.toml -D variant=$$variant -j $(SIGNOFF_THREADS) \
+	        --out build/signoff/iotlb-$$variant $(SIGNOFF_ARGS) > build/signoff/iotlb-$$variant.log 2>&1 & \
+	    eval pid_$$variant=$$!; \
 	done; \
-	$(MAKE) -k $(PROJECT_CHECKS) check-vt-eco || status=1; \
+	for variant in base eco; do \
+	    eval wait \$$pid_$$variant || status=1; \
+	    echo "== signoff iotlb-$$variant"; tail -3 build/signoff/iotlb-$$variant.log; \
+	done; \
+	$(MAKE) -k $(PROJECT_CHECKS) check-vt-eco $(RELEASE_CHECKS) || status=1; \
 	exit $$status

@@ -117,9 +117,15 @@ place: $(FLOW_OUT)/place.odb
 # Checks
 # ----------------------------------------------------------------------------
 
+# The checks read this build's placement unless given the database of a
+# release (FLOORPLAN_DB), and their failing cases a placed database
+# (PLACED_DB) that they damage in a copy
+FLOORPLAN_DB ?= $(FLOW_OUT)/place.odb
+PLACED_DB    ?= $(FLOW_OUT)/place.odb
+
 # Floorplan and scan targets on the placed database
-flow-check: $(FLOW_OUT)/place.odb
-	FLOW_DB=$(FLOW_OUT)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
+flow-check: $(FLOORPLAN_DB)
+	FLOW_DB=$(FLOORPLAN_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
 # CI: through global placement and stitching, which stop on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an
@@ -129,8 +135,8 @@ ci-flow: $(FLOW_OUT)/scan_stitch.odb
 	FLOW_DB=$(FLOW_OUT)/scan_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # Walker registers in the corridor, on the placed database
-walker-check: $(FLOW_OUT)/place.odb
-	FLOW_DB=$(FLOW_OUT)/place.odb $(OPENROAD) scripts/check_walker.tcl
+walker-check: $(FLOORPLAN_DB)
+	FLOW_DB=$(FLOORPLAN_DB) $(OPENROAD) scripts/check_walker.tcl
 
 # Picture of the walker registers and the corridor on the placed database
 walker-picture: $(FLOW_OUT)/place.odb
@@ -156,8 +162,8 @@ flow-clean:
 # The floorplan check must fail on a database whose miss pins were moved west,
 # and the stage checks on an unmatched constraint, a macro in the notch and an
 # open supply pin
-flow-check-fails: $(FLOW_OUT)/place.odb
-	FLOW_DB=$(FLOW_OUT)/place.odb FLOW_BAD_DB=$(FLOW_OUT)/moved_pin_group.odb \
+flow-check-fails: $(PLACED_DB)
+	FLOW_DB=$(PLACED_DB) FLOW_BAD_DB=$(FLOW_OUT)/moved_pin_group.odb \
 	    $(OPENROAD) tests/cases/moved_pin_group.tcl > $(FLOW_OUT)/moved_pin_group.log 2>&1
 	if FLOW_DB=$(FLOW_OUT)/moved_pin_group.odb $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(FLOW_OUT)/check_fails.log 2>&1; then \

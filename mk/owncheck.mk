@@ -45,16 +45,17 @@ own-checks-fail:
 # Clock trees
 # ----------------------------------------------------------------------------
 
-CLOCK_DB ?= $(FLOW_OUT)/final/iotlb.odb
+CLOCK_DB     ?= $(FLOW_OUT)/final/iotlb.odb
+CLOCK_REPORT ?= $(FLOW_OUT)/clock_report.rpt
 
 # Insertion delay and skew of each clock on the final database, with its
 # extracted parasitics; it fails on a clock with no built tree, as on the
 # placed database
 clock-report:
-	FLOW_DB=$(CLOCK_DB) CLOCK_REPORT=$(FLOW_OUT)/clock_report.rpt \
+	FLOW_DB=$(CLOCK_DB) CLOCK_REPORT=$(CLOCK_REPORT) \
 	    openroad -no_init -threads 4 -exit scripts/clock_report.tcl
 
 clock-report-fails:
 	mkdir -p $(OWN_FAILS)
-	$(call expect_outcome,clock_unbuilt,env FLOW_DB=$(FLOW_OUT)/place.odb CLOCK_REPORT=$(OWN_FAILS)/clock_place.rpt \
+	$(call expect_outcome,clock_unbuilt,env FLOW_DB=$(PLACED_DB) CLOCK_REPORT=$(OWN_FAILS)/clock_place.rpt \
 	    openroad -no_init -threads 4 -exit scripts/clock_report.tcl,1,core_clk has no built tree)

@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------------
+# func_eco.mk   1.1 base revision by functional ECO on the start
+# ----------------------------------------------------------------------------
+
+# This file is read before flow.mk, so the defaults are repeated here
+FLOW_OUT  ?= $(CURDIR)/build/flow
+FLOW_SDC  ?= constraints/iotlb_func.sdc
+BASE_OUT  ?= $(CURDIR)/build/iotlb-base
+
+.PHONY: func-eco
+
+INPUTS_func_eco = $(START_DB) flow/func_eco.tcl flow/eco_attempts.tcl flow/eco_route.tcl eco/no_access_pins.txt \
+                  flow/settings.tcl $(abspath $(FLOW_SDC)) $(BACKEND_COMMON)
+
+$(BASE_OUT)/eco.inputs: $(INPUTS_func_eco) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_func_eco) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of func_eco changed"; fi
+
+# The patch and the global route run in one session, and each detailed route
+# attempt in a session of its own, at the routing stages' thread count
+$(BASE_OUT)/final/iotlb.gds: $(BASE_OUT)/eco.inputs
+	@echo "== func_eco"
+	@start=$$(date +%s); \
+	FLOW_OUT=$(BASE_OUT) FLOW_SDC=$(abspath $(FLOW_SDC)) FUNC_ECO_START_DB=$(START_DB) ECO_THREADS=$(ROUTE_THREADS) \
+	    openroad -no_init -threads $(ROUTE_THREADS) -exit flow/func_eco.tcl > $(BASE_OUT)/func_eco.log 2>&1 \
+	    || { tail -40 $(BASE_OUT)/func_eco.log; exit 1; }; \
+	echo "func_eco $$(( $$(date +%s) - start )) s" >> $(BASE_OUT)/runtimes.txt
+
+func-eco: $(BASE_OUT)/final/iotlb.gds
+
+$(BASE_OUT)/final/iotlb.odb: $(BASE_OUT)/final/iotlb.gds ;
