@@ -371,7 +371,15 @@ repair_timing -setup -setup_margin 10 -max_passes 5
 # extraction; with the repair's estimates only walker input paths lie
 # within 8 ps (57 endpoints). With 10 ps the ECO run X10 on the database of
 # run R9 took 2,437 hold buffers, half of them on scan chain paths.
+# The walker inputs' wires from the notch are new, and their hold read
+# +3.3 ps at FF on the fill_data capture registers in sign-off S27e, under
+# the 6 ps by which flat timing at a top can read worse. While hold is
+# repaired their minimum input delay stands 6 ps lower, then the SDC's
+# value is set again.
+set walker_in_ports [get_ports {miss_ready fill_valid fill_data*}]
+set_input_delay {*}[at_mean_arrival core_clk] -min -6 $walker_in_ports
 repair_timing -hold -hold_margin 5
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $walker_in_ports
 timing_summary eco_repaired
 
 # ----------------------------------------------------------------------------
