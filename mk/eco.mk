@@ -82,5 +82,5 @@ signoff: signoff-views $(ECO_OUT)/final/iotlb.gds
 	    eval wait \$$pid_$$variant || status=1; \
 	    echo "== signoff iotlb-$$variant"; tail -3 build/signoff/iotlb-$$variant.log; \
 	done; \
-	$(MAKE) -k $(PROJECT_CHECKS) check-vt-eco $(RELEASE_CHECKS) || status=1; \
+	$(MAKE) -k $(PROJECT_CHECKS) check-vt-eco scan-sim-base $(RELEASE_CHECKS) || status=1; \
 	exit $$status

@@ -30,3 +30,20 @@ $(BASE_OUT)/final/iotlb.gds: $(BASE_OUT)/eco.inputs
 func-eco: $(BASE_OUT)/final/iotlb.gds
 
 $(BASE_OUT)/final/iotlb.odb: $(BASE_OUT)/final/iotlb.gds ;
+
+# ----------------------------------------------------------------------------
+# Checks of the patch
+# ----------------------------------------------------------------------------
+
+.PHONY: scan-sim-base clock-report-start
+
+# The chains of the base revision as the stage traced them, shifted on its
+# final netlist
+scan-sim-base: $(BASE_OUT)/final/iotlb.gds
+	CHAINS_REPORT=$(BASE_OUT)/scan_chains.rpt FLOW_HOME=$(FLOW_HOME) \
+	    scripts/scan_shift.sh $(CHECK_OUT)/scan-base $(BASE_OUT)/final/iotlb.v
+
+# The clock trees of the start, to compare with the base revision's
+clock-report-start: $(START_DB)
+	FLOW_DB=$(START_DB) CLOCK_REPORT=$(START_OUT)/clock_report.rpt \
+	    openroad -no_init -threads 4 -exit scripts/clock_report.tcl

@@ -17,6 +17,13 @@ else
 $(error VARIANT must be base or eco, not '$(VARIANT)')
 endif
 
+# HANDOFF_FROM names another folder that holds final/iotlb.odb, such as a copy
+# of a database under study. Its views are written there, and a missing
+# database stops the run, since no stage of this checkout built it.
+ifdef HANDOFF_FROM
+HANDOFF_OUT      := $(abspath $(HANDOFF_FROM))
+endif
+
 HANDOFF_DIR      := $(HANDOFF_OUT)/handoff
 HANDOFF_DB       := $(HANDOFF_OUT)/final/iotlb.odb
 HANDOFF_CORNERS  := ss tt ff
@@ -49,7 +56,11 @@ $(HANDOFF_OUT)/handoff_%.inputs: $$(INPUTS_handoff_$$*) FORCE
 # The views are written from the final database as it stands. The stage that
 # writes it runs only when there is none.
 $(HANDOFF_DB):
+ifdef HANDOFF_FROM
+	@echo "no database $@ in HANDOFF_FROM"; exit 1
+else
 	$(MAKE) $(HANDOFF_FINISH)
+endif
 
 # ----------------------------------------------------------------------------
 # Abstract, netlists and pin order

@@ -39,5 +39,7 @@ $(START_DB): start
 
 # Once, outside the release run: the start's sign-off figures against 1.0's
 # record (release record, section 2)
+START_SIGNOFF_THREADS ?= 4
+
 start-signoff: start
-	$(START_MAKE) signoff-base
+	$(START_MAKE) signoff-base BACKEND_THREADS=$(START_SIGNOFF_THREADS)
