@@ -235,14 +235,15 @@ if {$view eq "sdc"} {
 }
 
 # ----------------------------------------------------------------------------
-# Timing model of one corner
+# Timing model of one mode and corner
 # ----------------------------------------------------------------------------
 
 # With a second corner loaded, the fast model takes the slow corner's
 # clock-to-output, so every session reads the libraries of its own corner only.
 # A driving cell on the clock port would be counted into every arc, so the
-# model is written from the functional constraints without set_driving_cell.
+# model is written from the mode's constraints without set_driving_cell.
 if {$view eq "liberty"} {
+    set mode   $::env(HANDOFF_MODE)
     set corner $::env(HANDOFF_CORNER)
     set suffix [string toupper $corner]
     set sdc    $::env(HANDOFF_SDC)
@@ -266,7 +267,33 @@ if {$view eq "liberty"} {
     set_parasitics
     read_parasitics $corner
     read_built_constraints $sdc
-    write_timing_model -scene $corner -library_name iotlb_$corner -cell_name iotlb $handoff/iotlb_$corner.lib
+
+    # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so
+    # with scan_en at 1 on its port every register behind a clock gate is
+    # unclocked, and the model loses the scan arcs of each chain that starts
+    # or ends on one. The shift model therefore holds the scan flops' SE pins
+    # at 1 in place of the port, which leaves the gates open as in shift.
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+        set enables {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match SDFH* [[$inst getMaster] getName]]} {
+                lappend enables [get_pins [$inst getName]/SE]
+            }
+        }
+        set_case_analysis 1 $enables
+        puts "shift model: scan_en held at 1 on the SE pins of [llength $enables] scan flops"
+    }
+
+    # The writer gives the supply ports as plain inputs. The script turns them
+    # into pg_pin groups, with the voltage map of the kit's Liberty that this
+    # session read first.
+    set name   [expr {$mode eq "func" ? "iotlb_$corner" : "iotlb_${mode}_$corner"}]
+    set models $out/handoff_models
+    file mkdir $models
+    write_timing_model -scene $corner -library_name $name -cell_name iotlb $models/$name.lib
+    puts [exec python3 [file dirname [info script]]/../scripts/liberty_supplies.py \
+        $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_${suffix}_nldm_220123.lib $models/$name.lib $handoff/$name.lib]
 }
 
 # ----------------------------------------------------------------------------

@@ -33,11 +33,14 @@ HANDOFF_OPENROAD  = openroad -no_init -threads $(HANDOFF_THREADS) -exit
 HANDOFF_COMMON   := flow/handoff.tcl flow/common.tcl flow/corners.tcl doc/walker_pins.rst
 HANDOFF_ENV       = FLOW_OUT=$(HANDOFF_OUT) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VARIANT=$(VARIANT)
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,iotlb.lef iotlb.v iotlb_pwr.v iotlb_pins.txt \
-                   iotlb_func.sdc iotlb_shift.sdc $(HANDOFF_CORNERS:%=iotlb_%.lib))
+HANDOFF_FUNC_LIBS  := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/iotlb_%.lib)
+HANDOFF_SHIFT_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/iotlb_shift_%.lib)
+HANDOFF_VIEWS      := $(addprefix $(HANDOFF_DIR)/,iotlb.lef iotlb.v iotlb_pwr.v iotlb_pins.txt \
+                        iotlb_func.sdc iotlb_shift.sdc) $(HANDOFF_FUNC_LIBS) $(HANDOFF_SHIFT_LIBS)
 
 .PHONY: handoff handoff-revision handoff-check-fails
-.SECONDARY: $(addprefix $(HANDOFF_OUT)/handoff_,sdc_func.inputs sdc_shift.inputs $(HANDOFF_CORNERS:%=lib_%.inputs))
+.SECONDARY: $(addprefix $(HANDOFF_OUT)/handoff_,sdc_func.inputs sdc_shift.inputs \
+              $(HANDOFF_CORNERS:%=lib_func_%.inputs) $(HANDOFF_CORNERS:%=lib_shift_%.inputs))
 
 # A stage of the views, with its log and run time in the revision's folder
 define handoff_stage
@@ -91,20 +94,29 @@ $(HANDOFF_DIR)/iotlb_%.sdc: $(HANDOFF_OUT)/handoff_sdc_%.inputs
 # ----------------------------------------------------------------------------
 
 # A driving cell on the inputs would be counted into every arc of the models,
-# so they read the functional constraints without it
-$(HANDOFF_OUT)/iotlb_func_model.sdc: $(HANDOFF_FUNC_SDC)
+# so they read each mode's constraints without it. The shift constraints need
+# this as much as the functional ones: with the driver, the shift model's
+# core_clk insertion and every clock-to-output arc read 107 ps later, and the
+# setup and hold arcs 22 to 99 ps apart (SS, at the clock tree).
+$(HANDOFF_OUT)/iotlb_%_model.sdc: $$(HANDOFF_SDC_$$*)
 	@mkdir -p $(@D)
 	awk '/^[ \t]*set_driving_cell/ {skip = 1} skip {removed++; skip = /\\$$/; next} {print} \
 	     END {if (!removed) {print "no set_driving_cell in $<" > "/dev/stderr"; exit 1}}' $< > $@.new
 	mv $@.new $@
 
-INPUTS_handoff_lib_ss := $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_OUT)/iotlb_func_model.sdc $(HANDOFF_COMMON)
-INPUTS_handoff_lib_tt := $(INPUTS_handoff_lib_ss)
-INPUTS_handoff_lib_ff := $(INPUTS_handoff_lib_ss)
+HANDOFF_MODEL_INPUTS = $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_OUT)/iotlb_$(1)_model.sdc \
+                       scripts/liberty_supplies.py $(HANDOFF_COMMON)
 
-$(HANDOFF_DIR)/iotlb_%.lib: $(HANDOFF_OUT)/handoff_lib_%.inputs
-	$(call handoff_stage,handoff_lib_$*,HANDOFF_VIEW=liberty HANDOFF_CORNER=$* \
+$(foreach corner,$(HANDOFF_CORNERS),$(eval INPUTS_handoff_lib_func_$(corner)  := $(call HANDOFF_MODEL_INPUTS,func)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval INPUTS_handoff_lib_shift_$(corner) := $(call HANDOFF_MODEL_INPUTS,shift)))
+
+$(HANDOFF_FUNC_LIBS): $(HANDOFF_DIR)/iotlb_%.lib: $(HANDOFF_OUT)/handoff_lib_func_%.inputs
+	$(call handoff_stage,handoff_lib_func_$*,HANDOFF_VIEW=liberty HANDOFF_MODE=func HANDOFF_CORNER=$* \
 	    HANDOFF_SDC=$(HANDOFF_OUT)/iotlb_func_model.sdc $(HANDOFF_OPENROAD) flow/handoff.tcl)
+
+$(HANDOFF_SHIFT_LIBS): $(HANDOFF_DIR)/iotlb_shift_%.lib: $(HANDOFF_OUT)/handoff_lib_shift_%.inputs
+	$(call handoff_stage,handoff_lib_shift_$*,HANDOFF_VIEW=liberty HANDOFF_MODE=shift HANDOFF_CORNER=$* \
+	    HANDOFF_SDC=$(HANDOFF_OUT)/iotlb_shift_model.sdc $(HANDOFF_OPENROAD) flow/handoff.tcl)
 
 # ----------------------------------------------------------------------------
 # Parasitics and check
