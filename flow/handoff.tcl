@@ -308,6 +308,7 @@ if {$view eq "check"} {
 
     # Files
     set names {iotlb.gds iotlb.lef iotlb.v iotlb_pwr.v iotlb_ss.lib iotlb_tt.lib iotlb_ff.lib
+               iotlb_shift_ss.lib iotlb_shift_tt.lib iotlb_shift_ff.lib
                iotlb_ss.spef iotlb_tt.spef iotlb_ff.spef iotlb_func.sdc iotlb_shift.sdc iotlb_pins.txt}
     set present {}
     foreach name $names {
@@ -429,54 +430,126 @@ if {$view eq "check"} {
     }
 
     # Timing models
-    foreach corner {ss tt ff} {
-        set name iotlb_$corner.lib
-        if {![dict exists $present $name]} continue
-        read_liberty $handoff/$name
-        set library [sta::find_liberty iotlb_$corner]
-        set cell [expr {$library eq "NULL" ? "NULL" : [$library find_liberty_cell iotlb]}]
-        if {$cell eq "NULL"} {
-            lappend faults "$name holds no cell iotlb in library iotlb_$corner"
-            continue
-        }
-        set found {}
-        set ports_iterator [$cell liberty_port_iterator]
-        while {[$ports_iterator has_next]} {
-            set port [$ports_iterator next]
-            if {[$port is_bus]} {
-                set members [$port member_iterator]
-                while {[$members has_next]} {
-                    dict set found [[$members next] name] 1
+    # Each model carries every port, the supply ports as pg pins at the
+    # voltages that the kit's Liberty of its corner maps, and no supply as a
+    # signal pin, which a top would time
+    source [file dirname [info script]]/settings.tcl
+    foreach mode {func shift} {
+        foreach corner {ss tt ff} {
+            set library [expr {$mode eq "func" ? "iotlb_$corner" : "iotlb_${mode}_$corner"}]
+            set name $library.lib
+            if {![dict exists $present $name]} continue
+            read_liberty $handoff/$name
+            set liberty [sta::find_liberty $library]
+            set cell [expr {$liberty eq "NULL" ? "NULL" : [$liberty find_liberty_cell iotlb]}]
+            if {$cell eq "NULL"} {
+                lappend faults "$name holds no cell iotlb in library $library"
+                continue
+            }
+            set found {}
+            set ports_iterator [$cell liberty_port_iterator]
+            while {[$ports_iterator has_next]} {
+                set port [$ports_iterator next]
+                if {[$port is_bus]} {
+                    set members [$port member_iterator]
+                    while {[$members has_next]} {
+                        dict set found [[$members next] name] 1
+                    }
+                    $members finish
+                } else {
+                    dict set found [$port name] 1
                 }
-                $members finish
-            } else {
-                dict set found [$port name] 1
             }
-        }
-        $ports_iterator finish
-        foreach port [dict keys $found] {
-            if {![dict exists $ports $port]} {
-                lappend faults "$name has pin $port, which is no port"
+            $ports_iterator finish
+            foreach port [dict keys $found] {
+                if {![dict exists $ports $port]} {
+                    lappend faults "$name has pin $port, which is no port"
+                }
             }
-        }
-        dict for {port type} $ports {
-            set liberty_port [$cell find_liberty_port $port]
-            if {$liberty_port eq "NULL"} {
-                lappend faults "$name has no pin $port"
-            } elseif {[lindex $type 1] eq "SIGNAL" &&
-                      [sta::liberty_port_property $liberty_port direction] ne [string tolower [lindex $type 0]]} {
-                lappend faults "$name gives $port as [sta::liberty_port_property $liberty_port direction]"
+            dict for {port type} $ports {
+                set liberty_port [$cell find_liberty_port $port]
+                set use [lindex $type 1]
+                if {$liberty_port eq "NULL"} {
+                    lappend faults "$name has no pin $port"
+                } elseif {$use eq "SIGNAL" &&
+                          [sta::liberty_port_property $liberty_port direction] ne [string tolower [lindex $type 0]]} {
+                    lappend faults "$name gives $port as [sta::liberty_port_property $liberty_port direction]"
+                } elseif {$use in {POWER GROUND} && ![$liberty_port is_pwr_gnd]} {
+                    lappend faults "$name gives $port as a signal pin ([sta::liberty_port_property $liberty_port direction])"
+                } elseif {$use in {POWER GROUND} &&
+                          [sta::liberty_port_property $liberty_port direction] ne [dict get {POWER power GROUND ground} $use]} {
+                    lappend faults "$name gives $port as [sta::liberty_port_property $liberty_port direction], not [string tolower $use]"
+                }
             }
+
+            # Supply groups and voltage map
+            set file [open $handoff/$name]
+            set text [read $file]
+            close $file
+            set kit $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_[string toupper $corner]_nldm_220123.lib
+            set file [open $kit]
+            set kit_text [read $file]
+            close $file
+            set cell_start [string first "cell (" $text]
+            foreach {supply pg_type} {VDD primary_power VSS primary_ground} {
+                set map [format {^\s*voltage_map\s*\(\s*%s\s*,\s*([-0-9.eE+]+)\s*\)} $supply]
+                if {![regexp -line $map $kit_text -> kit_voltage]} {
+                    lappend faults "[file tail $kit] maps no voltage to $supply"
+                    continue
+                }
+                if {![regexp -line -indices $map $text place] || [lindex $place 0] > $cell_start} {
+                    lappend faults "$name has no voltage_map for $supply at the library level"
+                } else {
+                    regexp -line $map $text -> voltage
+                    if {abs($voltage - $kit_voltage) > 1e-6} {
+                        lappend faults "$name maps $supply to $voltage V, the kit's $corner Liberty to $kit_voltage V"
+                    }
+                }
+                if {![regexp [format {pg_pin\s*\(\s*"?%s"?\s*\)\s*\{[^\}]*pg_type\s*:\s*%s\s*;} $supply $pg_type] $text]} {
+                    lappend faults "$name has no pg_pin $supply of type $pg_type"
+                }
+                if {[regexp [format {(^|\s)pin\s*\(\s*"?%s"?\s*\)} $supply] $text]} {
+                    lappend faults "$name has $supply as a signal pin"
+                }
+            }
+
+            # Scan arcs of the shift model
+            # Each scan input has setup and hold against its chain's clock, and
+            # each scan output an arc from that clock
+            set chains "no scan arcs judged"
+            if {$mode eq "shift"} {
+                set arcs {}
+                foreach arc_set [$cell timing_arc_sets] {
+                    if {[$arc_set from] ne "NULL"} {
+                        dict set arcs [list [[$arc_set from] name] [[$arc_set to] name] [$arc_set role]] 1
+                    }
+                }
+                set complete 0
+                set count [expr {$scan(core_chains) + $scan(ring_chains)}]
+                for {set chain 0} {$chain < $count} {incr chain} {
+                    set clock [expr {$chain < $scan(core_chains) ? "core_clk" : "ring_clk"}]
+                    set missing 0
+                    foreach {port role label} [list scan_in\[$chain\] setup setup scan_in\[$chain\] hold hold \
+                                                    scan_out\[$chain\] "Reg Clk to Q" clock-to-output] {
+                        if {![dict exists $arcs [list $clock $port $role]]} {
+                            lappend faults "$name has no $label arc from $clock to $port"
+                            set missing 1
+                        }
+                    }
+                    if {!$missing} {
+                        incr complete
+                    }
+                }
+                set chains "scan arcs of $complete of $count chains"
+            }
+
+            set voltage ?
+            set temperature ?
+            regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage
+            regexp {nom_temperature\s*:\s*([-0-9.]+)} $text -> temperature
+            lappend summary [format "%s: %s mode, %d pins, %d timing groups, %s V, %s C, %s" $name $mode \
+                      [dict size $found] [regexp -all {timing\(\)} $text] $voltage $temperature $chains]
         }
-        set file [open $handoff/$name]
-        set text [read $file]
-        close $file
-        set voltage ?
-        set temperature ?
-        regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage
-        regexp {nom_temperature\s*:\s*([-0-9.]+)} $text -> temperature
-        lappend summary [format "%s: func mode, %d pins, %d timing groups, %s V, %s C" $name [dict size $found] \
-                  [regexp -all {timing\(\)} $text] $voltage $temperature]
     }
 
     # Netlists
@@ -579,7 +652,7 @@ if {$view eq "check"} {
     # Result
     foreach name $names {
         if {[dict exists $present $name]} {
-            lappend summary [format "  %-16s %12d bytes" $name [dict get $present $name]]
+            lappend summary [format "  %-18s %12d bytes" $name [dict get $present $name]]
         }
     }
     if {[llength $faults]} {

@@ -149,24 +149,47 @@ handoff:
 
 # The check must fail on a copy of the views with a pin renamed in the
 # abstract and the slow model, M3 left open in the abstract, an empty typical
-# model and a pin order with two walker pins swapped
+# model, a pin order with two walker pins swapped, VDD a signal pin again in
+# the fast model, no typical shift model, chain 3's scan arcs left out of the
+# slow shift model, and the fast shift model at TT's voltage without VSS
+HANDOFF_BAD := $(HANDOFF_DIR)-bad
+
 handoff-check-fails: $(HANDOFF_VIEWS)
-	rm -rf $(HANDOFF_DIR)-bad
-	mkdir -p $(HANDOFF_DIR)-bad
-	for file in $(HANDOFF_DIR)/*; do ln -s $$file $(HANDOFF_DIR)-bad/; done
-	rm $(HANDOFF_DIR)-bad/iotlb.lef $(HANDOFF_DIR)-bad/iotlb_ss.lib $(HANDOFF_DIR)-bad/iotlb_tt.lib $(HANDOFF_DIR)-bad/iotlb_pins.txt
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	for file in $(HANDOFF_DIR)/*; do ln -s $$file $(HANDOFF_BAD)/; done
+	rm $(addprefix $(HANDOFF_BAD)/,iotlb.lef iotlb_ss.lib iotlb_tt.lib iotlb_ff.lib iotlb_pins.txt \
+	    iotlb_shift_ss.lib iotlb_shift_tt.lib iotlb_shift_ff.lib)
 	sed -e 's/^\( *PIN \)req0_valid$$/\1req0_valid_renamed/' -e 's/^\( *END \)req0_valid$$/\1req0_valid_renamed/' \
-	    -e '/^    LAYER M3 ;/,/^    LAYER M4 ;/{/RECT/d}' $(HANDOFF_DIR)/iotlb.lef > $(HANDOFF_DIR)-bad/iotlb.lef
-	sed -e 's/pin("req0_valid")/pin("req0_valid_renamed")/' $(HANDOFF_DIR)/iotlb_ss.lib > $(HANDOFF_DIR)-bad/iotlb_ss.lib
-	touch $(HANDOFF_DIR)-bad/iotlb_tt.lib
+	    -e '/^    LAYER M3 ;/,/^    LAYER M4 ;/{/RECT/d}' $(HANDOFF_DIR)/iotlb.lef > $(HANDOFF_BAD)/iotlb.lef
+	sed -e 's/pin("req0_valid")/pin("req0_valid_renamed")/' $(HANDOFF_DIR)/iotlb_ss.lib > $(HANDOFF_BAD)/iotlb_ss.lib
+	touch $(HANDOFF_BAD)/iotlb_tt.lib
 	sed -e 's/^fill_data\[3\] /fill_data[X] /' -e 's/^fill_data\[4\] /fill_data[3] /' -e 's/^fill_data\[X\] /fill_data[4] /' \
-	    $(HANDOFF_DIR)/iotlb_pins.txt > $(HANDOFF_DIR)-bad/iotlb_pins.txt
-	if $(HANDOFF_ENV) HANDOFF_DIR=$(HANDOFF_DIR)-bad HANDOFF_VIEW=check $(HANDOFF_OPENROAD) flow/handoff.tcl \
+	    $(HANDOFF_DIR)/iotlb_pins.txt > $(HANDOFF_BAD)/iotlb_pins.txt
+	sed -e '/pg_pin("VDD")/,/}/c\    pin("VDD") {\n      direction : input;\n      capacitance : 0.0000;\n    }' \
+	    $(HANDOFF_DIR)/iotlb_ff.lib > $(HANDOFF_BAD)/iotlb_ff.lib
+	awk '/^ *pin\("scan_(in|out)\[3\]"\)/ {port = 1} \
+	     port && /^ *timing\(\)/ {skip = 1; depth = 0} \
+	     skip {depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) skip = 0; next} \
+	     port && /^    \}/ {port = 0} {print}' $(HANDOFF_DIR)/iotlb_shift_ss.lib > $(HANDOFF_BAD)/iotlb_shift_ss.lib
+	sed -e 's/voltage_map (VDD, [0-9.]*)/voltage_map (VDD, 0.7)/' -e '/voltage_map (VSS,/d' \
+	    $(HANDOFF_DIR)/iotlb_shift_ff.lib > $(HANDOFF_BAD)/iotlb_shift_ff.lib
+	if $(HANDOFF_ENV) HANDOFF_DIR=$(HANDOFF_BAD) HANDOFF_VIEW=check $(HANDOFF_OPENROAD) flow/handoff.tcl \
 	    > $(HANDOFF_OUT)/handoff_check_fails.log 2>&1; then \
 	    echo "the hand-off check passed damaged views"; exit 1; fi
-	grep "iotlb.lef has no pin req0_valid$$" $(HANDOFF_DIR)-bad_check.rpt
-	grep "iotlb.lef has pin req0_valid_renamed, which is no port" $(HANDOFF_DIR)-bad_check.rpt
-	grep "iotlb_ss.lib has no pin req0_valid$$" $(HANDOFF_DIR)-bad_check.rpt
-	grep "iotlb.lef leaves M3 open" $(HANDOFF_DIR)-bad_check.rpt
-	grep "iotlb_tt.lib is empty" $(HANDOFF_DIR)-bad_check.rpt
-	grep "iotlb_pins.txt has fill_data\[4\] out of walker order" $(HANDOFF_DIR)-bad_check.rpt
+	grep "iotlb.lef has no pin req0_valid$$" $(HANDOFF_BAD)_check.rpt
+	grep "iotlb.lef has pin req0_valid_renamed, which is no port" $(HANDOFF_BAD)_check.rpt
+	grep "iotlb_ss.lib has no pin req0_valid$$" $(HANDOFF_BAD)_check.rpt
+	grep "iotlb.lef leaves M3 open" $(HANDOFF_BAD)_check.rpt
+	grep "iotlb_tt.lib is empty" $(HANDOFF_BAD)_check.rpt
+	grep "iotlb_pins.txt has fill_data\[4\] out of walker order" $(HANDOFF_BAD)_check.rpt
+	grep "iotlb_ff.lib gives VDD as a signal pin (input)" $(HANDOFF_BAD)_check.rpt
+	grep "iotlb_ff.lib has no pg_pin VDD of type primary_power" $(HANDOFF_BAD)_check.rpt
+	grep "iotlb_ff.lib has VDD as a signal pin" $(HANDOFF_BAD)_check.rpt
+	grep "iotlb_shift_tt.lib is missing" $(HANDOFF_BAD)_check.rpt
+	grep "iotlb_shift_ss.lib has no setup arc from core_clk to scan_in\[3\]" $(HANDOFF_BAD)_check.rpt
+	grep "iotlb_shift_ss.lib has no hold arc from core_clk to scan_in\[3\]" $(HANDOFF_BAD)_check.rpt
+	grep "iotlb_shift_ss.lib has no clock-to-output arc from core_clk to scan_out\[3\]" $(HANDOFF_BAD)_check.rpt
+	grep "iotlb_shift_ss.lib: shift mode, .*scan arcs of 15 of 16 chains" $(HANDOFF_BAD)_check.rpt
+	grep "iotlb_shift_ff.lib maps VDD to 0.7 V, the kit's ff Liberty to 0.77 V" $(HANDOFF_BAD)_check.rpt
+	grep "iotlb_shift_ff.lib has no voltage_map for VSS at the library level" $(HANDOFF_BAD)_check.rpt
