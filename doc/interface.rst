@@ -400,26 +400,46 @@ overlap after a software error; the lowest-numbered entry then wins.
 ----------
 
 An invalidation removes translations of one PASID, or of all, over an aligned
-VA range.
+VA range. An invalidation of every PASID can keep the global entries.
 
 .. table:: Invalidation, ``inv_data``
 
-   ======== ============ ==================================================
-   bits     name         meaning
-   ======== ============ ==================================================
-   35:0     ``VPN``      first VA page of the range, aligned to its size
-   55:36    ``PASID``    PASID; 0 selects global entries
-   61:56    ``SIZE``     the range covers ``2**SIZE`` pages; 36 or more
-                         covers every VA
-   62       ``ALL``      every PASID, global entries included
-   63       reserved     0
-   ======== ============ ==================================================
+   ======== =============== ===============================================
+   bits     name            meaning
+   ======== =============== ===============================================
+   35:0     ``VPN``         first VA page of the range, aligned to its size
+   55:36    ``PASID``       PASID; 0 selects global entries
+   61:56    ``SIZE``        the range covers ``2**SIZE`` pages; 36 or more
+                            covers every VA
+   62       ``ALL``         every PASID; ``PASID`` is not read
+   63       ``KEEP_GLOBAL`` with ``ALL`` set, global entries are kept; not
+                            read when ``ALL`` is 0
+   ======== =============== ===============================================
 
 A range or page entry matches when it overlaps the range and its stored PASID
-equals ``PASID`` or ``ALL`` is set. A walk matches when its 1 GB-aligned
-region overlaps the range and its PASID equals ``PASID``, or ``PASID`` is 0,
-or ``ALL`` is set; the walk may return a global translation, so an
-invalidation of global entries matches walks of every PASID.
+passes the test below. A global entry is stored with PASID 0.
+
+.. table:: PASID test of an entry
+
+   ======= =============== ==============================================
+   ``ALL`` ``KEEP_GLOBAL`` the entry matches when
+   ======= =============== ==============================================
+   0       0 or 1          its stored PASID equals ``PASID``
+   1       0               always
+   1       1               its stored PASID is not 0
+   ======= =============== ==============================================
+
+The same test decides for range entries, for a pending range entry write, for
+page TLB entries in the sweep and for a page TLB fill written while the sweep
+runs. Bit 63 was reserved in release 1.0, so a sender written for that
+release drives 0 and sees no change.
+
+A walk matches when its 1 GB-aligned region overlaps the range and its PASID
+equals ``PASID``, or ``PASID`` is 0, or ``ALL`` is set. A walk of any PASID
+may return a global translation, so an invalidation of global entries matches
+walks of every PASID. A walk may equally return a translation that is not
+global, so with ``ALL`` set every walk in the range matches, whatever
+``KEEP_GLOBAL``.
 
 6.2 Completion
 --------------

@@ -428,7 +428,14 @@ against them, and the interface document gives their outcome at the ports.
 4. **Walk merge.** A miss merges into a walk only while that walk waits for
    its fill and is not stale. A fill answers every request merged into its
    walk, through the response words, in arrival order per port.
-5. **Invalidation.** An accepted invalidation does the following:
+5. **Invalidation.** An entry matches an invalidation when it overlaps the
+   invalidation's VA range and passes its PASID test. With ``ALL`` clear the
+   stored PASID must equal the invalidation's PASID, and ``KEEP_GLOBAL`` is
+   not read. With ``ALL`` set the PASID field is not read, and every entry
+   passes except a global one (stored PASID 0) when ``KEEP_GLOBAL`` is set.
+   The one test serves range entries, the pending range entry write, the
+   page TLB sweep and the page write check. An accepted invalidation does
+   the following:
 
    a. It clears every matching range entry. It compares the whole new range
       of a pending range entry write with its own range, and on overlap with
@@ -442,7 +449,9 @@ against them, and the interface document gives their outcome at the ports.
    c. It marks stale every walk whose 1 GB-aligned region overlaps its range
       and whose PASID equals its own. An invalidation of PASID 0 or of
       ``ALL`` marks stale every overlapping walk, whatever the walk's PASID,
-      because a walk can return a global translation.
+      because a walk can return a global translation. ``KEEP_GLOBAL`` does
+      not narrow this, because a walk can also return a translation that is
+      not global.
    d. The fill held in the fill unit still belongs to a walk that has not
       been answered, so it is stale exactly when its walk is.
    e. It clears every matching page TLB entry, set by set, in both banks.
@@ -1122,6 +1131,8 @@ listed below (``miss_queue`` is the reference for the direction).
                                    ``SIZE``, one copy per bank
    ``inv_pasid``        20    out  PASID of the invalidation
    ``inv_all``          1     out  every PASID
+   ``inv_keep_global``  1     out  with ``inv_all``, global entries do
+                                   not match
    ``sweep_done``       2     in   per bank, low from the cycle after
                                    ``inv_start`` until its last clearing
                                    write is made, high otherwise
