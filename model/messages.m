@@ -94,6 +94,9 @@ type
     phase : SoftPhase;
     page  : Page;
     pasid : Pasid;
+    all   : boolean;
+    keep  : boolean;    -- KEEP_GLOBAL
+    wide  : boolean;    -- the range covers every VA
     old   : Trans;
   end;
 
@@ -206,6 +209,31 @@ begin
   return !(exists p : Port do exists s : Slot do
              request[p][s].state != REQ_FREE & request[p][s].early endexists endexists)
        & !(exists w : WalkId do walk[w].state != WALK_FREE & walk[w].stale endexists);
+end;
+
+-- Overlap with the open invalidation's range
+function inv_covers(low : Page; high : Page) : boolean;
+begin
+  return soft.wide | (low <= soft.page & soft.page <= high);
+end;
+
+-- PASID test of a stored entry, shared by range entries, the pending range
+-- write and the 4 KB ways
+function inv_pasid_test(q : Pasid) : boolean;
+begin
+  if soft.all then
+    return !(soft.keep & q = 0);
+  endif;
+  return q = soft.pasid;
+end;
+
+-- PASID test of a walk, which KEEP_GLOBAL does not narrow
+function inv_walk_test() : boolean;
+begin
+  if soft.all then
+    return true;
+  endif;
+  return soft.pasid = 0 | soft.pasid = USER;
 end;
 
 function mergeable(w : WalkId; v : Page) : boolean;
@@ -505,18 +533,28 @@ end;
 -- Software and invalidation engine
 -- ----------------------------------------------------------------------------
 
--- Software moves one page to the other physical offset, then invalidates it
--- under the PASID that the old translation was stored with, and changes
--- nothing more until inv_ready. Pages of region 1 are global. Only the two
--- pages next to the region boundary are ever changed.
-ruleset v : Page do
+-- Software moves one page to the other physical offset, then raises an
+-- invalidation that removes the old translation, and changes nothing more
+-- until inv_ready. Pages of region 1 are global. Only the two pages next to
+-- the region boundary are ever changed. The invalidation is one of these:
+-- the page under the PASID that the old translation was stored with; the
+-- same with KEEP_GLOBAL set, on the global page only, where a misread bit
+-- would keep a stale entry; or ALL over every VA, with KEEP_GLOBAL only for
+-- the private page.
+ruleset v : Page; all : boolean; keep : boolean do
   rule "page table changed"
     soft.phase = SOFT_IDLE & (v = REGION - 1 | v = REGION)
+    & (keep -> (all != table[v].global))
   ==>
   begin
     soft.old := table[v];
     soft.page := v;
-    soft.pasid := pasid_of(table[v]);
+    soft.all := all;
+    soft.keep := keep;
+    soft.wide := all;
+    if !all then
+      soft.pasid := pasid_of(table[v]);
+    endif;
     soft.phase := SOFT_INVALIDATE;
     table[v].offset := 1 - table[v].offset;
   end;
@@ -532,7 +570,7 @@ begin
   -- stale walks, whatever their PASID when the invalidation is global
   for w : WalkId do
     if walk[w].state != WALK_FREE then
-      if region_low(walk[w].page) = low & (soft.pasid = 0 | soft.pasid = USER) then
+      if (soft.wide | region_low(walk[w].page) = low) & inv_walk_test() then
         walk[w].stale := true;
       endif;
     endif;
@@ -540,7 +578,7 @@ begin
 
   -- held fill
   if fill_unit.phase != FILL_IDLE then
-    if fill_unit.fill.low <= soft.page & soft.page <= fill_unit.fill.high then
+    if inv_covers(fill_unit.fill.low, fill_unit.fill.high) then
       fill_unit.stale := true;
     endif;
   endif;
@@ -554,7 +592,8 @@ rule "range entries cleared"
 ==>
 begin
   if fill_unit.phase = FILL_WRITE then
-    if fill_unit.pending.base <= soft.page & soft.page <= fill_unit.pending.limit then
+    if inv_covers(fill_unit.pending.base, fill_unit.pending.limit)
+       & inv_pasid_test(pasid_of(fill_unit.pending.trans)) then
       undefine fill_unit.pending;
       undefine fill_unit.entry;
       fill_unit.phase := FILL_ANSWER;
@@ -562,8 +601,8 @@ begin
   endif;
   for e : RangeId do
     if range_entry[e].valid then
-      if range_entry[e].base <= soft.page & soft.page <= range_entry[e].limit
-         & pasid_of(range_entry[e].trans) = soft.pasid then
+      if inv_covers(range_entry[e].base, range_entry[e].limit)
+         & inv_pasid_test(pasid_of(range_entry[e].trans)) then
         undefine range_entry[e];
         range_entry[e].valid := false;
       endif;
@@ -576,12 +615,14 @@ rule "4 KB ways cleared"
   engine = INV_CLEAR_4K
 ==>
 begin
-  if page4k[soft.page].valid then
-    if pasid_of(page4k[soft.page].trans) = soft.pasid then
-      undefine page4k[soft.page];
-      page4k[soft.page].valid := false;
+  for v : Page do
+    if page4k[v].valid then
+      if inv_covers(v, v) & inv_pasid_test(pasid_of(page4k[v].trans)) then
+        undefine page4k[v];
+        page4k[v].valid := false;
+      endif;
     endif;
-  endif;
+  endfor;
 
   -- every lookup made so far is admitted before the last clearing write
   for p : Port do

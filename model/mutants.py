@@ -9,12 +9,20 @@ from pathlib import Path
 MUTANTS = {
     "messages_stale_by_pasid": (
         "messages",
-        "region_low(walk[w].page) = low & (soft.pasid = 0 | soft.pasid = USER)",
-        "region_low(walk[w].page) = low & soft.pasid = USER"),
+        "  return soft.pasid = 0 | soft.pasid = USER;",
+        "  return soft.pasid = USER;"),
     "messages_no_pending_cancel": (
         "messages",
-        "  if fill_unit.phase = FILL_WRITE then\n    if fill_unit.pending.base <= soft.page",
-        "  if false then\n    if fill_unit.pending.base <= soft.page"),
+        "  if fill_unit.phase = FILL_WRITE then\n    if inv_covers(fill_unit.pending.base",
+        "  if false then\n    if inv_covers(fill_unit.pending.base"),
+    "messages_keep_without_all": (
+        "messages",
+        "  return q = soft.pasid;",
+        "  return q = soft.pasid & !(soft.keep & q = 0);"),
+    "messages_keep_narrows_walks": (
+        "messages",
+        "  if soft.all then\n    return true;",
+        "  if soft.all then\n    return !soft.keep;"),
     "messages_lowest_slot_answers": (
         "messages",
         "      if !found & i < arrival[p].count then\n"
