@@ -38,7 +38,7 @@ HANDOFF_SHIFT_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/iotlb_shift_%.lib)
 HANDOFF_VIEWS      := $(addprefix $(HANDOFF_DIR)/,iotlb.lef iotlb.v iotlb_pwr.v iotlb_pins.txt \
                         iotlb_func.sdc iotlb_shift.sdc) $(HANDOFF_FUNC_LIBS) $(HANDOFF_SHIFT_LIBS)
 
-.PHONY: handoff handoff-revision handoff-check-fails
+.PHONY: handoff handoff-revision handoff-check-fails change-list change-list-fails
 .SECONDARY: $(addprefix $(HANDOFF_OUT)/handoff_,sdc_func.inputs sdc_shift.inputs \
               $(HANDOFF_CORNERS:%=lib_func_%.inputs) $(HANDOFF_CORNERS:%=lib_shift_%.inputs))
 
@@ -193,3 +193,27 @@ handoff-check-fails: $(HANDOFF_VIEWS)
 	grep "iotlb_shift_ss.lib: shift mode, .*scan arcs of 15 of 16 chains" $(HANDOFF_BAD)_check.rpt
 	grep "iotlb_shift_ff.lib maps VDD to 0.7 V, the kit's ff Liberty to 0.77 V" $(HANDOFF_BAD)_check.rpt
 	grep "iotlb_shift_ff.lib has no voltage_map for VSS at the library level" $(HANDOFF_BAD)_check.rpt
+
+# ----------------------------------------------------------------------------
+# Change list
+# ----------------------------------------------------------------------------
+
+# Ports and pins, timing arcs, scan chains and cells of the views in NEW
+# against those in OLD, written beside NEW. An arc counts as moved when one of
+# its values moves by more than CHANGE_THRESHOLD ps.
+CHANGE_THRESHOLD ?= 5
+
+change-list:
+	@test -n "$(OLD)" -a -n "$(NEW)" || { echo "change-list needs OLD=<folder> NEW=<folder>"; exit 1; }
+	python3 scripts/change_list.py --threshold $(CHANGE_THRESHOLD) $(OLD) $(NEW) $(abspath $(NEW))_change_list.rpt
+
+# The change list must fail on a copy of the views whose slow model is cut short
+change-list-fails: $(HANDOFF_VIEWS)
+	rm -rf $(HANDOFF_DIR)-cut
+	mkdir -p $(HANDOFF_DIR)-cut
+	for file in $(HANDOFF_DIR)/*; do ln -s $$file $(HANDOFF_DIR)-cut/; done
+	rm $(HANDOFF_DIR)-cut/iotlb_ss.lib
+	head -c $$(( $$(stat -c %s $(HANDOFF_DIR)/iotlb_ss.lib) / 2 )) $(HANDOFF_DIR)/iotlb_ss.lib > $(HANDOFF_DIR)-cut/iotlb_ss.lib
+	if python3 scripts/change_list.py $(HANDOFF_DIR) $(HANDOFF_DIR)-cut > $(HANDOFF_OUT)/change_list_fails.log 2>&1; then \
+	    echo "the change list read a model cut short"; exit 1; fi
+	grep "CHANGE LIST FAILED: .*iotlb_ss.lib: the Liberty text ends inside a group" $(HANDOFF_OUT)/change_list_fails.log
