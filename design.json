@@ -59,7 +59,7 @@
       "+test=same_bank",
       "+test=miss_dup",
       "+test=fills",
-      "+test=inval",
+      "+test=inval +then=keep_global",
       "+test=random +seed=1",
       "+test=stress +seed=2",
       "+test=core_reset",

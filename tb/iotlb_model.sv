@@ -47,7 +47,7 @@ package iotlb_model_pkg;
   } miss_t;
 
   typedef struct packed {
-    logic        reserved;
+    logic        keep_global;
     logic        all;
     logic [5:0]  size;
     logic [19:0] pasid;
@@ -101,6 +101,20 @@ package iotlb_model_pkg;
     longint issued;
     longint filled;
   } walk_span_t;
+
+  // How a translation was brought in, relative to an invalidation
+  typedef enum int {
+    BROUGHT_BEFORE,     // installed before the invalidation was raised
+    BROUGHT_AROUND,     // fill taken a few cycles before or after the raise
+    BROUGHT_AFTER       // walk sent before the raise, fill taken after the start
+  } brought_t;
+
+  // What a lookup finds once the invalidation has completed
+  typedef enum int {
+    FOUND_MISS,
+    FOUND_HIT,
+    FOUND_EITHER
+  } found_t;
 
   function automatic answer_t bypass_answer(logic [47:0] va);
     answer_t a;
@@ -425,6 +439,14 @@ package iotlb_model_pkg;
 
     // Invalidations
 
+    // PASID test of a stored entry, for range and page entries alike
+    function bit inv_pasid_test(inv_t inv, logic [19:0] stored);
+      if (inv.all) begin
+        return !(inv.keep_global && stored == 20'd0);
+      end
+      return stored == inv.pasid;
+    endfunction
+
     function bit inv_matches_mapping(inv_t inv, int id);
       logic [35:0] first;
       logic [35:0] last;
@@ -433,7 +455,7 @@ package iotlb_model_pkg;
       if (maps[id].last < first || maps[id].first > last) begin
         return 0;
       end
-      return inv.all || (maps[id].is_global ? inv.pasid == 20'd0 : inv.pasid == maps[id].pasid);
+      return inv_pasid_test(inv, maps[id].is_global ? 20'd0 : maps[id].pasid);
     endfunction
 
     // A walk matches when its 1 GB region overlaps the range and the PASID matches
@@ -446,6 +468,25 @@ package iotlb_model_pkg;
         return 0;
       end
       return inv.all || inv.pasid == 20'd0 || inv.pasid == pasid;
+    endfunction
+
+    // A matching entry is gone whenever it came in: cleared by the range
+    // clearing or the sweep, its pending range write cancelled, its page write
+    // dropped, or its walk stale. Any other entry stays, unless its walk was
+    // still open when the invalidation started and matched it. For a fill
+    // taken close to the raise that is not known, so either outcome is legal.
+    function found_t inv_after(inv_t inv, int id, logic [19:0] walk_pasid, logic [35:0] walk_vpn,
+                               brought_t brought);
+      bit stale;
+      if (inv_matches_mapping(inv, id)) begin
+        return FOUND_MISS;
+      end
+      stale = inv_matches_walk(inv, walk_pasid, walk_vpn);
+      case (brought)
+        BROUGHT_AFTER: return stale ? FOUND_MISS : FOUND_HIT;
+        BROUGHT_AROUND: return stale ? FOUND_EITHER : FOUND_HIT;
+        default: return FOUND_HIT;
+      endcase
     endfunction
 
     // Completion ends every removed translation that the invalidation matches

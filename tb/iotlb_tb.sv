@@ -13,6 +13,7 @@ module iotlb_tb;
   // ==========================================================================
 
   string  test_name;
+  string  next_name;
   int     seed;
   bit     verbose;
   real    core_period;
@@ -3127,6 +3128,244 @@ module iotlb_tb;
     end
   endtask
 
+  // ==========================================================================
+  // Invalidations that keep global entries
+  // ==========================================================================
+
+  typedef struct {
+    int          id;
+    logic [35:0] vpn;
+    logic [19:0] pasid;
+    brought_t    brought;
+  } probe_t;
+
+  // Four 1 GB regions aligned as a group, so that one invalidation covers them
+  logic [17:0] keep_group;
+
+  function automatic logic [35:0] group_page(int region, int block, int page);
+    return {keep_group + 18'(region), 9'(block), 9'(page)};
+  endfunction
+
+  function automatic probe_t probe(int id, logic [19:0] pasid, brought_t brought, int pick);
+    probe_t r;
+    logic [35:0] span;
+    span = model.maps[id].last - model.maps[id].first + 36'd1;
+    r.id      = id;
+    r.vpn     = model.maps[id].first + 36'(pick) % span;
+    r.pasid   = pasid;
+    r.brought = brought;
+    return r;
+  endfunction
+
+  task automatic probe_all(probe_t probes[$], int flags);
+    foreach (probes[i]) begin
+      send_exact(i % 2, probes[i].vpn, probes[i].pasid, 3'b001, flags, probes[i].id);
+    end
+    quiet();
+  endtask
+
+  // Each probe must miss, hit, or may do either, as the model says
+  task automatic check_after(inv_t inv, probe_t probes[$]);
+    foreach (probes[i]) begin
+      found_t found;
+      int flags;
+      found = model.inv_after(inv, probes[i].id, probes[i].pasid, probes[i].vpn, probes[i].brought);
+      flags = (found == FOUND_MISS) ? F_WALK : (found == FOUND_HIT) ? F_HIT : 0;
+      if (verbose) begin
+        $display("INFO probe %0d page %09h pasid %05h: %s", i, probes[i].vpn, probes[i].pasid, found.name());
+      end
+      send_exact(i % 2, probes[i].vpn, probes[i].pasid, 3'b001, flags, probes[i].id);
+    end
+    quiet();
+  endtask
+
+  // From the group's first page: 18 covers region 0, 20 the group, 36 or more every VA
+  function automatic inv_t inv_keep(bit all, bit keep_global, logic [19:0] pasid, int size);
+    inv_t inv;
+    inv = inv_page({keep_group, 18'h0}, size, pasid, all);
+    inv.keep_global = keep_global;
+    return inv;
+  endfunction
+
+  // Every ALL, KEEP_GLOBAL and PASID field against entries of both kinds, a
+  // pending range write, page fills and walks, under traffic; then a core reset
+  task automatic test_keep_global();
+    probe_t fixed[$];
+    int held[3];
+    int near[3];
+    int near_2m[3];
+    logic [19:0] kind_pasid[3];
+    logic [19:0] lookup_pasid[3];
+    longint base;
+    longint done_before;
+
+    clear_tables();
+    pool[0].delete();
+    pool[1].delete();
+    rsp_ready_pct[0] = 85;
+    rsp_ready_pct[1] = 85;
+    miss_ready_pct = 90;
+    walk_delay_min = 5;
+    walk_delay_max = 30;
+    stream_flags[0] = 0;
+    stream_flags[1] = 0;
+    keep_group = (18'(rnd()) & 18'h3FFFC) | 18'h20000;
+
+    // entries present before each invalidation
+    fixed.push_back(probe(map_page(KIND_4K, PASID_A, 0, group_page(0, 0, 10), 1, 3'b011), PASID_A, BROUGHT_BEFORE, 0));
+    fixed.push_back(probe(map_page(KIND_4K, PASID_B, 0, group_page(0, 0, 11), 1, 3'b011), PASID_B, BROUGHT_BEFORE, 0));
+    fixed.push_back(probe(map_page(KIND_4K, PASID_A, 1, group_page(0, 1, 12), 1, 3'b111), PASID_A, BROUGHT_BEFORE, 0));
+    fixed.push_back(probe(map_page(KIND_2M, PASID_A, 0, group_page(0, 2, 0), 512, 3'b011), PASID_A, BROUGHT_BEFORE, 77));
+    fixed.push_back(probe(map_page(KIND_2M, PASID_A, 1, group_page(0, 5, 0), 512, 3'b101), PASID_B, BROUGHT_BEFORE, 300));
+    fixed.push_back(probe(map_page(KIND_RUN, PASID_A, 0, group_page(0, 6, 32), 16, 3'b011), PASID_A, BROUGHT_BEFORE, 5));
+    fixed.push_back(probe(map_page(KIND_RUN, PASID_A, 1, group_page(0, 7, 64), 16, 3'b011), PASID_C, BROUGHT_BEFORE, 9));
+    fixed.push_back(probe(map_page(KIND_1G, PASID_B, 0, group_page(1, 0, 0), 0, 3'b011), PASID_B, BROUGHT_BEFORE, 70000));
+    fixed.push_back(probe(map_page(KIND_1G, PASID_A, 1, group_page(2, 0, 0), 0, 3'b111), PASID_A, BROUGHT_BEFORE, 123456));
+    fixed.push_back(probe(map_page(KIND_4K, PASID_A, 0, group_page(4, 0, 13), 1, 3'b011), PASID_A, BROUGHT_BEFORE, 0));
+    fixed.push_back(probe(map_page(KIND_4K, PASID_A, 1, group_page(4, 1, 14), 1, 3'b011), PASID_C, BROUGHT_BEFORE, 0));
+    fixed.push_back(probe(map_page(KIND_RUN, PASID_A, 1, group_page(4, 8, 96), 16, 3'b011), PASID_B, BROUGHT_BEFORE, 3));
+
+    // pages filled around the invalidation: private A, private B, global
+    kind_pasid   = '{PASID_A, PASID_B, 20'd0};
+    lookup_pasid = '{PASID_A, PASID_B, PASID_B};
+    for (int k = 0; k < 3; k++) begin
+      held[k]    = map_page(KIND_4K, kind_pasid[k], k == 2, group_page(0, k % 2, 20 + k), 1, 3'b011);
+      near[k]    = map_page(KIND_4K, kind_pasid[k], k == 2, group_page(0, (k + 1) % 2, 40 + k), 1, 3'b011);
+      near_2m[k] = map_page(KIND_2M, kind_pasid[k], k == 2, group_page(3, 8 + 2 * k, 0), 512, 3'b011);
+    end
+
+    // traffic outside the group, in both banks
+    for (int i = 0; i < 16; i++) begin
+      logic [35:0] v;
+      v = group_page(5, 2 * (i % 4) + i / 8, 200 + i);
+      void'(map_page(KIND_4K, PASID_C, 0, v, 1, 3'b011));
+      add_target(i % 2, v, 36'h0, PASID_C, 3'b011);
+    end
+
+    for (int round = 0; round < 24; round++) begin
+      bit all;
+      bit keep_global;
+      logic [19:0] field;
+      int k;
+      int lead;
+      int size;
+      int high;
+      int low;
+      mapping_t m;
+      inv_t inv;
+      probe_t probes[$];
+
+      all         = round[2];
+      keep_global = round[1];
+      field       = round[0] ? PASID_A : 20'd0;
+      k           = round % 3;
+      lead        = 1 + (5 * round) % 12;
+      size        = (round < 8) ? 20 : (round < 16) ? 18 : 36 + 3 * (round % 8);
+      inv         = inv_keep(all, keep_global, field, size);
+
+      // a run that a later fill extends downward
+      m = entry(KIND_RUN, kind_pasid[k], k == 2, group_page(3, 1, 16'h110), 16, 3'b011);
+      m.ppn  = fresh_ppn(8) + 40'h10;
+      m.attr = 4'h3;
+      high = add_entry(m);
+      m.first = group_page(3, 1, 16'h100);
+      m.last  = group_page(3, 1, 16'h10F);
+      m.ppn   = m.ppn - 40'h10;
+      low = add_entry(m);
+
+      probes = fixed;
+      probes.push_back(probe(high, lookup_pasid[k], BROUGHT_BEFORE, round));
+      probe_all(probes, F_WALK);
+      probe_all(probes, F_HIT);
+      warm(0);
+      warm(1);
+
+      // walks held until they straddle the invalidation
+      walker_hold = 1;
+      base = walks_issued;
+      for (int j = 0; j < 3; j++) begin
+        send(j % 2, model.maps[held[j]].first, lookup_pasid[j], 3'b001, F_WALK);
+        send((j + 1) % 2, model.maps[near[j]].first, lookup_pasid[j], 3'b001, F_WALK);
+      end
+      send(0, model.maps[near_2m[k]].first + 36'(round), lookup_pasid[k], 3'b001, F_WALK);
+      send(1, model.maps[low].first + 36'd4, lookup_pasid[k], 3'b001, F_WALK);
+      wait_walks(base + 8);
+      stream_on[0] = 1;
+      stream_on[1] = 1;
+      cycles(30);
+
+      // fills just ahead of the raise, then walks answered after the start
+      for (int j = 0; j < 3; j++) begin
+        walker_release_range(model.maps[near[j]].first, model.maps[near[j]].first);
+      end
+      walker_release_range(model.maps[near_2m[k]].first, model.maps[near_2m[k]].last);
+      walker_release_range(model.maps[low].first, model.maps[low].last);
+      cycles(lead);
+      done_before = invs_done;
+      inv_q.push_back(inv);
+      cycles(25);
+      walker_release(0);
+      wait_invs(done_before + 1);
+      quiet();
+
+      for (int j = 0; j < 3; j++) begin
+        probes.push_back(probe(held[j], lookup_pasid[j], BROUGHT_AFTER, 0));
+        probes.push_back(probe(near[j], lookup_pasid[j], BROUGHT_AROUND, 0));
+      end
+      probes.push_back(probe(near_2m[k], lookup_pasid[k], BROUGHT_AROUND, round));
+      probes.push_back(probe(low, lookup_pasid[k], BROUGHT_AROUND, round));
+      check_after(inv, probes);
+      probe_all(probes, F_HIT);
+
+      // everything gone again for the next round
+      model.retire(high, now_ps());
+      model.retire(low, now_ps());
+      inv_q.push_back(inv_page('0, 36, 20'd0, 1));
+      quiet();
+    end
+
+    // core reset while an invalidation that keeps global entries runs
+    begin
+      inv_t inv;
+      probe_all(fixed, F_WALK);
+      probe_all(fixed, F_HIT);
+      warm(0);
+      warm(1);
+      stream_on[0] = 1;
+      stream_on[1] = 1;
+      cycles(50);
+      inv = inv_keep(1, 1, PASID_B, 20);
+      done_before = invs_done;
+      inv_q.push_back(inv);
+      cycles(40);
+      if (invs_done != done_before) begin
+        fail("invalidation complete before the core reset, so the reset did not meet it");
+      end
+      core_reset(12);
+      wait_core_up();
+      if (first_accept_after_reset != req_up_cyc) begin
+        fail($sformatf("first request after the core reset accepted at cycle %0d, reqP_ready rose at %0d",
+                       first_accept_after_reset, req_up_cyc));
+      end
+      wait_invs(done_before + 1);
+      quiet();
+
+      // tables empty after the reset, then the same invalidation on full tables
+      probe_all(fixed, F_WALK);
+      probe_all(fixed, F_HIT);
+      stream_on[0] = 1;
+      stream_on[1] = 1;
+      cycles(50);
+      done_before = invs_done;
+      inv_q.push_back(inv);
+      wait_invs(done_before + 1);
+      quiet();
+      check_after(inv, fixed);
+    end
+    pool[0].delete();
+    pool[1].delete();
+  endtask
+
   // Random traffic over more pages than the tables hold
   task automatic test_random(bit stress);
     int ids[$];
@@ -3720,6 +3959,25 @@ module iotlb_tb;
   // Main
   // ==========================================================================
 
+  task automatic run_test(string name);
+    case (name)
+      "workload":    test_workload();
+      "same_bank":   test_same_bank();
+      "miss_dup":    test_miss_dup();
+      "fills":       test_fills();
+      "inval":       test_inval();
+      "keep_global": test_keep_global();
+      "ways":        test_ways();
+      "random":      test_random(0);
+      "stress":      test_random(1);
+      "core_reset":  test_core_reset();
+      "ring_reset":  test_ring_reset();
+      "ring_regs":   test_ring_regs();
+      "model_cases": test_model_cases();
+      default:       fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -3851,21 +4109,14 @@ module iotlb_tb;
     $display("INFO test %s seed %0d core period %0.3f ns, PASIDs %05h %05h %05h", test_name, seed,
              core_period, PASID_A, PASID_B, PASID_C);
     start();
-    case (test_name)
-      "workload":   test_workload();
-      "same_bank":  test_same_bank();
-      "miss_dup":   test_miss_dup();
-      "fills":      test_fills();
-      "inval":      test_inval();
-      "ways":       test_ways();
-      "random":     test_random(0);
-      "stress":     test_random(1);
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "ring_regs":  test_ring_regs();
-      "model_cases": test_model_cases();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+
+    // A second test in the same run, because sign-off takes twelve runs at most
+    if ($value$plusargs("then=%s", next_name)) begin
+      test_name = next_name;
+      $display("INFO test %s follows", test_name);
+      run_test(test_name);
+    end
     finish_run();
   end
 
