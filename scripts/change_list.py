@@ -276,14 +276,16 @@ def arc_name(key):
     return text + (f" when {when}" if when else "")
 
 
+# The largest move of one value, as (delta, table, old, new); tables that
+# cannot be compared value by value give (0, table, None, None)
 def arc_change(old_tables, new_tables):
     worst = (0.0, None, None, None)
     for table in sorted(set(old_tables) | set(new_tables)):
         if table not in old_tables or table not in new_tables:
-            return (float("inf"), table, None, None)
+            return (0.0, table, None, None)
         (old_indices, old_values), (new_indices, new_values) = old_tables[table], new_tables[table]
         if old_indices != new_indices or len(old_values) != len(new_values):
-            return (float("inf"), table, None, None)
+            return (0.0, table, None, None)
         for old_value, new_value in zip(old_values, new_values):
             if abs(new_value - old_value) > abs(worst[0]):
                 worst = (new_value - old_value, table, old_value, new_value)
@@ -311,13 +313,18 @@ def compare_models(old, new, threshold, largest, out):
         added = sorted(set(second["arcs"]) - set(first["arcs"]))
         removed = sorted(set(first["arcs"]) - set(second["arcs"]))
         moves = []
+        reshaped = []
         for key in set(first["arcs"]) & set(second["arcs"]):
             change = arc_change(first["arcs"][key], second["arcs"][key])
-            if abs(change[0]) > threshold:
+            if change[2] is None and change[1] is not None:
+                reshaped.append((key, change[1]))
+            elif abs(change[0]) > threshold:
                 moves.append((key, change))
         moves.sort(key=lambda move: (-abs(move[1][0]), move[0]))
+        reshaped.sort()
         out.append(f"  {name}: {len(first['arcs'])} arcs in the old views, {len(second['arcs'])} in the new, "
-                   f"{len(added)} added, {len(removed)} removed, {len(moves)} moved.")
+                   f"{len(added)} added, {len(removed)} removed, {len(moves)} moved"
+                   + (f", {len(reshaped)} with other table axes." if reshaped else "."))
 
         signal_added = sorted(set(second["pins"]) - set(first["pins"]))
         signal_removed = sorted(set(first["pins"]) - set(second["pins"]))
@@ -334,12 +341,13 @@ def compare_models(old, new, threshold, largest, out):
             if len(keys) > largest:
                 out.append(f"    ... and {len(keys) - largest} more {label.lower()}")
         for key, (delta, table, old_value, new_value) in moves[:largest]:
-            if old_value is None:
-                out.append(f"    Moved: {arc_name(key)}, {table} table changed its axes")
-            else:
-                out.append(f"    Moved: {arc_name(key)}, {table} {old_value:.1f} to {new_value:.1f} ps ({delta:+.1f})")
+            out.append(f"    Moved: {arc_name(key)}, {table} {old_value:.1f} to {new_value:.1f} ps ({delta:+.1f})")
         if len(moves) > largest:
             out.append(f"    ... and {len(moves) - largest} more moved")
+        for key, table in reshaped[:largest]:
+            out.append(f"    Other axes: {arc_name(key)}, {table}")
+        if len(reshaped) > largest:
+            out.append(f"    ... and {len(reshaped) - largest} more with other axes")
     out.append("")
 
 
