@@ -248,10 +248,12 @@ those of the base from the flow's final database into
 final database into ``build/iotlb-eco/handoff``. ``make handoff-revision
 VARIANT=base`` (or ``eco``) builds one revision's. Each run then checks
 that every file is present and not empty, that the abstract and each timing
-model carry every port with its direction, that the pin order lists every
-port and puts the walker pins on the edge, layer and place that the rows of
-its revision give in section 6, and that the SPEF and SDC name the design and
-``core_clk``. The views are listed below.
+model carry every port with its direction, that each model gives the supplies
+as power and ground pins at its corner's voltage and neither as a signal pin,
+that each shift model has the scan arcs of every chain, that the pin order
+lists every port and puts the walker pins on the edge, layer and place that
+the rows of its revision give in section 6, and that the SPEF and SDC name
+the design and ``core_clk``. The views are listed below.
 
 .. table:: Hand-off views
 
@@ -265,6 +267,9 @@ its revision give in section 6, and that the SPEF and SDC name the design and
    Liberty    ``iotlb_ss.lib``,          timing model of the ports in the func     request and response arcs,
               ``iotlb_tt.lib``,          mode, one corner each: SS 0.63 V 100 C,   walker arcs
               ``iotlb_ff.lib``           TT 0.7 V 25 C, FF 0.77 V 0 C
+   Liberty    ``iotlb_shift_ss.lib``,    timing model of the ports in the shift    walker arcs
+   (shift)    ``iotlb_shift_tt.lib``,    mode, one corner each as above
+              ``iotlb_shift_ff.lib``
    netlist    ``iotlb.v``,               final Verilog netlist with scan, without  port buffers and sizes
               ``iotlb_pwr.v``            and with supply connections
    SPEF       ``iotlb_ss.spef``,         parasitics extracted from the final       rerouted nets
@@ -280,14 +285,38 @@ extraction under each corner's name. The base's final stage writes SS and FF
 only, and its TT file is a copy of the SS one. The timing models are written
 one corner per session, from the functional constraints without the driving
 cell, so that the fast model does not take the slow corner's clock-to-output
-and the driver is not counted twice at the top. They cover the func mode
-only, with ideal input transitions, and give no arc for ``scan_en`` and
-``test_mode`` (held at 0 in func) or for the reserved bits that the interface
-leaves unread or drives 0. The model writer has no option for supply pins, so
-the models list VDD and VSS as plain inputs. The SRAM macros have
-typical-only timing views, so the arcs that pass through them are
-estimates. The abstract's obstructions follow the L outline, so the notch
-stays free for the block placed in it.
+and the driver is not counted twice at the top. Their input transitions are
+ideal. The functional models give no arc for ``scan_en`` and ``test_mode``
+(held at 0 in func) or for the reserved bits that the interface leaves unread
+or drives 0. The SRAM macros have typical-only timing views, so the arcs that
+pass through them are estimates. The abstract's obstructions follow the L
+outline, so the notch stays free for the block placed in it.
+
+Every model gives ``VDD`` as a ``pg_pin`` of type ``primary_power`` and
+``VSS`` as one of type ``primary_ground``, with a ``voltage_map`` at the
+library level, and every signal pin names them as its related power and
+ground pins. The voltages are those that the kit's cell Liberty of the corner
+maps: ``VDD`` at 0.63 V (SS), 0.7 V (TT) and 0.77 V (FF), and ``VSS`` at 0 V.
+The model writer has no option for supply pins, so
+``scripts/liberty_supplies.py`` rewrites its output, and the ``comment`` of
+each library says so.
+
+The shift models are written from the shift constraints (both clocks at
+10 ns, ``scan_en`` and ``test_mode`` at 1), also without the driving cell.
+Each scan input has setup and hold arcs, and each scan output an arc, against
+its chain's clock: ``core_clk`` for chains 0 to 14 and ``ring_clk`` for
+chain 15. OpenSTA passes no clock through a clock gate whose test enable is
+held at 1, so these models hold the scan flops' scan enables at 1 in place of
+the ``scan_en`` port and leave the clock gates open, as they are in shift.
+``scan_en`` therefore carries setup and hold arcs against ``core_clk``, which
+are the clock gates' test enable checks. A top that holds ``scan_en`` at 1 in
+shift does not time them.
+
+``make change-list OLD=<folder> NEW=<folder>`` compares two folders of views
+and writes its report beside ``NEW``. The report gives the abstract's pins and
+the pin order, the arcs of each model that were added, removed or moved by
+more than 5 ps, the length and order of each scan chain as traced in the
+netlist, and the cells that were added, removed or resized.
 
 The top level needs the following from this document together with the
 views. They hold for both revisions except where a column differs.
