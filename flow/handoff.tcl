@@ -490,7 +490,7 @@ if {$view eq "check"} {
             set file [open $kit]
             set kit_text [read $file]
             close $file
-            set cell_start [string first "cell (" $text]
+            set cell_start [expr {[regexp -line -indices {^\s*cell\s*\(} $text place] ? [lindex $place 0] : -1}]
             foreach {supply pg_type} {VDD primary_power VSS primary_ground} {
                 set map [format {^\s*voltage_map\s*\(\s*%s\s*,\s*([-0-9.eE+]+)\s*\)} $supply]
                 if {![regexp -line $map $kit_text -> kit_voltage]} {
