@@ -106,7 +106,8 @@ package iotlb_model_pkg;
   typedef enum int {
     BROUGHT_BEFORE,     // installed before the invalidation was raised
     BROUGHT_AROUND,     // fill taken a few cycles before or after the raise
-    BROUGHT_AFTER       // walk sent before the raise, fill taken after the start
+    BROUGHT_AFTER,      // walk sent before the raise, fill taken after the start
+    BROUGHT_DURING      // walk sent after the start, fill taken during the sweep
   } brought_t;
 
   // What a lookup finds once the invalidation has completed
@@ -470,16 +471,17 @@ package iotlb_model_pkg;
       return inv.all || inv.pasid == 20'd0 || inv.pasid == pasid;
     endfunction
 
-    // A matching entry is gone whenever it came in: cleared by the range
-    // clearing or the sweep, its pending range write cancelled, its page write
-    // dropped, or its walk stale. Any other entry stays, unless its walk was
-    // still open when the invalidation started and matched it. For a fill
-    // taken close to the raise that is not known, so either outcome is legal.
+    // A matching entry is gone whenever it came in before the start: cleared
+    // by the range clearing or the sweep, its pending range write cancelled,
+    // its page write dropped, or its walk stale. One whose walk was sent after
+    // the start may be installed or dropped. Any other entry stays, unless its
+    // walk was still open when the invalidation started and matched it. For a
+    // fill taken close to the raise that is not known, so either is legal.
     function found_t inv_after(inv_t inv, int id, logic [19:0] walk_pasid, logic [35:0] walk_vpn,
                                brought_t brought);
       bit stale;
       if (inv_matches_mapping(inv, id)) begin
-        return FOUND_MISS;
+        return (brought == BROUGHT_DURING) ? FOUND_EITHER : FOUND_MISS;
       end
       stale = inv_matches_walk(inv, walk_pasid, walk_vpn);
       case (brought)

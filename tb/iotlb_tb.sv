@@ -3194,6 +3194,9 @@ module iotlb_tb;
     int held[3];
     int near[3];
     int near_2m[3];
+    int late[3];
+    int late_2m[3];
+    int late_run[3];
     logic [19:0] kind_pasid[3];
     logic [19:0] lookup_pasid[3];
     longint base;
@@ -3232,6 +3235,9 @@ module iotlb_tb;
       held[k]    = map_page(KIND_4K, kind_pasid[k], k == 2, group_page(0, k % 2, 20 + k), 1, 3'b011);
       near[k]    = map_page(KIND_4K, kind_pasid[k], k == 2, group_page(0, (k + 1) % 2, 40 + k), 1, 3'b011);
       near_2m[k] = map_page(KIND_2M, kind_pasid[k], k == 2, group_page(3, 8 + 2 * k, 0), 512, 3'b011);
+      late[k]     = map_page(KIND_4K, kind_pasid[k], k == 2, group_page(0, k % 2, 60 + k), 1, 3'b011);
+      late_2m[k]  = map_page(KIND_2M, kind_pasid[k], k == 2, group_page(3, 14 + 2 * k, 0), 512, 3'b011);
+      late_run[k] = map_page(KIND_RUN, kind_pasid[k], k == 2, group_page(3, 3, 32 * k), 16, 3'b011);
     end
 
     // traffic outside the group, in both banks
@@ -3305,6 +3311,14 @@ module iotlb_tb;
       inv_q.push_back(inv);
       cycles(25);
       walker_release(0);
+
+      // walks sent after the start, filled while the sweep runs
+      cycles(5);
+      for (int j = 0; j < 3; j++) begin
+        send(j % 2, model.maps[late[j]].first, lookup_pasid[j], 3'b001, F_WALK);
+      end
+      send(0, model.maps[late_2m[k]].first + 36'(3 * round), lookup_pasid[k], 3'b001, F_WALK);
+      send(1, model.maps[late_run[k]].first + 36'(round % 16), lookup_pasid[k], 3'b001, F_WALK);
       wait_invs(done_before + 1);
       quiet();
 
@@ -3314,6 +3328,11 @@ module iotlb_tb;
       end
       probes.push_back(probe(near_2m[k], lookup_pasid[k], BROUGHT_AROUND, round));
       probes.push_back(probe(low, lookup_pasid[k], BROUGHT_AROUND, round));
+      for (int j = 0; j < 3; j++) begin
+        probes.push_back(probe(late[j], lookup_pasid[j], BROUGHT_DURING, 0));
+      end
+      probes.push_back(probe(late_2m[k], lookup_pasid[k], BROUGHT_DURING, 5 * round));
+      probes.push_back(probe(late_run[k], lookup_pasid[k], BROUGHT_DURING, round + 7));
       check_after(inv, probes);
       probe_all(probes, F_HIT);
 
