@@ -56,12 +56,23 @@ the deciding step, and a downward merge or an allocation clears the entry's
 valid bit when it is decided and writes the new entry in a later step.
 
 Software changes one page to the other offset and then raises an
-invalidation of that page with the PASID that the old translation was stored
-with (0 for a global page). It changes nothing more until ``inv_ready``. The
-engine starts (marking walks and the held fill stale), clears the range entry,
-clears the 4 KB ways, marks every request in the unit as admitted before the
-last clearing write, and completes once every such request has left and every
-stale walk has been answered.
+invalidation that removes the old translation. It changes nothing more until
+``inv_ready``. The invalidation is one of three forms: the page under the
+PASID that the old translation was stored with (0 for a global page); the
+same with ``KEEP_GLOBAL`` set, on the global page only, where a bit read when
+``ALL`` is clear would keep a stale entry; and ``ALL`` over every VA, with or
+without ``KEEP_GLOBAL``, the latter only on the private page. With ``ALL``
+set the PASID field is left undefined, since the block does not read it.
+
+The engine starts (marking walks and the held fill stale), clears the range
+entry, clears the 4 KB ways, marks every request in the unit as admitted
+before the last clearing write, and completes once every such request has
+left and every stale walk has been answered. One PASID test serves the range
+entry, the pending range write and the 4 KB ways. With ``ALL`` clear the
+stored PASID must equal the invalidation's, and with ``ALL`` set every entry
+matches except a global one under ``KEEP_GLOBAL``. Walks are marked stale
+under the walk rule of the interface document, which ``KEEP_GLOBAL`` does not
+narrow.
 
 2.2 Sizes
 ---------
@@ -81,6 +92,7 @@ Region (1 GB-aligned)      2 pages
 PASIDs                     0 and 1      requests carry 1, region 1 is global
 Physical offsets           2
 Pages software changes     1 and 2      one private, one global
+Invalidation forms         3 per page   see 2.1
 =========================  ===========  =======================================
 
 2.3 Left out
@@ -104,6 +116,15 @@ run under five minutes:
 * Permissions, attributes and faults. A translation here is its offset and
   global bit only.
 * The ring, resets and configuration.
+* Invalidations with ``ALL`` set over less than every VA, ranges of several
+  pages without ``ALL``, and ``ALL`` with ``KEEP_GLOBAL`` on the global page,
+  which would leave the old translation in place.
+* The page write check. A fill is decided in one step and the 4 KB ways are
+  cleared in one step, so no page write falls inside a sweep.
+* Whether a kept entry survives. The checks below find a stale translation
+  but not an entry cleared that should have stayed, so a block that ignored
+  ``KEEP_GLOBAL`` would pass here. The testbench test ``keep_global``
+  (run ``test=inval +then=keep_global``) checks what is kept.
 
 2.4 Checks
 ----------
@@ -248,9 +269,12 @@ v2025.02.02, four threads).
 ==========  ============  ==============  ==========  ========
 Model       States        Rules fired     Time        Result
 ==========  ============  ==============  ==========  ========
-messages    8,194,484     25,950,900      52 s        no error
-pipeline    1,613,278     44,547,880      185 s       no error
+messages    26,997,008    88,028,752      179 s       no error
+pipeline    1,613,278     44,547,880      162 s       no error
 ==========  ============  ==============  ==========  ========
+
+The message model had 8,194,484 states and 25,950,900 rules fired before
+``KEEP_GLOBAL`` and the invalidation of every VA were added.
 
 The write bound was found by running the pipeline model with ``WRITE_LIMIT``
 at 3, 4 and 5. At 3 and 4 the clearing write fails, and the shortest trace at
@@ -266,10 +290,14 @@ below.
 Broken rule                                     Check that failed
 ==============================================  ===============================
 Walks marked stale only on a matching PASID     Data (tables agree), after
-                                                28,641 states
+                                                35,252 states
+``KEEP_GLOBAL`` read with ``ALL`` clear         Data (tables agree), after
+                                                436,705 states
+``KEEP_GLOBAL`` narrowing the stale walks       Data (tables agree), after
+                                                78,230 states
 No cancel of the pending range write            Data (tables agree)
 Fill answers by lowest slot number              Order
-Nothing marked early at the last clearing       Data (response), after 5,996
+Nothing marked early at the last clearing       Data (response), after 64,750
 write                                           states
 No retry of a miss without a walk record        Deadlock (the verifier's own)
 No squash on a range write                      Rule 3 squash
@@ -370,6 +398,9 @@ in the same words:
   check it or treat a fill that breaks it as a fault.
 * A fill answer takes a response word only beyond the one held back for a
   high reqP_ready.
+* An invalidation with ``ALL`` and ``KEEP_GLOBAL`` set keeps global entries
+  but still marks stale every walk in its range, because a walk of any PASID
+  can return a translation that is not global.
 
 6 Models and the RTL
 ====================
