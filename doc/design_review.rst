@@ -281,6 +281,26 @@ against it says so.
        to the corridor.
      - Run P24 (``make register-area`` on the global placement of commit
        76626b1), *Run record: walker pin trial W10*, sections 8 to 10
+   * - FE1
+     - ``KEEP_GLOBAL`` added at each use of the PASID test. An invalidation
+       with ``ALL`` 1, ``KEEP_GLOBAL`` 1 and a PASID field of 0 still clears
+       the global entries through the equal-PASID term if only the ``ALL``
+       term is gated. The page TLB's match also serves the page write check,
+       so a change that leaves the check out drops a global fill written
+       during the sweep.
+     - high
+     - One PASID test, ``ALL ? !(KEEP_GLOBAL && stored == 0) : stored ==
+       PASID``, for range entries, the pending range entry write, the page
+       sweep and the page write check (rule 5). Walks are marked stale as
+       before, every walk in the range when ``ALL`` is set (document *I/O
+       TLB interface*, section 6.1).
+     - ``test=inval +then=keep_global`` (test ``keep_global``: every
+       ``ALL``, ``KEEP_GLOBAL`` and PASID field against global and private
+       4 KB, 2 MB, run and 1 GB entries, a pending range write, page fills
+       around the raise, walks held over the start and walks sent during the
+       sweep, under traffic, then a core reset during such an
+       invalidation); message model, run KG1 (*Run record: protocol model
+       rerun*, section 5); function sign-off run fn-kg
 
 2 Surviving mutant
 ==================
