@@ -61,8 +61,8 @@ module mutant_miter (
     if (!first) begin
       answer_out : assert ({gold.ans_valid, gold.ans_pa, gold.ans_perm, gold.ans_fault, gold.ans_tag, gold.ans_epoch}
                           == {mutant.ans_valid, mutant.ans_pa, mutant.ans_perm, mutant.ans_fault, mutant.ans_tag, mutant.ans_epoch});
-      table_clear_out : assert ({gold.epoch, gold.inv_start, gold.inv_vpn, gold.inv_mask, gold.inv_keep, gold.inv_pasid, gold.inv_all}
-                               == {mutant.epoch, mutant.inv_start, mutant.inv_vpn, mutant.inv_mask, mutant.inv_keep, mutant.inv_pasid, mutant.inv_all});
+      table_clear_out : assert ({gold.epoch, gold.inv_start, gold.inv_vpn, gold.inv_mask, gold.inv_keep, gold.inv_pasid, gold.inv_all, gold.inv_keep_global}
+                               == {mutant.epoch, mutant.inv_start, mutant.inv_vpn, mutant.inv_mask, mutant.inv_keep, mutant.inv_pasid, mutant.inv_all, mutant.inv_keep_global});
       miss_out : assert ({gold.miss_valid, gold.miss_data} == {mutant.miss_valid, mutant.miss_data});
       inv_ready_out : assert (gold.inv_ready == mutant.inv_ready);
       walk_out : assert ({gold.walk_waiting, gold.walk_stale, gold.fq_walk_vpn}

@@ -46,6 +46,7 @@ module queue_fill #(
   logic [1:0][35:0]  inv_keep;
   logic [19:0]       inv_pasid;
   logic              inv_all;
+  logic              inv_keep_global;
   logic              miss_valid;
   logic [79:0]       miss_data;
   logic              inv_ready;
