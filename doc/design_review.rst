@@ -14,8 +14,9 @@ through it against the statement of work. Every case below held against the
 specification as it then stood, and the specification was fixed. Rows DR1
 to DR11 come from the first review and rows R2-1 to R2-6 from the second.
 Rows M1 to M4 are the cases that the protocol models found (document
-*Protocol and pipeline models*, section 5), and rows PD1 to PD3 record where
-the block departs from the plan. Sections named in the decision column are
+*Protocol and pipeline models*, section 5), rows PD1 to PD3 record where
+the block departs from the plan, and rows FE1 to FE5 come from the review
+of release 1.1. Sections named in the decision column are
 those of the document *I/O TLB specification*.
 
 Severity is high for a wrong translation, a lost or repeated transfer, or a
@@ -301,6 +302,42 @@ against it says so.
        sweep, under traffic, then a core reset during such an
        invalidation); message model, run KG1 (*Run record: protocol model
        rerun*, section 5); function sign-off run fn-kg
+   * - FE2
+     - The ``KEEP_GLOBAL`` register on the wrong clock. A bit on another
+       leaf loads every cycle and fails equivalence, and one placed beside
+       the loads hangs a 100 to 200 um leaf wire on the frozen tree.
+     - high
+     - The register stands beside ``inv_word[62]`` on that register's gated
+       leaf and follows it in scan chain 13. Only the gates of the global
+       test stand beside their loads.
+     - *Release 1.1*, sections 3 and 4 (sign-off S30: equiv, frozen with
+       the one exception, clocks, electrical; ``make clock-report`` on the
+       start and on the base revision)
+   * - FE3
+     - One checkout cannot hold both the 1.0 start and the 1.1 RTL. With
+       rtl/ at 1.1 the base would be built again from the new RTL, and with
+       rtl/ at 1.0 the bench, the rtl check and the ECO revision would stay
+       at 1.0.
+     - high
+     - rtl/ holds 1.1. ``make start`` unpacks commit c830e17 from the
+       repository's history and builds its base with that commit's own
+       make and flow. It stops if the commit is not in the history.
+     - *Release 1.1*, section 2 (start sign-off S29 against 1.0's record),
+       sections 4 and 5 (S30, S30e)
+   * - FE4
+     - The rebuilt start is not the delivered 1.0, and the grown scan chain
+       changes the chip's scan patterns.
+     - medium
+     - The change list gives the start's difference from 1.0 and chain 13's
+       new length and order, also in the integration notes, section 8.
+     - *Release 1.1*, section 6; ``make scan-sim-base``
+   * - FE5
+     - The release run may not end within six hours, with the start, two
+       ECO stages and two sign-offs in series.
+     - medium
+     - The start's comparison with 1.0's record runs outside the release
+       run, and the two sign-offs of ``make signoff`` run side by side.
+     - *Release 1.1*, section 7 (stage times)
 
 2 Surviving mutant
 ==================

@@ -108,19 +108,31 @@ proc centre {insts} {
     return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
 }
 
-# A five-input AND of nets, in groups of five
-proc and_tree {nets point} {
-    set outputs {}
-    foreach {a b c d e} $nets {
-        lappend outputs [add_cell AND5x1_ASAP7_75t_L [list A $a B $b C $c D $d E $e] Y $point]
+# Twenty nets reduced in groups of five, each gate at the middle of its
+# five drivers' pins. A first trial put a way's four gates at its sweep
+# loads, where the twenty tag wires of two ways of bank 0 met in a few
+# global-route cells beside the SRAMs and overflowed by 29.
+proc driver_point {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [$iterm getBBox]
+            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
     }
-    return $outputs
+    error "net [$net getName] has no driver"
 }
 
-proc or_tree {nets point} {
+proc group_tree {master nets} {
     set outputs {}
     foreach {a b c d e} $nets {
-        lappend outputs [add_cell OR5x1_ASAP7_75t_L [list A $a B $b C $c D $d E $e] Y $point]
+        set x 0
+        set y 0
+        foreach net [list $a $b $c $d $e] {
+            lassign [driver_point $net] px py
+            set x [expr {$x + $px}]
+            set y [expr {$y + $py}]
+        }
+        lappend outputs [add_cell $master [list A $a B $b C $c D $d E $e] Y [list [expr {$x / 5}] [expr {$y / 5}]]]
     }
     return $outputs
 }
@@ -298,7 +310,7 @@ for {set entry 0} {[dict exists $by_name "u_range_tlb.g_entry\[$entry\].pasid\[0
         lappend bits [pin_net $flop QN]
     }
     set compare [register "u_range_tlb.span_q\[$entry\]"]
-    set groups [and_tree $bits [centre $flops]]
+    set groups [group_tree AND5x1_ASAP7_75t_L $bits]
     set kept [add_cell AND5x1_ASAP7_75t_L [list A $global_range B [lindex $groups 0] C [lindex $groups 1] \
                                                D [lindex $groups 2] E [lindex $groups 3]] Y [$compare getLocation]]
     set mask [add_cell INVx1_ASAP7_75t_L [list A $kept] Y [$compare getLocation]]
@@ -322,7 +334,7 @@ for {set bit 0} {$bit < 20} {incr bit} {
     lappend flops $flop
     lappend bits [pin_net $flop QN]
 }
-set held_groups [and_tree $bits [centre $flops]]
+set held_groups [group_tree AND5x1_ASAP7_75t_L $bits]
 for {set bank 0} {$bank < 2} {incr bank} {
     set check [register "g_bank\[$bank\].u_page_bank.wr_match"]
     set kept [add_cell AND5x1_ASAP7_75t_L [list A $global_keep B [lindex $held_groups 0] C [lindex $held_groups 1] \
@@ -408,8 +420,12 @@ for {set bank 0} {$bank < 2} {incr bank} {
         if {![llength $sweep]} {
             error "no sweep load on bank $bank way $way's valid bit"
         }
-        set point [centre [lmap load $sweep {$load getInst}]]
-        set groups [or_tree $bits $point]
+        # Halfway between the valid bit's pin and its sweep loads: at the
+        # loads, two ways' masks met in one full global-route cell
+        lassign [centre [lmap load $sweep {$load getInst}]] load_x load_y
+        lassign [driver_point [pin_net $macro {rd_out[58]}]] pin_x pin_y
+        set point [list [expr {($load_x + $pin_x) / 2}] [expr {($load_y + $pin_y) / 2}]]
+        set groups [group_tree OR5x1_ASAP7_75t_L $bits]
         set mask [add_cell OR5x1_ASAP7_75t_L [list A $global_keep_n B [lindex $groups 0] C [lindex $groups 1] \
                                                    D [lindex $groups 2] E [lindex $groups 3]] Y $point]
         set valid [add_cell AND2x2_ASAP7_75t_L [list A [pin_net $macro {rd_out[58]}] B $mask] Y $point]
