@@ -3,16 +3,17 @@
 # ----------------------------------------------------------------------------
 
 # 'make handoff' writes the views of both revisions. 'make handoff-revision'
-# writes one: VARIANT=base takes the views from the flow's final database,
-# VARIANT=eco from the ECO stage's, each with its own functional constraints
+# writes one: VARIANT=base takes the views from the functional ECO's final
+# database, VARIANT=eco from the ECO stage's, each with its own functional
+# constraints
 ifeq ($(VARIANT),eco)
 HANDOFF_OUT      := $(ECO_OUT)
 HANDOFF_FUNC_SDC := $(ECO_SDC)
 HANDOFF_FINISH   := eco
 else ifeq ($(VARIANT),base)
-HANDOFF_OUT      := $(FLOW_OUT)
+HANDOFF_OUT      := $(BASE_OUT)
 HANDOFF_FUNC_SDC := $(FLOW_SDC)
-HANDOFF_FINISH   := finish
+HANDOFF_FINISH   := func-eco
 else
 $(error VARIANT must be base or eco, not '$(VARIANT)')
 endif
@@ -57,11 +58,13 @@ $(HANDOFF_OUT)/handoff_%.inputs: $$(INPUTS_handoff_$$*) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of handoff_$* changed"; fi
 
 # The views are written from the final database as it stands. The stage that
-# writes it runs only when there is none.
-$(HANDOFF_DB):
+# writes it runs only when there is none. The base revision's database has
+# its own rule, which the ECO stage follows.
 ifdef HANDOFF_FROM
+$(HANDOFF_DB):
 	@echo "no database $@ in HANDOFF_FROM"; exit 1
-else
+else ifneq ($(VARIANT),base)
+$(HANDOFF_DB):
 	$(MAKE) $(HANDOFF_FINISH)
 endif
 

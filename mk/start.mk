@@ -27,9 +27,9 @@ $(START_SRC)/.commit:
 start-tree: $(START_SRC)/.commit
 
 # 1.0's make runs with none of this make's variables, so that it builds in
-# its own folder with its own defaults
+# its own folder with its own defaults. A dry run stays one.
 START_MAKE = env -u FLOW_OUT -u FLOW_RTL -u FLOW_SDC -u BACKEND_THREADS -u MAKEFLAGS -u MFLAGS \
-    -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) -C $(START_SRC)
+    -u MAKELEVEL -u MAKEOVERRIDES $(MAKE) -C $(START_SRC) $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n)
 
 # The 1.0 base through finish and its sign-off links, by 1.0's own make
 start: start-tree
