@@ -234,9 +234,13 @@ The modes are given below. In function both test inputs must be held at 0.
    ======== ============ ============= ===================================
 
 The flip-flops of the two reset synchronizers (three in each) are the only
-ones off the chains. In the placement of the current RTL the core chains
-hold 583 or 584 flip-flops and the ring chain 77 (timing-fix run tfix3,
-second pass).
+ones off the chains. In release 1.0 the core chains hold 599 or 600
+flip-flops and the ring chain 77. Release 1.1 adds the ``KEEP_GLOBAL``
+register ``u_miss_queue.inv_word[63]`` to chain 13, at place 318 between
+``u_miss_queue.inv_word[62]`` and ``u_fill_unit.ready_q``, so chain 13 grows
+from 599 to 600 flip-flops and shifts one cycle longer. Patterns for chain 13 must be generated again from the
+1.1 netlist; the other 15 chains are unchanged (run F1, ``scan_order.rpt``
+of the functional ECO stage, and ``make change-list``).
 
 9 Hand-off views
 ================
