@@ -218,22 +218,66 @@ proc scan_successor {net} {
     }
     return $found
 }
+proc scan_successor_from {iterm} {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [list $iterm]
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        return {}
+    }
+    foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} {
+            return [scan_successor [$out getNet]]
+        }
+    }
+    return {}
+}
 set successor [scan_successor $all_n]
 if {[llength $successor] != 1} {
     error "bit 62's scan output reaches [llength $successor] scan inputs, not one"
 }
 set successor [lindex $successor 0]
-set chain_net [$successor getNet]
-set keep_n [odb::dbNet_create $block {u_miss_queue.inv_word[63]_n}]
-[$keep_bit findITerm QN] connect $keep_n
-$successor disconnect
-[$keep_bit findITerm SI] connect $chain_net
-$successor connect $keep_n
 if {[string match *ITerm* $successor]} {
     set successor_name [[$successor getInst] getName]/SI
 } else {
     set successor_name [$successor getName]
 }
+
+# The new bit goes in at bit 62's output, ahead of the hold buffers that
+# lead to the successor, which keep their delay on the path to it. Run F1
+# took the buffers' end instead, and the new link from the new bit to
+# u_fill_unit.ready_q missed hold by 3.6 ps at FF.
+set first_hop ""
+foreach iterm [$all_n getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {$iterm eq $successor || [lsearch -exact [scan_successor_from $iterm] $successor] >= 0} {
+        set first_hop $iterm
+    }
+}
+if {$first_hop eq "" && [lsearch -exact [$all_n getBTerms] $successor] >= 0} {
+    set first_hop $successor
+}
+if {$first_hop eq ""} {
+    error "no load of bit 62's output leads to $successor_name"
+}
+set hop $first_hop
+while {[string match *ITerm* $hop] && [[$hop getMTerm] getName] ne "SI"} {
+    foreach pin [[$hop getInst] getITerms] {
+        if {[$pin isOutputSignal]} {
+            set loads [lsearch -all -inline -not -exact [[$pin getNet] getITerms] $pin]
+        }
+    }
+    if {[llength $loads] != 1} {
+        error "the hold buffer [[$hop getInst] getName] on bit 62's scan path drives [llength $loads] loads"
+    }
+    set hop [lindex $loads 0]
+}
+set keep_n [odb::dbNet_create $block {u_miss_queue.inv_word[63]_n}]
+[$keep_bit findITerm QN] connect $keep_n
+$first_hop disconnect
+[$keep_bit findITerm SI] connect $all_n
+$first_hop connect $keep_n
 puts $report "scan_successor        $successor_name"
 
 # Every chain is followed from its scan input through the flops' scan
@@ -287,11 +331,16 @@ close $order
 
 # ALL and KEEP_GLOBAL together, for the page banks, and with inv_start for
 # the range entries, whose compare register also holds the fill compare
-set start_n [pin_net [register u_miss_queue.inv_start_q] QN]
+# The range's gate stands beside inv_start_q, whose output already drives
+# the widest invalidation fan-out: in run F1 it stood beside the new bit,
+# and the wire to it took inv_start_q's clock-to-output from about 50 to
+# 187 ps at SS (-77.1 ps at the walk clock gates' enables)
+set start_flop [register u_miss_queue.inv_start_q]
+set start_n [pin_net $start_flop QN]
 set keep_point [$keep_bit getLocation]
 set global_keep   [add_cell NOR2x1_ASAP7_75t_L [list A $all_n B $keep_n] Y $keep_point]
 set global_keep_n [add_cell OR2x2_ASAP7_75t_L [list A $all_n B $keep_n] Y $keep_point]
-set global_range  [add_cell NOR3x1_ASAP7_75t_L [list A $all_n B $keep_n C $start_n] Y $keep_point]
+set global_range  [add_cell NOR3x1_ASAP7_75t_L [list A $all_n B $keep_n C $start_n] Y [$start_flop getLocation]]
 
 # ----------------------------------------------------------------------------
 # Range entries and the pending range write
