@@ -1,0 +1,215 @@
+.. ----------------------------------------------------------------------------
+.. release_1_1.rst   release 1.1, KEEP_GLOBAL by functional ECO
+.. ----------------------------------------------------------------------------
+
+==============
+Release 1.1
+==============
+
+Release 1.1 makes ``inv_data[63]`` the invalidation's ``KEEP_GLOBAL`` bit
+(document *I/O TLB interface*, section 6.1). Chip integration had started
+from the views of release 1.0, so the layout changes by a functional ECO
+on the routed base database of 1.0 and not by a new implementation. This
+record follows the start, the ECO stage, the sign-off of the base revision
+and what was left for the next runs.
+
+1. Function
+===========
+
+The RTL of 1.1 (commit ddf615c) gives the invalidation word a 64th register
+behind the same clock gate as the other 63 bits, and one PASID test,
+``ALL ? !(KEEP_GLOBAL && stored == 0) : stored == PASID``, at every user:
+the range entries with the pending range write (``span_q``), the page
+sweep and the page write check (``inv_match``). No port, SRAM or clock gate
+was added. The testbench test ``keep_global`` and the message model's run
+KG1 cover the function (design review FE1). The function sign-off run
+fn-kg passed bench (12 runs), coverage (675 of 675 lines) and mutants
+(30 of 30 caught).
+
+2. Start
+========
+
+``make start`` unpacks commit c830e17 with ``git archive`` into
+``build/start/src`` and runs that commit's own ``make signoff-views`` there,
+so the start is built by the make, flow and sources of release 1.0. The
+build folder was empty. ``make start-signoff`` then ran that commit's
+``make signoff-base`` on the start (run S29), once and outside any release
+run.
+
+.. table:: Stages of the start (build of this session, beside other jobs)
+
+   ================ ========== ==============================================
+   stage            time (s)   S28 (s)
+   ================ ========== ==============================================
+   synth to place   588        n/r
+   clock_tree       608        595
+   global_route     1,319      1,426
+   route            5,633      4,921
+   route_repair     4,530      3,617
+   route_tune       104        90
+   finish           156        120
+   total            12,938     about 11,500
+   ================ ========== ==============================================
+
+Routing and its repair ran beside the testbench, model and hand-off work of
+this release, and beside trial runs of the ECO stage, so they took longer
+than in S28, which ran alone.
+
+S29 gave SIGNOFF PASS (28 checks). All 35 figures of the base in
+``runs/signoff.csv`` are equal to the record to its printed precision:
+setup +33.4, +152.2 and +201.2 ps at SS, TT and FF, hold +10.7, +14.6 and
++9.3 ps, port skew 30.1 ps, static drop 1.92% on VSS, power 137.75 mW,
+wire length 710,574 um and 49,882 synthesized cells. The clock tree stage
+mirrored 25,161 instances. The delivered 1.0 (S28) and its record came
+from builds that mirrored 25,160 or 25,161 (run record *Release runs from
+a clean clone*, section 7), so the start can differ from the delivered 1.0
+in cell orientations and in the routes that follow them, while every
+recorded figure is equal.
+
+3. Functional ECO stage (run F1)
+================================
+
+``make func-eco`` (``flow/func_eco.tcl``) reads the start's final database,
+takes the fill out and records every instance and every signal net's pins.
+It finds each object by query, by register name or SRAM pin, and stops if
+one is missing or found twice.
+
+- ``u_miss_queue.inv_word[63]`` is a copy of ``inv_word[62]``'s scan flop
+  on the same gated clock net and scan enable, at the same place. Its data
+  input comes from ``inv_data[63]`` through the same three buffers that
+  ``inv_word[62]`` has on its input, each placed beside its twin. In scan
+  chain 13 it takes the scan input that ``inv_word[62]`` drove
+  (``u_fill_unit.ready_q``), and the chain grows from 599 to 600 flops,
+  with ``inv_word[63]`` at place 318 right after ``inv_word[62]``
+  (``scan_order.rpt``).
+- The global test is built once (``ALL`` and ``KEEP_GLOBAL``, and with
+  ``inv_start`` for the range entries) from the registers' QN outputs.
+- Each of the 10 range compare registers ``span_q`` gets the AND of its
+  next state and the inverse of ``inv_start & ALL & KEEP_GLOBAL & (entry
+  PASID == 0)``, the zero test taken from the entry's 20 PASID flops.
+- Each bank's ``wr_match`` register gets the same with the zero test of the
+  fill unit's held PASID, which both write tags carry.
+- In each of the eight ways, the tag's valid bit (SRAM pin ``rd_out[58]``)
+  reaches the sweep's pending writes and the lookup compare. The stage
+  follows every load of that pin through buffers to the registers that it
+  reaches, and only the loads that reach no register but the bank's
+  ``pend_*`` take the masked valid bit. The zero test of the PASID comes
+  from the SRAM's pins 36 to 55.
+
+The patch adds 135 cells. Its new nets were repaired for slew and load on
+placement estimates with every cell and net of the start set
+do-not-touch, which added 39 buffers. Legalization ran with every other
+cell locked. The stage counts 174 cells added, none moved, resized or
+removed, 0.23% of the start's 75,514 instances, and 580 nets lose their
+wires and are routed again, among them the 168 tag pins and 220 PASID
+flop outputs that gained a load.
+
+The first run put a way's four OR gates at its sweep loads, where the
+20 tag wires of ways 2 and 3 of bank 0 met in a few global-route cells
+beside the SRAMs: 29 overflow, and the stage stopped before the detailed
+route. Placed at the middle of their drivers' pins, the gates left one
+overflow where two ways' masks met at their loads. With the mask halfway
+between the valid pin and the loads, the global route ended with no
+overflow (commit 3e22abd). The first detailed route of that run was killed
+by the kernel for want of memory at 29 GB, beside the sign-off S29, and the
+stage was started again (run F1), beside the CI replica only.
+
+F1 took 3,775 s on 14 threads. Its detailed route went from 3,605
+violations to 750, 672, 40, 6, 6 and 0 in one attempt (57 minutes, peak
+33.3 GB), then fill, extraction and GDS. Its own timing on the extraction
+(``eco.rpt``, ``eco_paths.rpt``, ``eco_hold.rpt``) misses:
+
+.. table:: Timing of F1 on the stage's extraction
+
+   ============================ ========== ===================================
+   figure                       F1         start (S29)
+   ============================ ========== ===================================
+   setup at SS, worst           -77.1 ps   +33.4 ps
+   setup at SS, total           -1,945 ps  0
+   hold at FF, TT, SS           -3.6,      +9.3, +14.6, +10.7 ps
+                                -1.6,
+                                +1.2 ps
+   walker links in, out         +88.4,     met
+                                +35.3 ps
+   ============================ ========== ===================================
+
+The setup misses all start at ``u_miss_queue.inv_start_q``, whose output
+drives the invalidation's fan-out. The patch hung the range's global-test
+gate (a NOR3 of ``ALL``, ``KEEP_GLOBAL`` and ``inv_start``) on that output
+and placed it beside the new register, so the flop's clock-to-output grew
+to 187.1 ps at SS:
+
+::
+
+   Startpoint: u_miss_queue.inv_start_q$_SDFF_PN0_
+   Endpoint: u_miss_queue.g_walk[5].u_walk_gate.u_icg
+    187.1  607.0 ^ u_miss_queue.inv_start_q$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_L)
+      2.9 1180.4 ^ u_miss_queue.g_walk[5].u_walk_gate.u_icg/ENA (ICGx2_ASAP7_75t_L)
+    -77.1   slack (VIOLATED)
+
+The hold miss is the new scan link from ``inv_word[63]`` to
+``u_fill_unit.ready_q``: the patch connected the new bit at the end of the
+hold buffers that led from ``inv_word[62]`` to ``ready_q``, so the buffers'
+delay now lies between the two bits, which share a leaf, and none between
+the new bit and ``ready_q``.
+
+Commit aadcc42 (the stage as it stands) places the NOR3 beside
+``inv_start_q`` and puts the new bit in at ``inv_word[62]``'s output, ahead
+of the hold buffers (``hold10286``), which a trial of the patch on the
+start showed (chain 13 of 600 flops, the same order). It has not been run
+through routing.
+
+4. Sign-off of the base revision (run S30)
+==========================================
+
+@@S30@@
+
+5. ECO revision
+===============
+
+The ECO stage (``make eco``) now reads the base revision's final database,
+and its hold repair takes the walker inputs' minimum input delay 6 ps lower
+than the SDC's, since sign-off S27e read +3.3 ps at FF on the ``fill_data``
+capture registers against the +6 ps that flat timing at a top can need
+(integration notes, section 7). It was not run in this session, as the
+base revision does not meet timing yet.
+
+6. Hand-off
+===========
+
+The views now carry VDD and VSS as pg pins with a voltage map by corner
+and add shift-mode models at SS, TT and FF (integration notes, section 9).
+On the start they were written and checked (``HANDOFF CHECK PASSED``, 16
+views, 698 ports), and ``make handoff-check-fails`` failed each damaged
+view as required. ``make change-list`` compared the start's views with
+those of a trial patch on the clock tree database: pins and pin order
+unchanged, ``inv_data[63]`` gaining setup and hold arcs in every model,
+chain 13 from 599 to 600 flops with ``inv_word[63]`` at place 318. The
+change list of the 1.1 revisions' own views has not been made, since
+neither revision is signed off.
+
+7. Stage times and the six-hour bound
+=====================================
+
+The release run of ``make signoff`` runs the start (S28: 11,395 s to the
+routed base, 120 s for the finish), the functional ECO (F1: 3,775 s), the
+ECO stage (S28: 2,938 s, X27: 4,078 s) and the two sign-offs side by side
+(S29 took about 1,700 s on 4 threads beside F1's global route). That sums
+to about 19,300 to 20,500 s against 21,600 s, before the project checks.
+The release run was not made in this session.
+
+8. Not run, and open
+====================
+
+- F1 misses setup and hold (section 3). The fixed stage has not been run
+  through routing, and the base revision of 1.1 is not signed off.
+- The ECO revision of 1.1, its FF hold of +6 ps, its change list and the
+  release run from a clean checkout were not run.
+- ``make clock-report`` ran on the start only (core skew 56.4 ps at SS,
+  31.1 ps at FF, mean insertion 418.3 ps at SS).
+- ``make scan-sim-base`` was not run on F1's netlist.
+- ``make mutant-proof`` on the 1.1 RTL ended at its 900 s time-out on a
+  loaded machine. Sign-off's mutants check now numbers the surviving
+  control mutant 100 (miss_queue.sv line 514, the line of 1.0's mutant 101).
+- The identification register still reads revision 0x01; the plan asks
+  for no change to it.

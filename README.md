@@ -17,7 +17,63 @@ the west leg, bank 0 in the foot, request and response pins on the west
 edge and the walker bus on the south edge. The walker registers stand in
 the walker corridor between bank 1 and the notch (`runs/walker_p25.png`).
 
-## Status
+## Releases
+
+| release | commit | content | runs |
+| --- | --- | --- | --- |
+| 1.0 | c830e17 (tag `v1.0`) | base and ECO revisions, both SIGNOFF PASS with the release bars from a clean checkout | S28, S28e |
+| 1.1 (in progress) | main | `inv_data[63]` becomes `KEEP_GLOBAL`; base revision by functional ECO on the routed 1.0 base, not signed off yet | S29, F1, S30 |
+
+Release 1.0 stays buildable from its commit: `git checkout c830e17` (or
+`v1.0`) in a clone with an empty `build/`, then `make signoff-views eco` and
+`make signoff`, as in run S28. In this checkout `make start` builds the
+1.0 base from that commit's own tree, taken from the repository's history
+(run record *Release 1.1*, section 2), and stops if the history lacks it.
+
+## Status of release 1.1
+
+Release 1.1 is not signed off yet. Its RTL (`inv_data[63]` becomes
+`KEEP_GLOBAL`, document *I/O TLB interface*, section 6.1) passes the
+function sign-off (run fn-kg: bench with test `keep_global`, coverage
+675 of 675 lines, mutants 30 of 30), and the message model with the new
+test passes (run KG1).
+
+`make start` rebuilt the routed 1.0 base from commit c830e17's own tree,
+and its sign-off S29 gave SIGNOFF PASS with all 35 recorded figures of 1.0
+equal (setup +33.4 ps at SS, hold +9.3 ps at FF). The functional ECO
+stage `make func-eco` (run F1) adds the `KEEP_GLOBAL` register beside
+`inv_word[62]` on its gated leaf and next to it in scan chain 13 (now 600
+flops), and the global test at the range compare registers, the page
+write checks and the sweep's valid bits: 174 cells added and none moved,
+0.23% of the start's instances against 1%, 580 nets routed again, no
+violation after the detailed route. Sign-off's equivalence check proves
+F1 against the 1.1 synthesis (run S30). F1 misses timing on its own
+extraction, though: setup -77.1 ps at SS, because the patch loaded
+`inv_start_q`'s output with a distant gate, and hold -3.6 ps at FF on the
+new scan link. The stage is fixed for both (commit aadcc42) but not yet run
+through routing (run record *Release 1.1*, section 3; picture of F1 in
+`runs/f1_base.png`).
+
+Not run in this session: the fixed functional ECO, the ECO revision of 1.1
+with its hold aimed at +6 ps at FF, the change list of the 1.1 views and
+the release run from a clean checkout (section 8 of the record). The
+pending list holds the wire-estimate correlation and the 1.0 clock tree
+stage's repeatability.
+
+| target | specification | 1.1 base revision | run |
+| --- | --- | --- | --- |
+| function | `KEEP_GLOBAL` by one PASID test at four users | bench, coverage and mutants pass; equiv of F1 against the 1.1 synthesis passes | fn-kg, S30 |
+| start | routed 1.0 base rebuilt from its commit, figures equal to 1.0's record | SIGNOFF PASS, 35 of 35 figures equal | S29 |
+| ECO change | at most 1% of the start's instances added or moved | 0.23% (174 added, 0 moved) | F1 |
+| setup at SS | slack >= 0 | -77.1 ps on the stage's extraction | F1 |
+| hold at FF | slack >= +6 ps in both revisions | -3.6 ps on the stage's extraction | F1 |
+| scan | chain 13 at most 600 flops | 600 | F1 |
+| frozen start | ports, pins, outline, placement, grid layers, clock tree with one new sink | see S30 | S30 |
+| ECO revision | SIGNOFF PASS at the final budgets | not run | |
+| release run | `make signoff` from a clean checkout within six hours | not run | |
+| CI | green, under 20 minutes | 761 s | CI replica of f34aaa8 |
+
+## Status of release 1.0
 
 **The base revision `iotlb-base`: SIGNOFF PASS in run S25** (`make
 signoff-base SIGNOFF_ARGS=--record` on the build of commit cb1ec75, figures
@@ -124,7 +180,8 @@ Vt check's failing cases (`make own-checks-fail`), `signoff run --early` on
 the stitched database, a shift through every scan chain of the stitched
 netlist (`make scan-sim`), and a comparison of the committed bump feed
 points with the grid (`make power-sources-check`). In runs from a clean
-clone with an empty HOME on 8 cores it took 565 s (commit ea2ef84, alone), 606 s (commit 59903cb, alone), 691 s (commit 7f944da, beside the sign-off S27r), 750 s (commit d418d3a, beside
+clone with an empty HOME on 8 cores it took 761 s (commit f34aaa8, beside
+the detailed route of F1), 565 s (commit ea2ef84, alone), 606 s (commit 59903cb, alone), 691 s (commit 7f944da, beside the sign-off S27r), 750 s (commit d418d3a, beside
 the project checks of S25), 679 s (commit 0fccc53, beside the clock tree
 stage of S25), 635 s (commit 785755c, beside
 the hand-off of run S24), 620 s (commit ec54d32, beside the clock tree
@@ -152,17 +209,22 @@ Other targets:
 | `make bench` | builds the testbench with Verilator and runs every bench run |
 | `make place` | synthesis, scan, floorplan, grid, placement and stitching in `build/flow` |
 | `make cts global-route route route-repair route-tune finish` | clock tree, global route with repair, detailed route, repair on the extracted routed database with a detailed route of the changed nets, Vt swaps for the last slew and hold misses, fill, final database and GDS |
-| `make eco` | the ECO revision on the tuned routed base database: walker pins to the notch with the buffers at each pin, the clock-gate enable logic of `miss_ready` beside its gate, the base's repeaters on the walker outputs removed, repair at the final budgets, global route, each detailed route attempt in a session of its own, fill, extraction and GDS in `build/iotlb-eco` |
+| `make start` | the routed base of release 1.0 from commit c830e17's own tree and make, in `build/start` (about 3.5 hours) |
+| `make start-signoff` | that commit's `make signoff-base` on the start, to compare it with 1.0's record (run once, outside the release run) |
+| `make func-eco` | the base revision of 1.1: the `KEEP_GLOBAL` patch on the start, found by query, legalized with every other cell locked, the touched nets routed again, fill, extraction and GDS in `build/iotlb-base` |
+| `make scan-sim-base`, `make clock-report-start` | shift through the base revision's chains as the patch traced them; clock trees of the start, to compare with `make clock-report` on the base revision |
+| `make change-list OLD=dir NEW=dir` | pins, pin order, timing arcs, scan chains and cells of two hand-off folders compared |
+| `make eco` | the ECO revision on the routed base revision: walker pins to the notch with the buffers at each pin, the clock-gate enable logic of `miss_ready` beside its gate, the base's repeaters on the walker outputs removed, repair at the final budgets, global route, each detailed route attempt in a session of its own, fill, extraction and GDS in `build/iotlb-eco` |
 | `make wire-rc`, `make rc-correlation`, `make rc-correlation-global` | wire values per layer fitted to the extraction, and estimated (placement or global-route estimates) against extracted setup on the worst 100 endpoints |
-| `make signoff` | builds both revisions to GDS, runs the whole sign-off of `iotlb-base` at the base budgets and of `iotlb-eco` at the final ones, then the project's own checks; `make signoff-base` and `make signoff-eco` run one revision's sign-off |
-| `make handoff` | GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF, SDC per mode and pin order of both revisions in `build/flow/handoff` and `build/iotlb-eco/handoff`, each checked against the ports (`make handoff-revision VARIANT=base` or `eco` for one) |
+| `make signoff` | builds the start, both revisions and the 1.1 synthesis, runs the whole sign-off of `iotlb-base` at the base budgets and of `iotlb-eco` at the final ones side by side, then the project's own checks on the base revision; `make signoff-base` and `make signoff-eco` run one revision's sign-off |
+| `make handoff` | GDS, LEF abstract, Liberty models of the functional and the shift mode at SS, TT and FF with VDD and VSS as supply pins, netlists, SPEF, SDC per mode and pin order of both revisions in `build/iotlb-base/handoff` and `build/iotlb-eco/handoff`, each checked against the ports (`make handoff-revision VARIANT=base` or `eco` for one; `make handoff-check-fails` shows the check failing) |
 | `make check-vt`, `make check-vt-eco` | SLVT share of each revision's final netlist (at most 32%) |
 | `make clock-report` | insertion delay and skew of each clock on the final database; fails on a clock with no built tree |
 | `make walker-check` | walker registers against the walker corridor on the placed database |
 | `make walker-picture` | picture of the registers, the walker registers and the corridor on the placed database (`build/flow/walker.png`) |
 | `make power-sources` | regenerates the bump feed points of `signoff/iotlb-power.toml` from the grid |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make mutant-proof`, `make mutant-proof-fails` | k-induction proofs in SymbiYosys that control mutant 101 cannot change an output of the miss queue and fill unit, and their failing cases on broken copies (about 19 and 0.5 minutes on 2 solver processes, outside CI) |
+| `make mutant-proof`, `make mutant-proof-fails` | k-induction proofs in SymbiYosys that control mutant 101 cannot change an output of the miss queue and fill unit, and their failing cases on broken copies (about 19 and 0.5 minutes on 2 solver processes on the 1.0 RTL, outside CI; on the 1.1 RTL the walk facts reached the 900 s time-out on a loaded machine) |
 | `make flow-check-fails` | shows the floorplan and stage checks failing on bad inputs |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make scan-sim` | shift simulation through all 16 chains of the stitched netlist |
