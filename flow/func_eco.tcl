@@ -157,7 +157,14 @@ proc mask_input {inst pin mask} {
 # drives.
 set all_bit [register u_miss_queue.inv_word\[62\]]
 set all_n   [pin_net $all_bit QN]
-set keep_bit [odb::dbInst_create $block [$all_bit getMaster] {u_miss_queue.inv_word[63]$_DFF_P_}]
+# The name is escaped as the netlist reader escapes bit 62's. Run F1 gave
+# it plain brackets, which the parasitics of sign-off S30 did not match on
+# any of its five nets.
+set keep_name [string map {{\[62\]} {\[63\]}} [$all_bit getName]]
+if {$keep_name eq [$all_bit getName]} {
+    error "bit 62's name [$all_bit getName] gives no name for bit 63"
+}
+set keep_bit [odb::dbInst_create $block [$all_bit getMaster] $keep_name]
 foreach pin {CLK SE} {
     [$keep_bit findITerm $pin] connect [pin_net $all_bit $pin]
 }
@@ -273,7 +280,7 @@ while {[string match *ITerm* $hop] && [[$hop getMTerm] getName] ne "SI"} {
     }
     set hop [lindex $loads 0]
 }
-set keep_n [odb::dbNet_create $block {u_miss_queue.inv_word[63]_n}]
+set keep_n [odb::dbNet_create $block u_miss_queue.keep_global_n]
 [$keep_bit findITerm QN] connect $keep_n
 $first_hop disconnect
 [$keep_bit findITerm SI] connect $all_n
