@@ -162,7 +162,58 @@ through routing.
 4. Sign-off of the base revision (run S30)
 ==========================================
 
-@@S30@@
+``make signoff-views`` linked F1's final database and the 1.1 synthesis
+(``build/flow/synth.v``), and ``signoff run signoff/iotlb.toml -D
+variant=base -j 11`` judged them against the base budgets and the frozen
+start (run S30, on F1, the stage of commit 3e22abd). It ended in 858 s with
+SIGNOFF FAIL: 24 checks passed, and power, ir, parasitics, slack,
+electrical and record failed. Lines from its log:
+
+::
+
+   PASS  equiv        6 of 6 items passed, 137 s
+   PASS  placement    4 of 4 items passed, 157 s
+   FAIL  parasitics   0 of 3 items passed, 254 s
+           fail SS: 5 of 70168 loaded nets have no or partial parasitics (unrouted or open?): net6945,
+           clknet_4_3__leaf_u_miss_queue.inv_clk, net10269, keep_global_net_3, u_miss_queue.inv_word[63]_n
+   FAIL  electrical   11 of 13 items passed, 254 s
+           fail slew/func/SS: 3 pins over; worst keep_global_6/C 0.3504 ns (at most 0.32), rebuffer7460/A 0.3379 ns
+   FAIL  slack        37 of 42 items passed, 256 s
+           fail setup/func/SS: -0.07706 ns (at least 0), u_miss_queue.inv_start_q$_SDFF_PN0_/QN to
+           u_miss_queue.g_walk[5].u_walk_gate.u_icg/ENA; 120 of 19343 endpoints miss, by 1.945 ns in all
+           fail hold/func/FF: -0.003633 ns (at least 0), u_miss_queue.inv_word[63]$_DFF_P_/QN to
+           u_fill_unit.ready_q$_SDFF_PN0_/SI; 1 of 19339 endpoints miss
+   PASS  frozen       11 of 11 items passed, 261 s
+   PASS  lvs          7 of 7 items passed, 361 s
+   PASS  clocks       16 of 16 items passed, 576 s
+   PASS  routing      5 of 5 items passed, 729 s
+   PASS  rtl          6 of 6 items passed, 746 s
+   PASS  drc          3 of 3 items passed, 804 s
+   PASS  mutants      2 of 2 items passed, 858 s
+   PASS  goals        6 of 6 items passed, 0 s
+   ERROR power        0 of 1 items passed, 396 s
+           error run: the parasitics do not fit the layout (net u_miss_queue.inv_word\[63\]$_DFF_P_ not found)
+   FAIL  record       33 of 36 items passed, 0 s
+   SIGNOFF FAIL iotlb-base (not signed off): 24 passed; failed: power, ir, parasitics, slack, electrical, record
+
+Equivalence with the 1.1 synthesis and the rtl check against the 1.1 RTL
+pass, so the patch gives the specified function, and the frozen check
+passes: ports, pins, pin order, outline, the placement of every start cell
+(the SRAMs among them), the grid's layers V7 to M9 and the clock tree with
+the one new sink, ``u_miss_queue.inv_word[63]``, excepted by name. The
+routing check finds every net routed with no open.
+
+The goal ``func_eco_changed_share`` reads 0.25% (174 added, none moved, of
+69,555 placed cells) against 1%. The record check fails on the setup slack
+and on that goal, which ``runs/signoff.csv`` does not hold yet.
+
+The five nets without parasitics are every net on a pin of the new
+register, and power and ir stopped on the same name. The stage named it with plain brackets, while the netlist reader
+escapes them in every other register's name, and the extraction's names
+did not match it. Commit 5c92e2e names it as bit 62 is named. The slew
+misses are on ``inv_start_q``'s output net and the range's global-test
+gate that F1 hung on it, and setup and hold fail as in section 3. All three
+have a fix in the stage that has not yet been routed.
 
 5. ECO revision
 ===============
@@ -213,3 +264,8 @@ The release run was not made in this session.
   control mutant 100 (miss_queue.sv line 514, the line of 1.0's mutant 101).
 - The identification register still reads revision 0x01; the plan asks
   for no change to it.
+- ``duplicates --change --base c830e17`` lists the functional ECO stage's
+  legalization, counting and global route (``flow/func_eco.tcl`` lines
+  551 to 624) as a copy of the ECO stage's (``flow/eco.tcl`` lines 413 to
+  490). They belong in one shared script, with the detailed route
+  attempts that already are (``flow/eco_attempts.tcl``); not done yet.

@@ -98,6 +98,7 @@ and the reasons.
    S28e  f9d1a93, clean clone    sign-off      +15.5    0.0        +3.3 FF   0        0     9,898        release runs (8), ECO PASS, release bars
    S29   c830e17, make start     sign-off      +33.4    0.0        +9.3 FF   0        0     9,904        release 1.1 (2), start PASS
    F1    1.1 RTL, 3e22abd        func. ECO     -77.1    -1,945     -3.6 FF   0        0     n/r          release 1.1 (3), stage's extraction
+   S30   1.1 RTL, F1             sign-off      -77.1    -1,945     -3.6 FF   n/a      n/r   n/r          release 1.1 (4), base FAIL: slack, electrical, parasitics
    ===== ======================= ============= ======== ========== ========= ======== ===== ============ ==========================
 
 "n/a" marks a figure that the stage does not give yet and "n/r" one that the

@@ -46,12 +46,16 @@ stage `make func-eco` (run F1) adds the `KEEP_GLOBAL` register beside
 flops), and the global test at the range compare registers, the page
 write checks and the sweep's valid bits: 174 cells added and none moved,
 0.23% of the start's instances against 1%, 580 nets routed again, no
-violation after the detailed route. Sign-off's equivalence check proves
-F1 against the 1.1 synthesis (run S30). F1 misses timing on its own
+violation after the detailed route. In sign-off S30 of F1, equiv against
+the 1.1 synthesis, rtl, frozen (with the new register excepted by name),
+routing, DRC, LVS, clocks and mutants pass, and the goal of 1% reads
+0.25%; parasitics, power, ir, electrical, slack and record fail (SIGNOFF
+FAIL). F1 misses timing on its own
 extraction, though: setup -77.1 ps at SS, because the patch loaded
 `inv_start_q`'s output with a distant gate, and hold -3.6 ps at FF on the
-new scan link. The stage is fixed for both (commit aadcc42) but not yet run
-through routing (run record *Release 1.1*, section 3; picture of F1 in
+new scan link, and the new register's unescaped name left its five nets
+without parasitics in S30. The stage is fixed for all three (commits
+aadcc42 and 5c92e2e) but not yet run through routing (run record *Release 1.1*, section 3; picture of F1 in
 `runs/f1_base.png`).
 
 Not run in this session: the fixed functional ECO, the ECO revision of 1.1
@@ -64,11 +68,11 @@ stage's repeatability.
 | --- | --- | --- | --- |
 | function | `KEEP_GLOBAL` by one PASID test at four users | bench, coverage and mutants pass; equiv of F1 against the 1.1 synthesis passes | fn-kg, S30 |
 | start | routed 1.0 base rebuilt from its commit, figures equal to 1.0's record | SIGNOFF PASS, 35 of 35 figures equal | S29 |
-| ECO change | at most 1% of the start's instances added or moved | 0.23% (174 added, 0 moved) | F1 |
+| ECO change | at most 1% of the start's instances added or moved | 0.23% in the stage's count, 0.25% in sign-off's `func_eco_changed_share` | F1, S30 |
 | setup at SS | slack >= 0 | -77.1 ps on the stage's extraction | F1 |
 | hold at FF | slack >= +6 ps in both revisions | -3.6 ps on the stage's extraction | F1 |
 | scan | chain 13 at most 600 flops | 600 | F1 |
-| frozen start | ports, pins, outline, placement, grid layers, clock tree with one new sink | see S30 | S30 |
+| frozen start | ports, pins, outline, placement, grid layers, clock tree with one new sink | pass (11 of 11 items) | S30 |
 | ECO revision | SIGNOFF PASS at the final budgets | not run | |
 | release run | `make signoff` from a clean checkout within six hours | not run | |
 | CI | green, under 20 minutes | 761 s | CI replica of f34aaa8 |
