@@ -85,6 +85,7 @@ module page_bank (
 
   logic             wr_checked;
   logic             wr_match;
+  logic             wr_wait;
   logic [1:0]       wr_way;
   logic [3:0]       wr_way_sel;
 
@@ -134,9 +135,11 @@ module page_bank (
                           & ~(pend_count == 2'd1 & sweep_inflight);
   assign wr_want          = wr_checked & ~wr_match;
 
-  // clearing first, then invalidation writes, page writes and sweep reads
+  // clearing first, then invalidation writes, page writes and sweep reads.
+  // A page write waits while a sweep read is compared, because a clearing
+  // write queued from that read must not reach a way written after it.
   assign sweep_write_go = bank_free & ~clearing & sweep_write_want;
-  assign wr_slot        = bank_free & ~clearing & ~sweep_write_want;
+  assign wr_slot        = bank_free & ~clearing & ~sweep_write_want & ~sweep_inflight & ~wr_wait;
   assign wr_go          = wr_slot & wr_want & ~inv_start;
   assign sweep_read_go  = bank_free & ~clearing & ~sweep_write_want & ~wr_want & sweep_read_want;
 
@@ -306,19 +309,21 @@ module page_bank (
   // Replacement state
   // --------------------------------------------------------------------------
 
-  // Bit 1 set points at way 2, else bit 0 picks way 1 over way 0.
-  function automatic logic [1:0] plru_touch(input logic [1:0] way);
+  // Bit 1 set points at way 2, else bit 0 picks way 1 over way 0. A touch
+  // of way 2 leaves the choice between ways 0 and 1 as it was.
+  function automatic logic [1:0] plru_touch(input logic low_pick, input logic [1:0] way);
     case (way)
       2'd0:    return 2'b11;
       2'd1:    return 2'b10;
-      default: return 2'b00;
+      default: return {1'b0, low_pick};
     endcase
   endfunction
 
   // Hits and page writes update the bits one cycle after they happen, from
   // registers, so the set decode starts from flops. The victim of a new
-  // write looks through both registers, so it sees the same bits as if the
-  // update had been made at once.
+  // write looks through both registers and through the hit in R3, so it
+  // sees the same bits as if every lookup that has left R2 had updated them
+  // at once. Lookups still in R1 or R2 hold the write back (wr_wait).
   logic       hit_touch;
   logic       fill_touch;
   logic       hit_update;
@@ -327,6 +332,8 @@ module page_bank (
   logic       fill_update;
   logic [7:0] fill_set;
   logic [1:0] fill_way;
+  logic [1:0] hit_plru;
+  logic [1:0] res_plru;
 
   assign hit_touch  = res_valid & res_hit & ~res_way3;
   assign fill_touch = wr_go & ~pw_way3;
@@ -354,21 +361,27 @@ module page_bank (
     end else begin
       for (int s = 0; s < 256; s++) begin
         if (fill_update & (fill_set == 8'(s))) begin
-          plru[s] <= plru_touch(fill_way);
+          plru[s] <= plru_touch(plru[s][0], fill_way);
         end else if (hit_update & (hit_set == 8'(s))) begin
-          plru[s] <= plru_touch(hit_way);
+          plru[s] <= plru_touch(plru[s][0], hit_way);
         end
       end
     end
   end
 
+  // pending hit, then the hit in R3, then the pending page write
   always_comb begin
+    hit_plru = plru[pw_set];
+    if (hit_update & (hit_set == pw_set)) begin
+      hit_plru = plru_touch(hit_plru[0], hit_way);
+    end
+    res_plru = hit_plru;
+    if (hit_touch & (res_set == pw_set)) begin
+      res_plru = plru_touch(res_plru[0], res_way);
+    end
+    wr_plru = res_plru;
     if (fill_update & (fill_set == pw_set)) begin
-      wr_plru = plru_touch(fill_way);
-    end else if (hit_update & (hit_set == pw_set)) begin
-      wr_plru = plru_touch(hit_way);
-    end else begin
-      wr_plru = plru[pw_set];
+      wr_plru = plru_touch(wr_plru[0], fill_way);
     end
   end
 
@@ -400,9 +413,12 @@ module page_bank (
     end
   end
 
+  // A 4 KB write waits while a lookup of its set is in R1 or R2, since that
+  // lookup's hit cannot reach the victim in time.
   always_ff @(posedge clk) begin
     wr_match <= inv_check & inv_match(pw_tag, inv_keep, inv_vpn, inv_pasid, inv_all, inv_keep_global);
     wr_way   <= pw_way3 ? 2'd3 : victim;
+    wr_wait  <= ~pw_way3 & ((lookup_read & (lk_vpn_sel[7:0] == pw_set)) | (key_valid & (key_vpn[7:0] == pw_set)));
   end
 
   // a one-hot copy drives the SRAM enables, away from the replacement fan-out
@@ -496,11 +512,17 @@ module page_bank (
   // --------------------------------------------------------------------------
 
   // An operation that has found the bank taken for two cycles lowers both
-  // request readys until the lookups already accepted have drained.
+  // request readys until the lookups already accepted have drained. A free
+  // cycle in which a page write waits for a lookup of its set keeps the
+  // count, so that lookups of one set a cycle or two apart cannot hold a
+  // write back for ever. Once the hold is set, the first free cycle clears
+  // it, and the write is made before the next request reaches the bank.
   logic [1:0] wait_count;
   logic       op_blocked;
+  logic       op_held;
 
   assign op_blocked = lk_go & ~clearing & (sweep_write_want | wr_want | sweep_read_want);
+  assign op_held    = ~lk_go & ~hold & wr_want & wr_wait & ~sweep_write_want;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -509,7 +531,7 @@ module page_bank (
       if (wait_count != 2'd2) begin
         wait_count <= wait_count + 2'd1;
       end
-    end else begin
+    end else if (!op_held) begin
       wait_count <= '0;
     end
   end
