@@ -394,7 +394,6 @@ estimate_parasitics -placement
 # tree than estimated (run S9, request inputs).
 repair_timing -hold -hold_margin 10
 detailed_placement
-optimize_mirroring
 global_connect
 check_placement -verbose
 estimate_parasitics -placement
@@ -411,7 +410,7 @@ check_supplies
 # Reports
 # ----------------------------------------------------------------------------
 
-timing_summary cts
+timing_summary cts_tree
 report_clock_skew -setup -scenes ss -digits 1 > $out/cts_skew.rpt
 report_clock_skew -hold -scenes ff -digits 1 >> $out/cts_skew.rpt
 report_clock_latency -scenes ss -digits 1 > $out/cts_latency.rpt
@@ -460,4 +459,6 @@ report_checks -path_delay max -scenes ss -group_path_count 5 -digits 1 > $out/ct
 report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > $out/cts_hold.rpt
 report_design_area
 
-save_checkpoint cts
+# The mirroring follows in a session of its own (clock_tree_mirror.tcl). In
+# this session its result changed from run to run on one database.
+save_checkpoint cts_tree

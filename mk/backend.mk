@@ -24,10 +24,13 @@ BACKEND_COMMON   = flow/common.tcl flow/corners.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 
-INPUTS_cts = $(FLOW_OUT)/place.odb flow/clock_tree.tcl $(FLOW_SDC) $(BACKEND_COMMON)
+# The tree and its repairs, then the mirroring in a new session: in the tree
+# builder's session the mirroring did not repeat on one database
+INPUTS_cts = $(FLOW_OUT)/place.odb flow/clock_tree.tcl flow/clock_tree_mirror.tcl $(FLOW_SDC) $(BACKEND_COMMON)
 
 $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.inputs
 	$(call run_stage,clock_tree,$(BACKEND_OPENROAD) flow/clock_tree.tcl)
+	$(call run_stage,clock_tree_mirror,$(BACKEND_OPENROAD) flow/clock_tree_mirror.tcl)
 
 cts: $(FLOW_OUT)/cts.odb
 
