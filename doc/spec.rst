@@ -177,8 +177,17 @@ invalidation sweep. The bank arbiter follows these rules:
    R1 request is granted to it. It never displaces an accepted lookup. Of
    these, the reset clearing sweep goes first, then the clearing writes of an
    invalidation, then page writes, then the sweep's reads.
-4. When such an access has waited two cycles, ``reqP_ready`` of both ports
-   falls and stays low until the access has had its bank.
+4. A page write also waits in the cycle after a sweep read, while that read
+   is compared, and a 4 KB page write waits while a lookup of its set is in
+   R1 or R2 (section 3.6).
+5. When such an access has waited two cycles, ``reqP_ready`` of both ports
+   falls and stays low until the first cycle in which no lookup takes the
+   bank. The access is made in that cycle, or a 4 KB write behind a lookup
+   of its set up to two cycles later, before any new request reaches the
+   bank. Until the hold that lowers ``reqP_ready`` is set, a cycle without
+   a lookup in which a 4 KB write waits for a lookup of its set neither
+   counts as waiting nor ends the wait, so lookups of one set a cycle or two
+   apart cannot hold the write back.
 
 Once ``reqP_ready`` has fallen, at most two accepted requests of each port
 (in R0 and R1) can be ahead of the access. A bank write or sweep access is
@@ -281,13 +290,28 @@ combined. The reference model uses the same order.
 
 A 4 KB fill replaces among ways 0 to 2 by a pseudo-LRU bit pair per set, held
 in flip-flops. Bit 1 set makes way 2 the victim, else bit 0 chooses way 1
-(set) or way 0. A hit in ways 0 to 2 updates the bits of its set one cycle
-after the bank result (at the end of R4), and a page write one cycle after
-the write, so the set decode starts from registers. The victim of a new
-write looks through both pending updates, so it is the victim that an
-immediate update would give, and the way used last in a set is never
-replaced. A 2 MB fill always goes to way 3 of its set, and way 3 leaves the
-bits unchanged. A core reset clears them.
+(set) or way 0. The bits are updated as below.
+
+.. table:: Pseudo-LRU update
+
+   ============ ======= =======
+   way used     bit 1   bit 0
+   ============ ======= =======
+   0            1       1
+   1            1       0
+   2            0       kept
+   ============ ======= =======
+
+A hit in ways 0 to 2 updates the bits of its set one cycle after the bank
+result (at the end of R4), and a page write one cycle after the write, so
+the set decode starts from registers. The victim is registered in the cycle
+before the write. It applies to the set's bits the pending hit update, then
+the hit in R3, then the pending write update. A 4 KB write waits while a
+lookup of its set is in R1 or R2, whose hit is not known in time. The victim
+is therefore the one that an immediate update by every earlier lookup and
+write would give, and a way that a lookup read before the write is never
+replaced by it. A 2 MB fill always goes to way 3 of its set, and way 3
+leaves the bits unchanged. A core reset clears them.
 
 The range TLB replaces the lowest-numbered invalid entry first. Otherwise
 it replaces the entry named by an allocation pointer, which moves to one
@@ -1033,6 +1057,8 @@ to invalidation clearing writes, then to page writes, then to sweep
 reads. A sweep read is compared in the next cycle, and each set with a
 matching way joins a queue of two clearing writes. Reads pause while that
 queue could overflow, so a sweep without matches reads one set per cycle.
+No page write is made while a read is compared or a clearing write is
+queued, so a clearing write never reaches a way written after its read.
 
 11.2 Lookup signals
 -------------------
@@ -1187,7 +1213,9 @@ direction).
 A write that matches the invalidation in progress, compared from the
 ``inv_start`` cycle until the bank's sweep has finished, is taken and dropped
 there, as rule 5 requires. A write made before ``inv_start`` precedes every
-sweep read, so the sweep clears it if it matches.
+sweep read, so the sweep clears it if it matches. A write that does not
+match is installed and stays, because it waits while a sweep read of the
+bank is compared and while clearing writes are queued.
 
 11.6 Range fill signals
 -----------------------
