@@ -10,9 +10,7 @@ VARIANT ?= base
 
 all: place
 
-# The start's paths come first, since later rules name them as prerequisites
-include mk/start.mk
-include $(filter-out mk/start.mk,$(wildcard mk/*.mk))
+include $(wildcard mk/*.mk)
 
 # ----------------------------------------------------------------------------
 # Function

@@ -5,7 +5,7 @@
 # This file is read before flow.mk, so the defaults are repeated here and the
 # stage inputs are expanded late
 FLOW_OUT        ?= $(CURDIR)/build/flow
-BASE_OUT        ?= $(CURDIR)/build/iotlb-base
+BASE_OUT        ?= $(FLOW_OUT)
 BACKEND_THREADS ?= 8
 export BACKEND_THREADS
 
@@ -123,13 +123,14 @@ $(FLOW_OUT)/final/iotlb.gds: $(FLOW_OUT)/finish.inputs
 
 finish: $(FLOW_OUT)/final/iotlb.gds
 
+$(FLOW_OUT)/final/iotlb.odb: $(FLOW_OUT)/final/iotlb.gds ;
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 # The sign-off configuration names fixed paths; they link to this build by
-# relative paths. The base revision is the functional ECO on the start, and
-# its netlist is proved against the synthesis of the RTL as it stands.
+# relative paths
 signoff-views: $(BASE_OUT)/final/iotlb.gds $(FLOW_OUT)/synth.v
 	mkdir -p build/iotlb/synth build/iotlb/final
 	ln -sfr $(FLOW_OUT)/synth.v build/iotlb/synth/iotlb.v

@@ -3,9 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # 'make handoff' writes the views of both revisions. 'make handoff-revision'
-# writes one: VARIANT=base takes the views from the functional ECO's final
-# database, VARIANT=eco from the ECO stage's, each with its own functional
-# constraints
+# writes one: VARIANT=base takes the views from the finish stage's database,
+# VARIANT=eco from the ECO stage's, each with its own functional constraints
 ifeq ($(VARIANT),eco)
 HANDOFF_OUT      := $(ECO_OUT)
 HANDOFF_FUNC_SDC := $(ECO_SDC)
@@ -13,7 +12,7 @@ HANDOFF_FINISH   := eco
 else ifeq ($(VARIANT),base)
 HANDOFF_OUT      := $(BASE_OUT)
 HANDOFF_FUNC_SDC := $(FLOW_SDC)
-HANDOFF_FINISH   := func-eco
+HANDOFF_FINISH   := finish
 else
 $(error VARIANT must be base or eco, not '$(VARIANT)')
 endif

@@ -2,6 +2,9 @@
 # func_eco.mk   1.1 base revision by functional ECO on the start
 # ----------------------------------------------------------------------------
 
+# Release 1.1 only, run at commit d681989 with start.mk beside it in mk/.
+# The Makefile no longer reads it.
+
 # This file is read before flow.mk, so the defaults are repeated here
 FLOW_OUT  ?= $(CURDIR)/build/flow
 FLOW_SDC  ?= constraints/iotlb_func.sdc

@@ -2,6 +2,10 @@
 # start.mk   the routed base database of release 1.0, rebuilt from its commit
 # ----------------------------------------------------------------------------
 
+# Release 1.1 only. The Makefile no longer reads this file; the 1.1 base
+# revision is built by it and func_eco.mk at commit d681989 of this
+# repository, where both stood in mk/.
+
 # Release 1.1 changes the layout of release 1.0 by a functional ECO, so its
 # start is the routed base database of 1.0, built by the make and the flow of
 # 1.0's own commit from that commit's sources. The tree is taken from the
