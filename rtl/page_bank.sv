@@ -514,15 +514,14 @@ module page_bank (
   // An operation that has found the bank taken for two cycles lowers both
   // request readys until the lookups already accepted have drained. A free
   // cycle in which a page write waits for a lookup of its set keeps the
-  // count, so that lookups of one set a cycle or two apart cannot hold a
-  // write back for ever. Once the hold is set, the first free cycle clears
-  // it, and the write is made before the next request reaches the bank.
+  // count, and with it the hold, so that lookups of one set cannot hold the
+  // write back for ever.
   logic [1:0] wait_count;
   logic       op_blocked;
   logic       op_held;
 
   assign op_blocked = lk_go & ~clearing & (sweep_write_want | wr_want | sweep_read_want);
-  assign op_held    = ~lk_go & ~hold & wr_want & wr_wait & ~sweep_write_want;
+  assign op_held    = ~lk_go & wr_want & wr_wait & ~sweep_write_want;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
