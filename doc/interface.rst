@@ -59,8 +59,9 @@ takes the current configuration from the ring domain. Until both have
 finished, ``req0_ready``, ``req1_ready``, ``fill_ready`` and ``inv_ready``
 stay low and ``rsp0_valid``, ``rsp1_valid`` and ``miss_valid`` stay low. The
 first request is accepted in the first cycle in which ``reqP_ready`` is high,
-and it is translated with the configuration held by the ring domain at that
-time. The range TLB and the page TLB are empty after a core reset.
+and it is translated with the core's copy of the configuration, which follows
+the ring registers as given in section 7.2. The range TLB and the page TLB are
+empty after a core reset.
 
 2.2 Ring reset
 --------------
