@@ -57,7 +57,10 @@ the core, because walk identifiers restart. After the synchronizer releases,
 the block clears all page TLB tag words (256 cycles, both banks together) and
 takes the current configuration from the ring domain. Until both have
 finished, ``req0_ready``, ``req1_ready``, ``fill_ready`` and ``inv_ready``
-stay low and ``rsp0_valid``, ``rsp1_valid`` and ``miss_valid`` stay low. The
+stay low and ``rsp0_valid``, ``rsp1_valid`` and ``miss_valid`` stay low. With
+the ring domain out of reset, ``reqP_ready`` rises 258 core cycles after the
+core domain leaves reset. A ring reset in that time can delay it to 1 ring
+cycle plus 6 core cycles after the ring domain leaves reset, at the latest. The
 first request is accepted in the first cycle in which ``reqP_ready`` is high,
 and it is translated with the core's copy of the configuration, which follows
 the ring registers as given in section 7.2. The range TLB and the page TLB are
