@@ -516,15 +516,13 @@ outgoing ready and valid (``reqP_ready``, ``fill_ready``, ``inv_ready``,
 which a reset starts, and the ring synchronizer likewise clears the valid
 bit of ``ring_out``.
 
-Each synchronizer has a third flip-flop beside its second stage, loaded
-alike, that drives only these gates. The gates then stay off the buffer tree
-of the domain's synchronous reset, which made ``inv_ready`` miss its budget
-in the first trial placement (*Run record: trial placements P1 to P5*,
-section 2). The flip-flop carries a keep attribute, and the synthesis script
-keeps every flip-flop with an asynchronous clear, so the two equal flops are
-not merged. The three flip-flops of each synchronizer are the only ones with
-an asynchronous clear. What a reset of each domain alone does is given
-below.
+Each synchronizer has a third flip-flop, loaded from its second stage, that
+drives only these gates, so the gates open one cycle after the domain leaves
+reset. The gates thus stay off the buffer tree of the domain's synchronous
+reset, which made ``inv_ready`` miss its budget in the first trial placement
+(*Run record: trial placements P1 to P5*, section 2). The three flip-flops of
+each synchronizer are the only ones with an asynchronous clear. What a reset
+of each domain alone does is given below.
 
 .. table:: Resets
 
