@@ -189,13 +189,12 @@ translation. With ``TRANSLATION`` set, ``PERMISSION`` is 0 and ``rspP_pa`` and
 
 A request accepted on rising edge ``n`` that hits raises ``rspP_valid`` after
 edge ``n + 5`` when nothing delays it. A hit raises ``rspP_valid`` no later
-than after edge ``n + 7`` when no earlier response of its port is waiting at
-edge ``n`` and ``rspP_ready`` stays high. Each earlier response still waiting
-adds one cycle, so the bound of 7 holds whenever ``rspP_ready`` has been high
-at every edge from ``n - 12`` on. Writes into the
-tables and answers from fills never delay a request that has already been
-accepted. They take the resources that accepted requests leave free, and
-where none is free they lower ``reqP_ready`` until one is.
+than after edge ``n + 7`` when ``rspP_ready`` is high at every edge from
+``n + 5`` to ``n + 7``, however many earlier responses of its port are still
+waiting. Writes into the tables and answers from fills never delay a request
+that has already been accepted. They take the resources that accepted
+requests leave free, and where none is free they lower ``reqP_ready`` until
+one is.
 
 The page TLB bank of a request is ``va[21]``. Two requests of different ports
 in different banks are looked up in the same cycle, so two hits per cycle are
