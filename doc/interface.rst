@@ -219,10 +219,11 @@ never has more than one accepted request waiting ahead of a new one.
 
 Outside a core reset, ``reqP_ready`` of a port is low for at most 10
 consecutive cycles, provided that no more than five of the port's requests
-have waited for their responses at any time since three cycles before
-``reqP_ready`` fell. With so few requests waiting, the port's response words,
-miss slots and fill answers never hold ``reqP_ready`` low, and only a bank
-wait and table writes remain. The testbench checks this bound in every run.
+have been accepted and not yet transferred at the pins at any time since
+three cycles before ``reqP_ready`` fell. With so few requests waiting, the
+port's response words, miss slots and fill answers never hold ``reqP_ready``
+low, and only a bank wait and table writes remain. The testbench checks this
+bound in every run.
 
 A table write is a page write or invalidation sweep access, which needs its
 bank in a cycle without a lookup, or a range SRAM write, which needs a cycle
