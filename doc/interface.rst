@@ -332,8 +332,8 @@ walker found around the page, aligned as given.
                           size
    78:39     ``PPN``      first PA page of the translation, aligned alike
    98:79     ``PASID``    PASID of the walk
-   100:99    ``SIZE``     0 4 KB, 1 2 MB, 2 1 GB; 3 answers the walk's
-                          requests and is not installed
+   100:99    ``SIZE``     0 4 KB, 1 2 MB, 2 1 GB, 3 a 4 KB page that
+                          answers the walk's requests and is not installed
    108:101   ``RUN``      4 KB pages after the first in a contiguous run,
                           0 for a single page; 0 unless ``SIZE`` is 0
    111:109   ``PERM``     permissions, bits as ``reqP_type``
