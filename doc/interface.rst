@@ -451,8 +451,9 @@ global, so with ``ALL`` set every walk in the range matches, whatever
 
 The sender raises ``inv_valid`` with stable ``inv_data`` and holds both until
 ``inv_ready`` is high for one cycle; that transfer marks the invalidation as
-complete. The block handles one invalidation at a time. On taking it, the
-block
+complete. An invalidation is taken at the first edge at which ``inv_valid`` is
+high while the core is up (from the edge at which ``reqP_ready`` rises after a
+core reset) and no other invalidation runs. On taking it, the block
 
 1. clears every matching range entry, and cancels a pending range entry
    write whose new range matches;
