@@ -510,7 +510,7 @@ write is ignored.
 -------------
 
 The registers are in the ring domain. The core domain holds a copy of
-``CONTROL`` that follows the ring register within 4 ring cycles and 8 core
+``CONTROL`` that follows the ring register within 4 ring cycles plus 8 core
 cycles of the ring edge at which the write is served. Each request uses the
 copy held when it is accepted.
 
