@@ -532,10 +532,12 @@ copy held when it is accepted.
 
 The ring serves accesses while the core domain is in reset. ``STATUS`` reads
 0 from 10 ring cycles after ``core_rst_n`` falls until ``reqP_ready`` rises,
-and 1 from 12 ring cycles after ``reqP_ready`` rises. A value written to
-``CONTROL`` during a core reset is taken by the core when it leaves reset.
-After a core reset alone the ring domain sends every register again and the
-request readys stay low until the core has taken them.
+and 1 from 12 ring cycles after ``reqP_ready`` rises, except that after a ring
+reset alone a read presented in the first ring cycle after the ring domain
+leaves reset returns 0, and one presented in a later cycle returns 1. A value
+written to ``CONTROL`` during a core reset is taken by the core when it
+leaves reset. After a core reset alone the ring domain sends every register
+again and the request readys stay low until the core has taken them.
 
 8 Cases in which requests meet
 ==============================
