@@ -57,10 +57,14 @@ the core, because walk identifiers restart. After the synchronizer releases,
 the block clears all page TLB tag words (256 cycles, both banks together) and
 takes the current configuration from the ring domain. Until both have
 finished, ``req0_ready``, ``req1_ready``, ``fill_ready`` and ``inv_ready``
-stay low and ``rsp0_valid``, ``rsp1_valid`` and ``miss_valid`` stay low. The
+stay low and ``rsp0_valid``, ``rsp1_valid`` and ``miss_valid`` stay low. With
+the ring domain out of reset, ``reqP_ready`` rises 258 core cycles after the
+core domain leaves reset. A ring reset in that time can delay it to 1 ring
+cycle plus 6 core cycles after the ring domain leaves reset, at the latest. The
 first request is accepted in the first cycle in which ``reqP_ready`` is high,
-and it is translated with the configuration held by the ring domain at that
-time. The range TLB and the page TLB are empty after a core reset.
+and it is translated with the core's copy of the configuration, which follows
+the ring registers as given in section 7.2. The range TLB and the page TLB are
+empty after a core reset.
 
 2.2 Ring reset
 --------------
@@ -185,13 +189,12 @@ translation. With ``TRANSLATION`` set, ``PERMISSION`` is 0 and ``rspP_pa`` and
 
 A request accepted on rising edge ``n`` that hits raises ``rspP_valid`` after
 edge ``n + 5`` when nothing delays it. A hit raises ``rspP_valid`` no later
-than after edge ``n + 7`` when no earlier response of its port is waiting at
-edge ``n`` and ``rspP_ready`` stays high. Each earlier response still waiting
-adds one cycle, so the bound of 7 holds whenever ``rspP_ready`` has been high
-at every edge from ``n - 12`` on. Writes into the
-tables and answers from fills never delay a request that has already been
-accepted. They take the resources that accepted requests leave free, and
-where none is free they lower ``reqP_ready`` until one is.
+than after edge ``n + 7`` when ``rspP_ready`` is high at every edge from
+``n + 5`` to ``n + 7``, however many earlier responses of its port are still
+waiting. Writes into the tables and answers from fills never delay a request
+that has already been accepted. They take the resources that accepted
+requests leave free, and where none is free they lower ``reqP_ready`` until
+one is.
 
 The page TLB bank of a request is ``va[21]``. Two requests of different ports
 in different banks are looked up in the same cycle, so two hits per cycle are
@@ -216,10 +219,11 @@ never has more than one accepted request waiting ahead of a new one.
 
 Outside a core reset, ``reqP_ready`` of a port is low for at most 10
 consecutive cycles, provided that no more than five of the port's requests
-have waited for their responses at any time since three cycles before
-``reqP_ready`` fell. With so few requests waiting, the port's response words,
-miss slots and fill answers never hold ``reqP_ready`` low, and only a bank
-wait and table writes remain. The testbench checks this bound in every run.
+have been accepted and not yet transferred at the pins at any time since
+three cycles before ``reqP_ready`` fell. With so few requests waiting, the
+port's response words, miss slots and fill answers never hold ``reqP_ready``
+low, and only a bank wait and table writes remain. The testbench checks this
+bound in every run.
 
 A table write is a page write or invalidation sweep access, which needs its
 bank in a cycle without a lookup, or a range SRAM write, which needs a cycle
@@ -291,11 +295,12 @@ earlier.
 5.1 Walk requests
 -----------------
 
-A request that misses is merged into a walk already waiting for a fill when
-that walk has the same VA page and PASID and has not been marked stale.
-Otherwise it takes a free walk record and a walk request is sent on
-``miss_data``. The block has 8 walk records; a miss that finds none waits in
-its miss slot until one is free. At most one walk that is not stale exists
+A request that misses is merged into a walk of the same VA page and PASID
+that has not been marked stale. A walk takes merges until its fill has been
+installed or dropped, also after the fill has transferred. When there is no
+such walk, the request takes a free walk record and a walk request is sent
+on ``miss_data``. The block has 8 walk records; a miss that finds none waits
+in its miss slot until one is free. At most one walk that is not stale exists
 for a VA page and PASID.
 
 .. table:: Walk request, ``miss_data``
@@ -327,8 +332,8 @@ walker found around the page, aligned as given.
                           size
    78:39     ``PPN``      first PA page of the translation, aligned alike
    98:79     ``PASID``    PASID of the walk
-   100:99    ``SIZE``     0 4 KB, 1 2 MB, 2 1 GB; 3 answers the walk's
-                          requests and is not installed
+   100:99    ``SIZE``     0 4 KB, 1 2 MB, 2 1 GB, 3 a 4 KB page that
+                          answers the walk's requests and is not installed
    108:101   ``RUN``      4 KB pages after the first in a contiguous run,
                           0 for a single page; 0 unless ``SIZE`` is 0
    111:109   ``PERM``     permissions, bits as ``reqP_type``
@@ -446,8 +451,9 @@ global, so with ``ALL`` set every walk in the range matches, whatever
 
 The sender raises ``inv_valid`` with stable ``inv_data`` and holds both until
 ``inv_ready`` is high for one cycle; that transfer marks the invalidation as
-complete. The block handles one invalidation at a time. On taking it, the
-block
+complete. An invalidation is taken at the first edge at which ``inv_valid`` is
+high while the core is up (from the edge at which ``reqP_ready`` rises after a
+core reset) and no other invalidation runs. On taking it, the block
 
 1. clears every matching range entry, and cancels a pending range entry
    write whose new range matches;
@@ -504,7 +510,7 @@ write is ignored.
 -------------
 
 The registers are in the ring domain. The core domain holds a copy of
-``CONTROL`` that follows the ring register within 4 ring cycles and 8 core
+``CONTROL`` that follows the ring register within 4 ring cycles plus 8 core
 cycles of the ring edge at which the write is served. Each request uses the
 copy held when it is accepted.
 
@@ -526,10 +532,12 @@ copy held when it is accepted.
 
 The ring serves accesses while the core domain is in reset. ``STATUS`` reads
 0 from 10 ring cycles after ``core_rst_n`` falls until ``reqP_ready`` rises,
-and 1 from 12 ring cycles after ``reqP_ready`` rises. A value written to
-``CONTROL`` during a core reset is taken by the core when it leaves reset.
-After a core reset alone the ring domain sends every register again and the
-request readys stay low until the core has taken them.
+and 1 from 12 ring cycles after ``reqP_ready`` rises, except that after a ring
+reset alone a read presented in the first ring cycle after the ring domain
+leaves reset returns 0, and one presented in a later cycle returns 1. A value
+written to ``CONTROL`` during a core reset is taken by the core when it
+leaves reset. After a core reset alone the ring domain sends every register
+again and the request readys stay low until the core has taken them.
 
 8 Cases in which requests meet
 ==============================
