@@ -182,17 +182,16 @@ invalidation sweep. The bank arbiter follows these rules:
    R1 or R2 (section 3.6).
 5. When such an access has waited two cycles, ``reqP_ready`` of both ports
    falls and stays low until the first cycle in which no lookup takes the
-   bank. The access is made in that cycle, or a 4 KB write behind a lookup
-   of its set up to two cycles later, before any new request reaches the
-   bank. Until the hold that lowers ``reqP_ready`` is set, a cycle without
-   a lookup in which a 4 KB write waits for a lookup of its set neither
-   counts as waiting nor ends the wait, so lookups of one set a cycle or two
-   apart cannot hold the write back.
+   bank, and the access is made in that cycle. A cycle without a lookup in
+   which a 4 KB write waits for a lookup of its set neither counts as
+   waiting nor ends the wait, so the readys stay low until the write is
+   made, at most two cycles later, and lookups of one set cannot hold the
+   write back.
 
 Once ``reqP_ready`` has fallen, at most two accepted requests of each port
 (in R0 and R1) can be ahead of the access. A bank write or sweep access is
-therefore made within about ten cycles of being offered, however the ports
-are loaded. An invalidation sweep under full traffic takes correspondingly
+therefore made within about twelve cycles of being offered, however the
+ports are loaded. An invalidation sweep under full traffic takes correspondingly
 longer, but it ends in bounded time.
 
 The two range SRAM copies are written together, at the end of a cycle in
@@ -1180,11 +1179,13 @@ range TLB compares its entries in that cycle and clears them in the next
 
 The fill unit offers page TLB writes to each bank and holds the offer stable
 from its held fill until it is taken. The bank has no write register of its
-own. In the first cycle of an offer it registers the target way (way 3 for a
+own. In every cycle of an offer it registers the target way (way 3 for a
 2 MB page, else the pseudo-LRU victim, with a one-hot copy for the SRAM
 enables) and the compare with the invalidation in progress. From the second
-cycle on the write is made in the first bank slot that no request and no
-clearing write needs, and ``pw_ready`` is high in exactly that cycle, so
+cycle on the write is made in the first bank slot that no request, no
+clearing write and no compare of a sweep read needs, and in which no lookup
+of its set is in R1 or R2 (4 KB writes, section 3.6). ``pw_ready`` is high
+in exactly that cycle, so
 ``pw_ready`` means that the words are written at this edge. ``pw_ready``
 comes from flip-flops alone. The SRAM enables do not wait for ``pw_valid``,
 which settles late. They rely on the fill unit withdrawing a checked offer
