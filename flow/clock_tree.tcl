@@ -271,6 +271,11 @@ proc branch_arrival {inst} {
     while {[llength $nets]} {
         set net  [lindex $nets 0]
         set nets [lrange $nets 1 end]
+        # a buffer with an open output, such as the builder's dummy loads
+        if {$net eq "NULL"} {
+            puts "branch [$inst getName]: a buffer below it has no output net"
+            continue
+        }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set load [$iterm getInst]
@@ -282,7 +287,7 @@ proc branch_arrival {inst} {
             }
         }
     }
-    return [expr {$count ? $total / $count : 0.0}]
+    return [expr {$count ? $total / $count : ""}]
 }
 
 # Mean SS arrival at the core_clk registers, SRAMs apart, in ps
@@ -321,7 +326,9 @@ for {set pass 0} {$pass < 5} {incr pass} {
     set mean  [register_mean]
     set moves 0
     foreach inst $branches {
-        set offset [expr {[branch_arrival $inst] - $mean}]
+        set arrival [branch_arrival $inst]
+        if {$arrival eq ""} continue
+        set offset [expr {$arrival - $mean}]
         if {$offset >= -$branch_step / 2} continue
         set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
         lassign [$inst getLocation] x y
