@@ -2817,6 +2817,38 @@ module iotlb_tb;
       end
       quiet();
     end
+
+    ways_in_turn();
+  endtask
+
+  // Three pages of one set, used in turn, fit the three 4 KB ways. Each page
+  // goes to six sets of each bank at once, and the next page waits for every
+  // response. The first round walks; the second may still walk, because the
+  // replacement bits start from whatever the set last held.
+  task automatic ways_in_turn();
+    int ids[2][6][3];
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int k = 0; k < 6; k++) begin
+        for (int page = 0; page < 3; page++) begin
+          ids[bank][k][page] = map_page(KIND_4K, PASID_A, 0, vpn_of(420 + page, bank + 2 * k, 9 + 41 * k),
+                                        1, 3'b011);
+        end
+      end
+    end
+
+    for (int round = 0; round < 6; round++) begin
+      int flags;
+      flags = (round == 0) ? F_WALK : (round == 1) ? 0 : F_HIT | F_LAT5;
+      for (int page = 0; page < 3; page++) begin
+        for (int bank = 0; bank < 2; bank++) begin
+          for (int k = 0; k < 6; k++) begin
+            send_exact(bank, model.maps[ids[bank][k][page]].first, PASID_A, 3'b001, flags,
+                       ids[bank][k][page]);
+          end
+        end
+        quiet();
+      end
+    end
   endtask
 
   // Invalidations against walks, held fills, pending merges and waiting responses
