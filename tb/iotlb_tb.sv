@@ -297,6 +297,7 @@ module iotlb_tb;
   logic [79:0] miss_held_word;
   longint  walks_issued;
   longint  fills_done;
+  longint  fill_taken_cyc;
 
   // ==========================================================================
   // Invalidation sender
@@ -610,6 +611,7 @@ module iotlb_tb;
     end
     fill_done_now = 1;
     fills_done++;
+    fill_taken_cyc = cyc;
   endfunction
 
   function automatic void inv_taken(longint now);
@@ -3997,6 +3999,85 @@ module iotlb_tb;
     clear_tables();
   endtask
 
+  // Hit on the victim way around a fill of its set
+  task automatic case_hit_then_fill();
+
+    // The replacement bits are cleared only by a core reset, so the case
+    // starts from one and uses every set once: the first fill of a set then
+    // goes to way 0, the second to way 2.
+    core_reset(4);
+    wait_core_up();
+
+    for (int delay = -1; delay <= 2; delay++) begin
+      for (int p = 0; p < 2; p++) begin
+        int          older;
+        int          used;
+        int          fresh;
+        int          set;
+        int          tag;
+        int          flags;
+        bit          kept;
+        longint      base;
+        longint      distance;
+        logic [35:0] pages[3];
+        set = 100 + 4 * delay + p;
+        for (int i = 0; i < 3; i++) begin
+          pages[i] = vpn_of(430 + i, p, set);
+        end
+        older = map_page(KIND_4K, CASE_PASID, 0, pages[0], 1, 3'b011);
+        used  = map_page(KIND_4K, CASE_PASID, 0, pages[1], 1, 3'b011);
+        fresh = map_page(KIND_4K, CASE_PASID, 0, pages[2], 1, 3'b011);
+
+        // way 0, way 2, then a hit in way 0 names way 2
+        send_exact(p, pages[0], CASE_PASID, 3'b001, F_WALK, older);
+        quiet();
+        send_exact(p, pages[1], CASE_PASID, 3'b001, F_WALK, used);
+        quiet();
+        send_exact(p, pages[0], CASE_PASID, 3'b001, F_HIT | F_LAT5, older);
+        quiet();
+
+        // third page missed, its walk held
+        walker_hold = 1;
+        base = walks_issued;
+        send_exact(1 - p, pages[2], CASE_PASID, 3'b001, F_WALK, fresh);
+        wait_walks(base + 1);
+        cycles(10);
+
+        // request accepted at edge n, fill at edge n + delay
+        tag = 421;
+        flags = (delay > 0) ? F_HIT | F_LAT5 : 0;
+        if (delay < 0) begin
+          walker_release_range(pages[2], pages[2]);
+          cycles(-delay);
+        end
+        send_va(p, {pages[1], 12'(rnd())}, CASE_PASID, 3'b001, flags, tag, used);
+        if (delay >= 0) begin
+          cycles(delay);
+          walker_release_range(pages[2], pages[2]);
+        end
+        walker_hold = 0;
+        quiet();
+        distance = fill_taken_cyc - pend[p][tag].cyc;
+        if (int'(distance) != delay) begin
+          fail($sformatf("fill of page %09h accepted %0d edges after the request, not %0d",
+                         pages[2], distance, delay));
+        end
+
+        // A fill accepted by edge n may be written before the lookup reads
+        // the set, and the request then misses. Only a hit obliges the page
+        // to stay, because its way was then used last.
+        kept = delay > 0
+               || !model.walk_issued_between(key_of(CASE_PASID, pages[1]), pend[p][tag].t, now_ps());
+
+        // both pages held
+        send_exact(p, pages[1], CASE_PASID, 3'b001, kept ? F_HIT | F_LAT5 : 0, used);
+        send_exact(p, pages[2], CASE_PASID, 3'b001, F_HIT | F_LAT5, fresh);
+        quiet();
+      end
+    end
+    clear_tables();
+  endtask
+
   task automatic test_model_cases();
     case_fill_answer_order();
     case_stale_global_walk();
@@ -4004,6 +4085,7 @@ module iotlb_tb;
     case_range_squash();
     case_clearing_write();
     case_range_write();
+    case_hit_then_fill();
   endtask
 
   // ==========================================================================
@@ -4109,6 +4191,7 @@ module iotlb_tb;
     miss_held_word  = '0;
     walks_issued    = 0;
     fills_done      = 0;
+    fill_taken_cyc  = -1;
     junk_fill       = '0;
     junk_inv        = '0;
     inv_valid_q     = 0;
