@@ -4078,6 +4078,84 @@ module iotlb_tb;
     clear_tables();
   endtask
 
+  // Fill into the set that the sweep has just read, outside the invalidation
+  task automatic sweep_fill(bit is_2m, int set, int offset);
+    logic [35:0] region;
+    logic [35:0] page;
+    int          older[$];
+    int          fresh;
+    longint      base;
+    longint      distance;
+    region = {18'h2C3A0, 18'h00000};
+
+    // entries the invalidation matches
+    if (is_2m) begin
+      older.push_back(map_page(KIND_2M, CASE_PASID, 1, region | {18'h0, 8'(set), 10'h000}, 1, 3'b011));
+      page  = {18'h2C3A1, 8'(set), 10'h0A5};
+      fresh = map_page(KIND_2M, CASE_PASID, 0, page, 1, 3'b011);
+    end else begin
+
+      // Four fills take all three 4 KB ways whatever the replacement bits,
+      // so the fill below always replaces an entry that matches.
+      for (int k = 1; k <= 4; k++) begin
+        older.push_back(map_page(KIND_4K, CASE_PASID, 0, region | {18'h0, 8'(k), 2'b00, 8'(set)}, 1,
+                                 3'b011));
+      end
+      page  = {18'h2C3A1, 8'h01, 2'b00, 8'(set)};
+      fresh = map_page(KIND_4K, CASE_PASID, 0, page, 1, 3'b011);
+    end
+    foreach (older[k]) begin
+      send_exact(0, model.maps[older[k]].first, CASE_PASID, 3'b001, F_WALK, older[k]);
+      quiet();
+    end
+
+    // walk of the next region held
+    walker_hold = 1;
+    base = walks_issued;
+    send_exact(0, page, CASE_PASID, 3'b001, F_WALK, fresh);
+    wait_walks(base + 1);
+    cycles(10);
+
+    // Edge s is the first edge at which the block samples inv_valid high.
+    // The sweep reads one set per cycle from the cycle after inv_start, so
+    // a fill accepted at edge s + set meets the read of its own set.
+    inv_q.push_back(inv_page(region, 18, is_2m ? 20'd0 : CASE_PASID, 0));
+    cycles(set + offset);
+    walker_release_range(page, page);
+    walker_hold = 0;
+    quiet();
+    distance = fill_taken_cyc - inv_raise_cyc - 1;
+    if (int'(distance) != set + offset) begin
+      fail($sformatf("fill of page %09h accepted at edge s+%0d, not s+%0d", page, distance, set + offset));
+    end
+
+    // the fill kept, the older entries gone
+    send_exact(0, page, CASE_PASID, 3'b001, F_HIT | F_LAT5, fresh);
+    quiet();
+    foreach (older[k]) begin
+      send_exact(0, model.maps[older[k]].first, CASE_PASID, 3'b001, F_WALK, older[k]);
+    end
+    quiet();
+    clear_tables();
+  endtask
+
+  // Sweep against a fill that the invalidation does not match: a global
+  // 2 MB page and 4 KB pages of one PASID in the region below the fill's
+  task automatic case_fill_during_sweep();
+    int sets_2m[4] = '{1, 2, 10, 33};
+    int sets_4k[3] = '{1, 2, 5};
+
+    // fill at edge s + set and one edge either side
+    for (int offset = -1; offset <= 1; offset++) begin
+      foreach (sets_2m[i]) begin
+        sweep_fill(1, sets_2m[i], offset);
+      end
+      foreach (sets_4k[i]) begin
+        sweep_fill(0, sets_4k[i], offset);
+      end
+    end
+  endtask
+
   task automatic test_model_cases();
     case_fill_answer_order();
     case_stale_global_walk();
@@ -4086,6 +4164,7 @@ module iotlb_tb;
     case_clearing_write();
     case_range_write();
     case_hit_then_fill();
+    case_fill_during_sweep();
   endtask
 
   // ==========================================================================
