@@ -332,8 +332,15 @@ module page_bank (
   logic       fill_update;
   logic [7:0] fill_set;
   logic [1:0] fill_way;
-  logic [1:0] hit_plru;
-  logic [1:0] res_plru;
+  logic [1:0] set_plru;
+  logic       touch_hit;
+  logic       touch_res;
+  logic       touch_fill;
+  logic       pick_hit;
+  logic       pick_res;
+  logic       pick_fill;
+  logic       last_high;
+  logic       last_low;
 
   assign hit_touch  = res_valid & res_hit & ~res_way3;
   assign fill_touch = wr_go & ~pw_way3;
@@ -369,21 +376,23 @@ module page_bank (
     end
   end
 
-  // pending hit, then the hit in R3, then the pending page write
-  always_comb begin
-    hit_plru = plru[pw_set];
-    if (hit_update & (hit_set == pw_set)) begin
-      hit_plru = plru_touch(hit_plru[0], hit_way);
-    end
-    res_plru = hit_plru;
-    if (hit_touch & (res_set == pw_set)) begin
-      res_plru = plru_touch(res_plru[0], res_way);
-    end
-    wr_plru = res_plru;
-    if (fill_update & (fill_set == pw_set)) begin
-      wr_plru = plru_touch(wr_plru[0], fill_way);
-    end
-  end
+  // The pending hit, the hit in R3 and the pending page write touch the set
+  // in that order. Bit 1 comes from the latest touch and bit 0 from the
+  // latest touch of way 0 or 1, both decided from registers, so the set's
+  // own bits pass one multiplexer after their 256-way select.
+  assign set_plru   = plru[pw_set];
+  assign touch_hit  = hit_update & (hit_set == pw_set);
+  assign touch_res  = hit_touch & (res_set == pw_set);
+  assign touch_fill = fill_update & (fill_set == pw_set);
+  assign pick_hit   = touch_hit & (hit_way < 2'd2);
+  assign pick_res   = touch_res & (res_way < 2'd2);
+  assign pick_fill  = touch_fill & (fill_way < 2'd2);
+
+  assign last_high = touch_fill ? (fill_way < 2'd2) : (touch_res ? (res_way < 2'd2) : (hit_way < 2'd2));
+  assign last_low  = pick_fill ? (fill_way == 2'd0) : (pick_res ? (res_way == 2'd0) : (hit_way == 2'd0));
+
+  assign wr_plru[1] = (touch_fill | touch_res | touch_hit) ? last_high : set_plru[1];
+  assign wr_plru[0] = (pick_fill | pick_res | pick_hit) ? last_low : set_plru[0];
 
   // --------------------------------------------------------------------------
   // Page writes
