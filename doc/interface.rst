@@ -230,39 +230,49 @@ bank in a cycle without a lookup, or a range SRAM write, which needs a cycle
 in which no lookup in R2 reads the range SRAM. The longest case has both
 ports streaming range hits into the bank of the write. Cycle ``w`` is the
 first cycle in which the write finds its resource taken, and the hold that
-lowers the readys is a flip-flop set in cycle ``h = w + 2``. The cycles that
-follow are listed below.
+lowers the readys is a flip-flop set in the cycle ``h`` after the second
+such cycle. A 4 KB page write also waits in a free cycle that follows a
+lookup of its set by one or two cycles, and that cycle neither counts nor
+restarts the count. The hold is therefore set in ``w + 2`` for most writes,
+and as late as ``w + 4`` for a 4 KB page write. The cycles that follow are
+listed below.
 
 .. table:: Readys around a waiting table write
 
-   ======================= ============================ ========================
-   cycle                   page write or sweep access   range SRAM write
-   ======================= ============================ ========================
-   ``w`` and ``w + 1``     waits behind a lookup        waits behind an R2
-                                                        range read
-   ``h``                   hold set; ``reqP_ready`` is  as for a page write
-                           still high on the port
-                           granted in ``h``, which can
-                           take one more request
-   ``h + 1`` to ``h + 4``  both ``reqP_ready`` low;     as for a page write
-                           the two accepted requests
-                           of each port in R0 and R1
-                           are granted, one per cycle
-   ``h + 5``               bank free, write made        last range read in R2
-   ``h + 6``               hold cleared                 write made
-   ``h + 7``               ``reqP_ready`` high          hold cleared
-   ``h + 8``                                            ``reqP_ready`` high
-   ======================= ============================ ========================
+   ======================= ======================== ======================== ========================
+   cycle                   page write or sweep      4 KB write after a       range SRAM write
+                           access                   lookup of its set
+   ======================= ======================== ======================== ========================
+   ``w`` and ``w + 1``     waits behind a lookup    as for a page write      waits behind an R2
+                                                                             range read
+   ``h``                   hold set; ``reqP_ready`` as for a page write      as for a page write
+                           is still high on the
+                           port granted in ``h``,
+                           which can take one more
+                           request
+   ``h + 1`` to ``h + 4``  both ``reqP_ready`` low; as for a page write, and as for a page write
+                           the two accepted         the grant in ``h + 4``
+                           requests of each port in is to the write's set
+                           R0 and R1 are granted,
+                           one per cycle
+   ``h + 5``               bank free, write made    bank free, write waits   last range read in R2
+   ``h + 6``               hold cleared             write waits              write made
+   ``h + 7``               ``reqP_ready`` high      write made               hold cleared
+   ``h + 8``                                        hold cleared             ``reqP_ready`` high
+   ``h + 9``                                        ``reqP_ready`` high
+   ======================= ======================== ======================== ========================
 
 No range SRAM write is made in the cycle in which an invalidation starts or
 in the cycle after it. An invalidation that starts in cycle ``h + 6`` moves
 the range write to ``h + 8``, and ``reqP_ready`` rises in ``h + 10``. A port
 that lost the bank to the other port in cycle ``h`` also has ``reqP_ready``
 low in that cycle. The hold of a bank clears after the first cycle without
-a lookup, whichever access takes that cycle. Writes that wait at the same
-time therefore do not lengthen the time, because every bank is free from
-``h + 5`` and the range SRAMs from ``h + 6``. The resulting times are given
-in the following table.
+a lookup in which no 4 KB page write waits for a lookup of its set,
+whichever access takes that cycle. Writes that wait at the same time
+therefore do not lengthen the time, because every bank is free from
+``h + 5``, a 4 KB page write waits for no lookup after ``h + 6``, and the
+range SRAMs are free from ``h + 6``. The resulting times are given in the
+following table.
 
 .. table:: Longest ready low time
 
@@ -271,6 +281,7 @@ in the following table.
                                                    low (cycles)   wait before
    ==================================== ========== ============== ==============
    page write or sweep access           ``h + 5``  6              7
+   4 KB write after a lookup of its set ``h + 7``  8              9
    range SRAM write                     ``h + 6``  7              8
    range SRAM write, invalidation start ``h + 8``  9              10
    ==================================== ========== ============== ==============
