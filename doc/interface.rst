@@ -308,11 +308,13 @@ earlier.
 
 A request that misses is merged into a walk of the same VA page and PASID
 that has not been marked stale. A walk takes merges until its fill has been
-installed or dropped, also after the fill has transferred. When there is no
-such walk, the request takes a free walk record and a walk request is sent
-on ``miss_data``. The block has 8 walk records; a miss that finds none waits
-in its miss slot until one is free. At most one walk that is not stale exists
-for a VA page and PASID.
+installed or dropped, also after the fill has transferred, which is no later
+than 25 cycles after the edge at which the fill transfers while no
+invalidation is in progress. The testbench does not check this bound. A
+request that finds no such walk takes a free walk record, and a walk request
+is sent on ``miss_data``. The block has 8 walk records; a miss that finds
+none waits in its miss slot until one is free. At most one walk that is not
+stale exists for a VA page and PASID.
 
 .. table:: Walk request, ``miss_data``
 
