@@ -383,6 +383,12 @@ stale (section 6), in which case nothing is installed.
    or 1 GB
    ========================== ==============================================
 
+While no invalidation is in progress, a request accepted 25 cycles or more
+after the fill's transfer finds the page TLB entry that the fill installs,
+and one accepted 28 cycles or more after it finds the range entry that
+holds the fill, until a later fill replaces the entry. The testbench does
+not check these bounds.
+
 5.3 Range entries
 -----------------
 
