@@ -298,7 +298,9 @@ Responses of one port may leave in any order; the tag tells them apart. The
 host must not reuse a tag of a port while a request with that tag is waiting
 for its response. Requests answered by one fill leave in the order in which
 they were accepted on their port. A hit can overtake a miss that was accepted
-earlier.
+earlier. While ``rspP_ready`` is high and no invalidation is in progress,
+every request that a fill answers has left the response pins within 147
+cycles of the fill's transfer. The testbench does not check this bound.
 
 5 Walker links
 ==============
