@@ -605,7 +605,7 @@ requests meet on one address or resource.
    a pending range write                 pending write is cancelled
    writes against lookups on one bank    accepted lookups go first; a waiting
                                          write lowers ``reqP_ready`` until
-                                         the bank is free, and completes in
+                                         it has been made, and completes in
                                          bounded time
    fill answers against hits on one      accepted hits go first; a waiting
    port                                  answer lowers that port's
