@@ -189,9 +189,9 @@ invalidation sweep. The bank arbiter follows these rules:
    write back.
 
 Once ``reqP_ready`` has fallen, at most two accepted requests of each port
-(in R0 and R1) can be ahead of the access. A bank write or sweep access is
-therefore made within about twelve cycles of being offered, however the
-ports are loaded. An invalidation sweep under full traffic takes correspondingly
+(in R0 and R1) can be ahead of the access. A page write is therefore made
+within 14 cycles of being offered while no invalidation runs, and a sweep
+access within about ten cycles, however the ports are loaded. An invalidation sweep under full traffic takes correspondingly
 longer, but it ends in bounded time.
 
 The two range SRAM copies are written together, at the end of a cycle in
