@@ -307,42 +307,42 @@ against it says so.
        leaf loads every cycle and fails equivalence, and one placed beside
        the loads hangs a 100 to 200 um leaf wire on the frozen tree.
      - high
-     - The register stands beside ``inv_word[62]`` on that register's gated
-       leaf and follows it in scan chain 13. Only the gates of the global
-       test stand beside their loads.
+     - The register is clocked from the invalidation word's clock gate with
+       bits 0 to 62. In the functional ECO of the earlier 1.1 candidate it
+       stood beside ``inv_word[62]`` on that register's leaf. Release 1.1 is
+       now built anew, so the flow places, clocks and stitches it like every
+       other register.
      - *Release 1.1*, sections 3 to 5 (sign-off S32 of run F5: equiv,
-       frozen with the one exception, clocks, electrical; ``make
-       clock-report`` on the start and on F5: core skew 56.4 and 56.6 ps at
-       SS)
+       frozen with the one exception, clocks, electrical); *Release 1.1:
+       page TLB mends and build* (sign-off of the new build)
    * - FE3
      - One checkout cannot hold both the 1.0 start and the 1.1 RTL. With
        rtl/ at 1.1 the base would be built again from the new RTL, and with
        rtl/ at 1.0 the bench, the rtl check and the ECO revision would stay
        at 1.0.
      - high
-     - rtl/ holds 1.1. ``make start`` unpacks commit c830e17 from the
-       repository's history and builds its base with that commit's own
-       make and flow. It stops if the commit is not in the history.
-     - *Release 1.1*, section 2 (start sign-off S29 against 1.0's record),
-       sections 5 and 6 (S32 of the base revision, S33e of the ECO
-       revision); the release run from a clean checkout is not made yet
+     - rtl/ holds 1.1, and the 1.1 layout is built from it by the flow, so
+       one checkout holds one RTL. The rules that rebuilt the 1.0 start
+       and patched it (``mk/release_1_1/``) run at commit d681989.
+     - *Release 1.1: page TLB mends and build*, section 2; *Release 1.1*,
+       section 2 (start sign-off S29 at d681989)
    * - FE4
      - The rebuilt start is not the delivered 1.0, and the grown scan chain
        changes the chip's scan patterns.
      - medium
-     - The change list gives the start's difference from 1.0 and chain 13's
-       new length and order, also in the integration notes, section 8.
-     - *Release 1.1*, section 7 (change lists of both revisions);
-       integration notes, sections 8 and 9; ``make scan-sim-base`` (16
-       chains of F5's netlist shift)
+     - The new build gives every chain a new order, which the integration
+       notes state (section 8). The pins are compared with 1.0's.
+     - *Release 1.1: page TLB mends and build*; integration notes, sections
+       8 and 9; ``make scan-sim`` (16 chains of the stitched netlist shift)
    * - FE5
      - The release run may not end within six hours, with the start, two
        ECO stages and two sign-offs in series.
      - medium
-     - The start's comparison with 1.0's record runs outside the release
-       run, and the two sign-offs of ``make signoff`` run side by side.
-     - *Release 1.1*, section 8 (stage times measured so far: about
-       20,900 s against 21,600 s); the release run is not made yet
+     - Release 1.1 is built anew, so the release run holds the flow, the
+       ECO stage and the two sign-offs side by side, as in release 1.0
+       (16,377 s in run S28).
+     - *Release 1.1: page TLB mends and build* (stage times of run N4);
+       the release run is not made yet
 
 2 Surviving mutant
 ==================

@@ -234,22 +234,20 @@ The modes are given below. In function both test inputs must be held at 0.
    ======== ============ ============= ===================================
 
 The flip-flops of the two reset synchronizers (three in each) are the only
-ones off the chains. In release 1.0 the core chains hold 599 or 600
-flip-flops and the ring chain 77. Release 1.1 adds the ``KEEP_GLOBAL``
-register ``u_miss_queue.inv_word[63]`` to chain 13, at place 318 between
-``u_miss_queue.inv_word[62]`` and ``u_fill_unit.ready_q``, so chain 13 grows
-from 599 to 600 flip-flops and shifts one cycle longer. Patterns for chain 13 must be generated again from the
-1.1 netlist; the other 15 chains are unchanged (run F5, ``scan_order.rpt``
-of the functional ECO stage, ``make change-list``, and ``make
-scan-sim-base``, which shifts all 16 chains of the base's netlist).
+ones off the chains. In release 1.1 the 15 core chains hold 599 or 600
+flip-flops (8,994 in all) and the ring chain 77, as in release 1.0 (run N4,
+``scan_chains.rpt`` of the stitch stage). Release 1.1 is a new build, and
+the chains are stitched again by placement, so the order of the flip-flops
+in each chain differs from 1.0's. Patterns must be generated from the 1.1
+netlist.
 
 9 Hand-off views
 ================
 
 Both revisions are delivered, ``iotlb-base`` at the base budgets and
 ``iotlb-eco`` at the final ones. ``make handoff`` builds the views of both:
-those of the base from the functional ECO stage's final database into
-``build/iotlb-base/handoff``, and those of the ECO revision from the ECO
+those of the base from the finish stage's final database into
+``build/flow/handoff``, and those of the ECO revision from the ECO
 stage's final database into ``build/iotlb-eco/handoff``. ``make handoff-revision
 VARIANT=base`` (or ``eco``) builds one revision's. Each run then checks
 that every file is present and not empty, that the abstract and each timing

@@ -11,7 +11,10 @@ Release 1.1 makes ``inv_data[63]`` the invalidation's ``KEEP_GLOBAL`` bit
 from the views of release 1.0, so the layout changes by a functional ECO
 on the routed base database of 1.0 and not by a new implementation. This
 record follows the start, the ECO stage, the sign-off of the base revision
-and what was left for the next runs.
+and what was left for the next runs. That candidate stands at commit
+d681989. After three faults of the page TLB were mended, release 1.1 was
+built anew from its RTL (run record *Release 1.1: page TLB mends and
+build*).
 
 1. Function
 ===========

@@ -135,8 +135,21 @@ Changes after the freeze, each with the report that called for it:
             per bank                                         paths
    fd629e3  invalidation size decoded into a mask per table  run R12, every failing endpoint from
             as the invalidation is held                      one size bit
+   3649580  bank copies of the invalidation keep mask with   four-state check, Icarus compile
+            constant bank indices (netlist byte-identical)   error
+   ddf615c  ``inv_data[63]`` becomes ``KEEP_GLOBAL``         release 1.1, interface section 6.1
+   121e974  page bank: a touch of way 2 keeps bit 0, the     bench ``ways`` (``ways_in_turn``) and
+            victim looks through the hit in R3 and a 4 KB    ``model_cases`` (``case_hit_then_fill``,
+            write waits for lookups of its set in R1 and R2, ``case_fill_during_sweep``)
+            a page write waits while a sweep read is
+            compared
+   f7dd9b4  page bank: the hold stays while a 4 KB write     probe of one port streaming to one
+            waits for a lookup of its set                    set, write never made
    ======== ================================================ =====================================
 
-None of them changes the cycle behaviour. The bench's 12 runs passed after
+The first four change no cycle behaviour. The bench's 12 runs passed after
 each, as their commits give; sign-off's mutant check (one listed control
-survivor) was run on the RTL of fd629e3.
+survivor) was run on the RTL of fd629e3. The last two change when a page
+write is made and which way it replaces (document *I/O TLB specification*,
+sections 3.3 and 3.6); the bench's 12 runs pass on f7dd9b4 with every
+throughput, latency and ready-low figure as before.

@@ -1,0 +1,126 @@
+.. ----------------------------------------------------------------------------
+.. release_1_1_build.rst   release 1.1, page TLB mends and a new build
+.. ----------------------------------------------------------------------------
+
+=====================================
+Release 1.1: page TLB mends and build
+=====================================
+
+Three faults of the page TLB bank were found after the functional ECO of
+release 1.1 (run record *Release 1.1*). Their mends change the RTL of
+``page_bank`` again, and the layout of release 1.1 is now built by the
+flow from that RTL, from synthesis to GDS, with the ECO revision on it.
+This record gives the faults and their mends, the reason for a new build,
+the flow changes that the build needed, and its runs.
+
+1. Faults and mends
+===================
+
+Each fault was seen at the ports with legal input on the default build.
+
+.. table:: Faults of the page TLB bank
+
+   ============================== ============================== ===============================
+   fault                          cause                          mend (commit 121e974)
+   ============================== ============================== ===============================
+   way 1 of either bank never     ``plru_touch`` gave ``00`` for a touch of way 2 clears bit 1
+   filled, so three 4 KB pages    a touch of way 2, so the pair  and keeps bit 0, in the update
+   of one set evict each other    ``01`` never occurred          and in the look-through
+   a page hit at edge ``n`` is    the victim, registered a cycle the look-through also applies
+   replaced by a fill of its set  before the write, did not see  the hit in R3, and a 4 KB write
+   accepted at ``n + 1`` or       lookups of the set in R1, R2   waits (``wr_wait``) while a
+   ``n + 2``                      or R3                          lookup of its set is in R1 or R2
+   a fill that does not match     a page write could be made in  a page write waits while a sweep
+   the running invalidation is    the cycle in which a sweep     read is in flight
+   cleared by the sweep           read of its set was compared,
+                                  and the clearing write queued
+                                  from that read then zeroed it
+   ============================== ============================== ===============================
+
+The testbench gained one test for each fault, written from the
+specification: ``ways_in_turn`` in the run ``ways``, and
+``case_hit_then_fill`` and ``case_fill_during_sweep`` in the run
+``model_cases``. On the RTL of commit d681989 each fails with a walk
+where a hit in 5 cycles is expected (``expected a hit, but a walk was sent
+for its page``), and on the mended RTL all twelve runs pass.
+
+Two more RTL changes followed before the build:
+
+- **f7dd9b4.** A probe with one port streaming requests to one set found the
+  bank in a pattern of two lookups and a free cycle: the hold was set, the
+  free cycle after the last lookup still had ``wr_wait``, the hold cleared in
+  it and the port's next requests reached the bank before the write, which
+  was never made in 4,000 cycles (six trials). A free cycle in which a 4 KB
+  write waits for a lookup of its set now keeps the hold count whether or
+  not the hold is set. The same probe on f7dd9b4 made every write, the
+  latest 12 cycles after its fill's transfer (290 trials).
+- **7e3af31.** Run N3 (section 3) missed setup by 133 ps at global route on
+  the victim path, where the look-through had put three multiplexers
+  behind the 256-way select of the set's bits. Both bits are now decided
+  from registers and set compares, and the set's bits pass one multiplexer.
+  Yosys (``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct``) proves
+  the module equal to that of f7dd9b4 (135,243 equivalence cells, none
+  unproven).
+
+The function sign-off on the RTL of 7e3af31 with the new tests (run fn-pt,
+``signoff run --only lock,design,bench,coverage,mutants``) passed: bench 12
+runs, line coverage 673 of 673, branch coverage 294 of 296 (the two
+``test_mode`` arms of the reset synchronizer), mutants 30 of 30 and
+control mutants 19 of 20 (survivor 101, as before). Every throughput,
+latency and ready-low figure of the bench is unchanged
+(``dual_bank_per_cycle`` 2, ``same_bank_per_cycle`` 1,
+``hit_latency_max`` 5 in the workload and 7 under load,
+``clearing_ready_low_max`` 7, ``range_write_ready_low_max`` 10).
+
+2. A new build
+==============
+
+The mends could not be laid out as a second functional ECO on the routed
+base of the earlier 1.1 candidate (runs F5 and E2, commit d681989):
+
+- The replacement mend changes the next state of bit 0 of each of the 512
+  replacement sets (two banks of 256). In the netlist each of those bits is
+  its own flip-flop with its own enable logic (``plru[0..511]`` per bank in
+  the synthesis), so the patch needs at least one new or changed gate per
+  set. That is about two thirds of the 1% limit (about 755 cells) before
+  the look-through, the write waits and their repair.
+- That base is itself a functional ECO on a rebuild of the 1.0 base. A
+  release run would rebuild the 1.0 base (about 3.2 hours), both
+  functional ECOs (about an hour each) and the ECO revision (about an
+  hour) before its sign-off, which is more than the six hours that a
+  release run may take.
+
+The base revision is therefore built by the flow from the 1.1 RTL, as in
+release 1.0, and the ECO revision is made on it by the ECO stage. The
+rules that built the earlier candidate moved to ``mk/release_1_1/``, which
+the Makefile does not read; they run at commit d681989.
+
+3. Flow changes and stopped runs
+================================
+
+**Clock tree mirroring.** In release 1.0 the clock tree stage did not
+repeat byte for byte: ``optimize_mirroring`` gave 25,160 or 25,161
+instances on one database, depending on the session (run record *Release
+runs from a clean clone*, section 7). The stage now writes
+``cts_tree.odb`` after the hold repair and its legalization, and
+``flow/clock_tree_mirror.tcl`` mirrors in a new session (commit e305766).
+
+**Branch balance.** Run N2 stopped in the clock tree stage with ``invalid
+command name "NULL"``: the walk from a clock gate's branch met a buffer
+with an open output (a dummy load of the tree builder under
+``u_fill_unit.u_held_gate``) and asked its missing output net for loads.
+The walk now skips such a net, and a branch with no register below it is
+left alone (commit f695176).
+
+.. table:: Stopped builds
+
+   ===== ================ ============== ===============================================
+   run   RTL              stopped in     reason
+   ===== ================ ============== ===============================================
+   N1    121e974          clock tree     stopped by hand once the probe found the write
+                                         that waits for ever (f7dd9b4)
+   N2    f7dd9b4          clock tree     branch balance, open buffer output
+   N3    f7dd9b4          global route   setup -133.0 ps before repair and -69.4 ps
+                                         after it, at ``g_bank[0].u_page_bank.wr_way[0]``
+                                         from ``u_fill_unit.held_set[0]`` (7e3af31)
+   ===== ================ ============== ===============================================
