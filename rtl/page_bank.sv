@@ -311,11 +311,11 @@ module page_bank (
 
   // Bit 1 set points at way 2, else bit 0 picks way 1 over way 0. A touch
   // of way 2 leaves the choice between ways 0 and 1 as it was.
-  function automatic logic [1:0] plru_touch(input logic low_pick, input logic [1:0] way);
+  function automatic logic [1:0] plru_touch(input logic [1:0] bits, input logic [1:0] way);
     case (way)
       2'd0:    return 2'b11;
       2'd1:    return 2'b10;
-      default: return {1'b0, low_pick};
+      default: return {1'b0, bits[0]};
     endcase
   endfunction
 
@@ -368,9 +368,9 @@ module page_bank (
     end else begin
       for (int s = 0; s < 256; s++) begin
         if (fill_update & (fill_set == 8'(s))) begin
-          plru[s] <= plru_touch(plru[s][0], fill_way);
+          plru[s] <= plru_touch(plru[s], fill_way);
         end else if (hit_update & (hit_set == 8'(s))) begin
-          plru[s] <= plru_touch(plru[s][0], hit_way);
+          plru[s] <= plru_touch(plru[s], hit_way);
         end
       end
     end
