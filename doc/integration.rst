@@ -321,22 +321,15 @@ the pin order, the arcs of each model that were added, removed or moved by
 more than 5 ps, the length and order of each scan chain as traced in the
 netlist, and the cells that were added, removed or resized.
 
-Release 1.1 against release 1.0. The base revision of 1.1 is the 1.0 base
-with a functional ECO, so its views differ from the 1.0 base's as follows
-(``runs/change_list_1_1_base.rpt``, run F5 against the rebuilt 1.0 base):
-the outline, the 698 pins and the pin order are unchanged; every model
-gains a setup and a hold arc from ``core_clk`` to ``inv_data[63]``, which
-1.0 left unread, and a few clock-to-output arcs of ``scan_out[3]`` and
-``scan_out[4]`` and one hold arc of ``inv_data[1]`` move by 5 to 11 ps;
-chain 13 grows from 599 to 600 flip-flops (section 8); 172 cells are added
-and 29 change threshold voltage flavor in their places. The 1.0 views that
-chip integration holds came from the delivered 1.0, whose clock tree stage
-does not repeat byte for byte. The 1.1 start was built again from 1.0's
-commit and mirrored 25,161 instances where the delivered 1.0 mirrored 25,160
-or 25,161, so its cell orientations and routes can differ from the
-delivered 1.0's while every figure of 1.0's sign-off record is equal
-(sign-off S29). A 1.1 view therefore also carries that difference, which no
-change list between two rebuilt views shows.
+Release 1.1 against release 1.0. Release 1.1 is built anew from its RTL,
+so every cell placement and route differs from 1.0's and the timing models
+change throughout. Every model gains a setup and a hold arc from
+``core_clk`` to ``inv_data[63]``, which 1.0 left unread. The outline and the
+pins come from the same floorplan script and ports as in 1.0: the pins of
+the 1.1 floorplan database were compared shape by shape with those of 1.0's
+floorplan stage, run again from commit c830e17, and were equal (696 pin
+shapes, run N4). No change list against the 1.0 views was written for this
+build, because the 1.0 views were not rebuilt beside it.
 
 The top level needs the following from this document together with the
 views. They hold for both revisions except where a column differs.

@@ -104,6 +104,26 @@ instances on one database, depending on the session (run record *Release
 runs from a clean clone*, section 7). The stage now writes
 ``cts_tree.odb`` after the hold repair and its legalization, and
 ``flow/clock_tree_mirror.tcl`` mirrors in a new session (commit e305766).
+The stage was run a second time in a scratch folder on the placed
+database of each of two builds, 8 threads as in the build:
+
+.. table:: Clock tree stage run twice on one placed database
+
+   ============ ===================== ============== ==========================
+   placed       second run beside     mirrored       databases against the build
+   database
+   ============ ===================== ============== ==========================
+   N3           N3's global route     24,518, equal  ``cts_tree.odb`` and
+                                                     ``cts.odb`` equal byte for
+                                                     byte
+   N4           N4's detailed route,  24,403, equal  both differ in their bytes;
+                at nice 19                           the DEF written from each
+                                                     ``cts.odb`` is equal
+   ============ ===================== ============== ==========================
+
+The logs of the two N4 runs are equal line for line. What differs in the
+database bytes was not traced, so the stage is still listed as not
+repeating byte for byte (``signoff/pending``).
 
 **Branch balance.** Run N2 stopped in the clock tree stage with ``invalid
 command name "NULL"``: the walk from a clock gate's branch met a buffer
@@ -124,3 +144,53 @@ left alone (commit f695176).
                                          after it, at ``g_bank[0].u_page_bank.wr_way[0]``
                                          from ``u_fill_unit.held_set[0]`` (7e3af31)
    ===== ================ ============== ===============================================
+
+4. Run N4
+=========
+
+N4 built the RTL of commit 7e3af31 with the flow of f695176 (8 threads, 14
+for routing). The synthesis gave 49,376 cells, and the RTL of d3f1dbe,
+changed later for Icarus, synthesizes to the same netlist byte for byte.
+The scan chains hold 599 or 600 core flip-flops (8,994 in all) and 77 in
+the ring chain. The pins of its floorplan database equal, shape by shape,
+those of 1.0's floorplan stage run again from commit c830e17 (696 pin
+shapes). Its stage reports are in ``runs/n4_base.rpt`` and a picture of
+its routed database, before the repair, in ``runs/n4_route.png``.
+
+.. table:: Run N4 by stage (SS setup, FF hold)
+
+   ================= ======== =========== =========== ========================
+   stage             time (s) setup (ps)  hold (ps)   note
+   ================= ======== =========== =========== ========================
+   clock tree        441      -52.0       +4.8        the victim path, bank 0
+   global route      1,496    -36.6       -20.8       after repair; overflow 0
+   detailed route    5,396    -0.5        -14.7       extracted; 0 violations
+   repair on the     n/r      +13.8       +10.0       estimates after 217
+   routed database                                    cells; then stopped
+   ================= ======== =========== =========== ========================
+
+At global route the five setup misses after repair were all on the victim
+path of bank 0 (``wr_way`` and ``wr_way_sel``, from the fill unit's
+``held_set``, 260 ps of repeaters away), and the hold misses at FF on the
+range SRAMs' address pins. After the detailed route the extraction read
+-0.5 ps at one endpoint and -14.7 ps of hold at the range SRAMs. The repair
+stage took both to +13.8 and +10.0 ps on its estimates, and its detailed
+route of the changed nets then stopped twice on a pin without an access
+point (DRT-1231, on scan enable pins of untouched nets) and began again
+each time. The third attempt was at 2,149 violations after its second
+iteration when the session ended, so N4 gave no routed base and no
+sign-off.
+
+5. Not run, and open
+====================
+
+- Run N4 ends in the repair stage. The base revision of the new build has
+  no final database, no sign-off and no hand-off views yet; the ECO
+  revision on it is not made.
+- The stage's DRT-1231 restarts cost about 20 minutes each. The two pins
+  met here are not yet in a list that the repair stage reads before its
+  first attempt.
+- No change list compares the 1.1 views with the 1.0 views.
+- The bounds that the interface gives for fills and answers were derived
+  from the RTL and met in a probe bench outside the repository. The
+  testbench does not check them.

@@ -108,6 +108,10 @@ and the reasons.
    S32   1.1 RTL, F5             sign-off      +10.7    0.0        +9.2 FF   0        0     9,924        release 1.1 (5), base: all design checks pass, record FAIL
    E2    1.1 RTL, F5             ECO, route    +12.1    0.0        +7.7 FF   0        0     n/r          release 1.1 (6), finished by eco_final.tcl alone
    S33e  1.1 RTL, E2             sign-off      +12.1    0.0        +8.9 FF   0        0     9,919        release 1.1 (6), ECO PASS, figures recorded
+   N1    121e974                 clock tree    n/r      n/r        n/r       n/a      n/a   n/r          1.1 build (3), stopped: write held for ever
+   N2    f7dd9b4                 clock tree    n/r      n/r        n/r       n/a      n/a   n/r          1.1 build (3), branch balance error
+   N3    f7dd9b4                 global route  -69.4    n/r        n/r       0        n/r   n/r          1.1 build (3), victim path, stopped
+   N4    7e3af31                 route repair  +13.8 e. 0.0 e.     +10.0 e.  0        n/r   n/r          1.1 build (4), stopped in the repair's route
    ===== ======================= ============= ======== ========== ========= ======== ===== ============ ==========================
 
 "n/a" marks a figure that the stage does not give yet and "n/r" one that the

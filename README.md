@@ -22,61 +22,55 @@ the walker corridor between bank 1 and the notch (`runs/walker_p25.png`).
 | release | commit | content | runs |
 | --- | --- | --- | --- |
 | 1.0 | c830e17 (tag `v1.0`) | base and ECO revisions, both SIGNOFF PASS with the release bars from a clean checkout | S28, S28e |
-| 1.1 (in progress) | main | `inv_data[63]` becomes `KEEP_GLOBAL`; base revision by functional ECO on the routed 1.0 base, ECO revision on it; each passed its own sign-off run, no release run yet | S29, F5, S32, E2, S33e |
+| 1.1 (in progress) | main | `inv_data[63]` becomes `KEEP_GLOBAL`, and the page TLB's replacement, its order of a hit and a fill, and a fill during the sweep are mended; the base revision is being built anew from this RTL (stopped in its repair after routing), the ECO revision is not made, and there is no sign-off or release run | fn-pt, N4 |
+| earlier 1.1 candidate | d681989 | `KEEP_GLOBAL` alone, by functional ECO on the rebuilt 1.0 base, ECO revision on it; each passed its own sign-off; superseded | S29, F5, S32, E2, S33e |
 
 Release 1.0 stays buildable from its commit: `git checkout c830e17` (or
 `v1.0`) in a clone with an empty `build/`, then `make signoff-views eco` and
-`make signoff`, as in run S28. In this checkout `make start` builds the
-1.0 base from that commit's own tree, taken from the repository's history
-(run record *Release 1.1*, section 2), and stops if the history lacks it.
+`make signoff`, as in run S28. The earlier 1.1 candidate builds at commit
+d681989 with `make start func-eco eco`; its rules now stand in
+`mk/release_1_1/`, which this Makefile does not read.
 
 ## Status of release 1.1
 
-Release 1.1 is built and each revision has passed its own sign-off run,
-but it is not released yet: the release run of `make signoff` from a
-clean checkout has not been made. Its RTL (`inv_data[63]` becomes
-`KEEP_GLOBAL`, document *I/O TLB interface*, section 6.1) passes the
-function sign-off (run fn-kg: bench with test `keep_global`, coverage
-675 of 675 lines, mutants 30 of 30), and the message model with the new
-test passes (run KG1).
+Release 1.1 is not released yet. Its RTL makes `inv_data[63]` the
+invalidation's `KEEP_GLOBAL` bit (document *I/O TLB interface*, section
+6.1) and mends three faults of the page TLB bank: way 1 of either bank was
+never filled, a page hit just before a fill of its set could be replaced
+by it, and the sweep could clear a fill that did not match the
+invalidation (document *I/O TLB specification*, sections 3.3 and 3.6). The
+testbench has a test for each fault, which fails on the earlier RTL. The
+function sign-off fn-pt passes (bench 12 runs, lines 673 of 673, branches
+294 of 296, mutants 30 of 30 and control mutants 19 of 20 with the listed
+survivor 101), and every throughput, latency and ready-low figure of the
+bench is unchanged. A second functional ECO could not hold the mends within
+1% or within a six-hour release run, so the base revision is built anew
+from the RTL by the flow (run N4, run record *Release 1.1: page TLB mends
+and build*).
 
-`make start` rebuilt the routed 1.0 base from commit c830e17's own tree,
-and its sign-off S29 gave SIGNOFF PASS with all 35 recorded figures of 1.0
-equal. The functional ECO stage `make func-eco` (run F5) adds the
-`KEEP_GLOBAL` register beside `inv_word[62]` on its gated leaf and next to
-it in scan chain 13 (now 600 flops), and the global test at the range
-compare registers, the page write checks and the sweep's valid bits: 172
-cells added and none moved (0.23% of the start's instances against 1%),
-577 nets routed again, no violation after the detailed route, and 46 gates
-moved to their SLVT twins in place to repair setup (-31.2 to +10.7 ps).
-Its sign-off S32 passes every check of the design, equiv against the 1.1
-synthesis, rtl and frozen (with the new register excepted by name) among
-them; only the record failed, on 1.0's recorded figures, which a
-`--record` run then renewed. The ECO stage on it (run E2) moved the walker
-pins to the notch as in 1.0 (0.98% changed against 3%) and raised hold at
-FF from +4.2 to +7.7 ps by six input buffers of a slower flavor. Its
-sign-off S33e gives SIGNOFF PASS at the final budgets (setup +12.1 ps at SS, hold +8.9 ps at FF, 1.06% changed in
-sign-off's count against 3%), and its figures are recorded.
-Runs F2 to F4 show why the stage changed (run record *Release 1.1*,
-section 4; picture of F5 in `runs/f5_base.png`).
-The pending list holds the wire-estimate correlation and the 1.0 clock
-tree stage's repeatability; the release run and a change list between the
-two ECO revisions (the 1.0 ECO views were not rebuilt) are still to come
-(run record *Release 1.1*, section 9).
+Run N4 of this RTL reached the repair after routing: the detailed route
+ended with no violation, the extraction read -0.5 ps of setup at SS and
+-14.7 ps of hold at FF, and the repair took both to +13.8 and +10.0 ps on
+its estimates. Its detailed route of the changed nets had not ended when
+the session that ran it stopped, so the new build has no final database,
+sign-off, ECO revision or hand-off views yet. The clock tree stage now
+mirrors cells in a session of its own; it repeated its placement in two
+reruns but not yet its database bytes in one of them (`signoff/pending`).
+The figures of the earlier 1.1 candidate (runs S32 and S33e) no longer
+describe the RTL, and the base figures in `runs/signoff.csv` are those of
+S32 until a sign-off of the new build records its own.
 
-| target | specification | 1.1 base revision | 1.1 ECO revision | run |
-| --- | --- | --- | --- | --- |
-| function | `KEEP_GLOBAL` by one PASID test at four users | bench, coverage and mutants pass; equiv and rtl pass | equiv and rtl pass | fn-kg, S32, S33e |
-| start | routed 1.0 base rebuilt from its commit, figures equal to 1.0's record | SIGNOFF PASS, 35 of 35 figures equal | | S29 |
-| ECO change | at most 1% of the start's instances (base) and 3% of the base's (ECO) added or moved | 0.23% in the stage, 0.248% in sign-off | 0.98% in the stage, 1.06% in sign-off | F5, S32, E2, S33e |
-| setup at SS | slack >= 0 | +10.7 ps | +12.1 ps | S32, S33e |
-| hold at FF | slack >= +6 ps in both revisions | +9.2 ps (+8.4 ps at SS) | +8.9 ps | S32, S33e |
-| scan | chain 13 at most 600 flops | 600, all 16 chains shift (`make scan-sim-base`) | 600 | F5, E2 |
-| frozen start | ports, pins, outline, placement, grid layers, clock tree with one new sink | pass (11 of 11 items) | pass against the base (8 of 8) | S32, S33e |
-| clock tree | unchanged but for the new sink | core skew 56.6 ps SS, 31.0 ps FF (start 56.4, 31.1) | | `make clock-report` |
-| hand-off | views of both revisions, change list against 1.0 | checked, change list against the 1.0 base | checked, change list against the 1.1 base | `runs/change_list_1_1_*.rpt` |
-| release run | `make signoff` from a clean checkout within six hours | not run | not run | |
-| CI | green, under 20 minutes | 696 s | | CI replica of dd20cb3 |
+| target | specification | 1.1 base revision (new build) | run |
+| --- | --- | --- | --- |
+| function | `KEEP_GLOBAL` and the three page TLB mends | bench (12 runs, each mend with its test), lines 673 of 673, branches 294 of 296, mutants 30 of 30, control 19 of 20 | fn-pt |
+| throughput and hit latency | >= 1.99 and >= 0.99 per cycle, <= 7 cycles | 2.00, 1.00, 5 cycles unloaded and 7 under load (bench) | fn-pt |
+| ready low | at most 10 cycles | 10 cycles (`range_write_ready_low_max`) | fn-pt |
+| setup at SS, hold at FF | slack >= 0 | -0.5 ps and -14.7 ps extracted after the detailed route; +13.8 and +10.0 ps on the repair's estimates; no sign-off yet | N4 |
+| routing | M1 to M7, no violation | detailed route 0 violations before the repair | N4 |
+| pins | as 1.0 | floorplan pins equal to 1.0's, 696 shapes | N4 |
+| scan | 16 chains, at most 600 flops | 15 core chains of 599 or 600, ring chain 77; all shift (`make scan-sim` in CI) | N4, CI |
+| sign-off, ECO revision, hand-off, release run | SIGNOFF PASS for both revisions, views, clean-checkout run within six hours | not made | |
+| CI | green, under 20 minutes | 1,983 s beside N4's detailed route at nice 10 (commit d3f1dbe); alone about 700 s before | CI replica |
 
 ## Status of release 1.0
 
@@ -185,7 +179,7 @@ Vt check's failing cases (`make own-checks-fail`), `signoff run --early` on
 the stitched database, a shift through every scan chain of the stitched
 netlist (`make scan-sim`), and a comparison of the committed bump feed
 points with the grid (`make power-sources-check`). In runs from a clean
-clone with an empty HOME on 8 cores it took 696 s (commit dd20cb3, alone),
+clone with an empty HOME on 8 cores it took 1,983 s (commit d3f1dbe, at nice 10 beside the detailed route of N4), 696 s (commit dd20cb3, alone),
 714 s (commit 0070131, beside the ECO sign-off S33e), 761 s (commit f34aaa8, beside
 the detailed route of F1), 565 s (commit ea2ef84, alone), 606 s (commit 59903cb, alone), 691 s (commit 7f944da, beside the sign-off S27r), 750 s (commit d418d3a, beside
 the project checks of S25), 679 s (commit 0fccc53, beside the clock tree
@@ -214,16 +208,12 @@ Other targets:
 | --- | --- |
 | `make bench` | builds the testbench with Verilator and runs every bench run |
 | `make place` | synthesis, scan, floorplan, grid, placement and stitching in `build/flow` |
-| `make cts global-route route route-repair route-tune finish` | clock tree, global route with repair, detailed route, repair on the extracted routed database with a detailed route of the changed nets, Vt swaps for the last slew and hold misses, fill, final database and GDS |
-| `make start` | the routed base of release 1.0 from commit c830e17's own tree and make, in `build/start` (about 3.5 hours) |
-| `make start-signoff` | that commit's `make signoff-base` on the start, to compare it with 1.0's record (run once, outside the release run) |
-| `make func-eco` | the base revision of 1.1: the `KEEP_GLOBAL` patch on the start, found by query, legalized with every other cell locked, the touched nets routed again, fill, extraction, setup and hold repair by threshold-voltage twins in place (`flow/eco_final.tcl`, which also runs alone on a stage's final files) and GDS in `build/iotlb-base` |
-| `make scan-sim-base`, `make clock-report-start` | shift through the base revision's chains as the patch traced them; clock trees of the start, to compare with `make clock-report` on the base revision |
+| `make cts global-route route route-repair route-tune finish` | clock tree (its mirroring in a session of its own), global route with repair, detailed route, repair on the extracted routed database with a detailed route of the changed nets, Vt swaps for the last slew and hold misses, fill, final database and GDS |
 | `make change-list OLD=dir NEW=dir` | pins, pin order, timing arcs, scan chains and cells of two hand-off folders compared |
 | `make eco` | the ECO revision on the routed base revision: walker pins to the notch with the buffers at each pin, the clock-gate enable logic of `miss_ready` beside its gate, the base's repeaters on the walker outputs removed, repair at the final budgets, global route, each detailed route attempt in a session of its own, fill, extraction and GDS in `build/iotlb-eco` |
 | `make wire-rc`, `make rc-correlation`, `make rc-correlation-global` | wire values per layer fitted to the extraction, and estimated (placement or global-route estimates) against extracted setup on the worst 100 endpoints |
-| `make signoff` | builds the start, both revisions and the 1.1 synthesis, runs the whole sign-off of `iotlb-base` at the base budgets and of `iotlb-eco` at the final ones side by side, then the project's own checks on the base revision; `make signoff-base` and `make signoff-eco` run one revision's sign-off |
-| `make handoff` | GDS, LEF abstract, Liberty models of the functional and the shift mode at SS, TT and FF with VDD and VSS as supply pins, netlists, SPEF, SDC per mode and pin order of both revisions in `build/iotlb-base/handoff` and `build/iotlb-eco/handoff`, each checked against the ports (`make handoff-revision VARIANT=base` or `eco` for one; `make handoff-check-fails` shows the check failing) |
+| `make signoff` | builds both revisions, runs the whole sign-off of `iotlb-base` at the base budgets and of `iotlb-eco` at the final ones side by side, then the project's own checks; `make signoff-base` and `make signoff-eco` run one revision's sign-off |
+| `make handoff` | GDS, LEF abstract, Liberty models of the functional and the shift mode at SS, TT and FF with VDD and VSS as supply pins, netlists, SPEF, SDC per mode and pin order of both revisions in `build/flow/handoff` and `build/iotlb-eco/handoff`, each checked against the ports (`make handoff-revision VARIANT=base` or `eco` for one; `make handoff-check-fails` shows the check failing) |
 | `make check-vt`, `make check-vt-eco` | SLVT share of each revision's final netlist (at most 32%) |
 | `make clock-report` | insertion delay and skew of each clock on the final database; fails on a clock with no built tree |
 | `make walker-check` | walker registers against the walker corridor on the placed database |
@@ -257,7 +247,7 @@ The level is flat, so its own sign-off timing is the flat timing.
 | `model/` | Murphi models of the message protocol and the lookup pipeline |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | one Yosys or OpenROAD script per stage, settings by stage |
-| `mk/` | make fragments of the flow, the back end and the models |
+| `mk/` | make fragments of the flow, the back end and the models; `mk/release_1_1/` holds the rules of the earlier 1.1 candidate (the rebuilt 1.0 start and the functional ECO on it), which the Makefile does not read and which run at commit d681989 |
 | `scripts/` | the project's own checks: floorplan and scan targets, walker corridor, Vt mix, scan shift, bump feed points, wire value fit and estimate correlation; the hand-off's change list and Liberty supplies; `layout_picture.tcl`, which writes the pictures in `runs/` (`QT_QPA_PLATFORM=offscreen FLOW_DB=<odb> PICTURE=<png> openroad -no_init -exit scripts/layout_picture.tcl`) |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, models |
