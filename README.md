@@ -70,7 +70,7 @@ S32 until a sign-off of the new build records its own.
 | pins | as 1.0 | floorplan pins equal to 1.0's, 696 shapes | N4 |
 | scan | 16 chains, at most 600 flops | 15 core chains of 599 or 600, ring chain 77; all shift (`make scan-sim` in CI) | N4, CI |
 | sign-off, ECO revision, hand-off, release run | SIGNOFF PASS for both revisions, views, clean-checkout run within six hours | not made | |
-| CI | green, under 20 minutes | 1,983 s beside N4's detailed route at nice 10 (commit d3f1dbe); alone about 700 s before | CI replica |
+| CI | green, under 20 minutes | 725 s alone (commit 95c2bb1); 1,983 s beside N4's detailed route at nice 10 (commit d3f1dbe) | CI replica |
 
 ## Status of release 1.0
 
@@ -179,7 +179,7 @@ Vt check's failing cases (`make own-checks-fail`), `signoff run --early` on
 the stitched database, a shift through every scan chain of the stitched
 netlist (`make scan-sim`), and a comparison of the committed bump feed
 points with the grid (`make power-sources-check`). In runs from a clean
-clone with an empty HOME on 8 cores it took 1,983 s (commit d3f1dbe, at nice 10 beside the detailed route of N4), 696 s (commit dd20cb3, alone),
+clone with an empty HOME on 8 cores it took 725 s (commit 95c2bb1, alone), 1,983 s (commit d3f1dbe, at nice 10 beside the detailed route of N4), 696 s (commit dd20cb3, alone),
 714 s (commit 0070131, beside the ECO sign-off S33e), 761 s (commit f34aaa8, beside
 the detailed route of F1), 565 s (commit ea2ef84, alone), 606 s (commit 59903cb, alone), 691 s (commit 7f944da, beside the sign-off S27r), 750 s (commit d418d3a, beside
 the project checks of S25), 679 s (commit 0fccc53, beside the clock tree
