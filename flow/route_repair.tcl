@@ -349,7 +349,33 @@ write_report $out/route_repair.rpt [list routed $routed repaired $repaired] $cou
 # ----------------------------------------------------------------------------
 
 # The router can stop on a pin without an access point (DRT-1231); the
-# route then runs again without that net's wire (detailed_route_again)
+# route then runs again without that net's wire (detailed_route_again). In
+# run N4 it stopped so on the three pins below, each after an attempt of
+# about 25 minutes, with the violations of the stopped attempt carried into
+# the next. Their nets lose their wires before the first attempt. A listed
+# pin that the database does not have stops the stage.
+set no_access_pins {
+    {g_bank\[1\].u_page_bank.plru\[142\]$_SDFFE_PN0P_/SE}
+    {u_miss_queue.g_port\[0\].u_slots.g_slot\[7\].vpn\[16\]$_DFF_P_/SE}
+    {u_miss_queue.g_port\[1\].u_slots.g_slot\[1\].vpn\[29\]$_DFF_P_/SI}
+}
+set destroyed_first 0
+foreach pin $no_access_pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm [file tail $pin]] eq "NULL"} {
+        error "no pin $pin in the database"
+    }
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "routed without the wire of [$net getName] ($pin, DRT-1231 in run N4)"
+        incr destroyed_first
+    }
+}
+dict set counts nets_without_access_first $destroyed_first
 set start [clock seconds]
 set counts [dict merge $counts [detailed_route_again $out/route_repair_drc.rpt]]
 dict set counts detail_route_s       [expr {[clock seconds] - $start}]
