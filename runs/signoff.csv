@@ -21,20 +21,19 @@ iotlb-base,bench_same_bank_per_cycle,1
 iotlb-base,bench_same_bank_per_cycle_bank1,1
 iotlb-base,bench_window_end_ns,2484.3
 iotlb-base,bench_window_start_ns,666.298
-iotlb-base,cell_area_um2,9923.91
+iotlb-base,cell_area_um2,9901.09
 iotlb-base,core_area_um2,42269.8
 iotlb-base,die_area_um2,44116.2
-iotlb-base,excepted_endpoints,2932
+iotlb-base,excepted_endpoints,2930
 iotlb-base,exceptions,20
-iotlb-base,func_eco_changed_share,0.00247906
-iotlb-base,hold_slack_ns,0.008444
+iotlb-base,hold_slack_ns,0.008713
 iotlb-base,max_delays_ns,14.909
 iotlb-base,period_ns,0.909
-iotlb-base,power_mw,137.824
-iotlb-base,setup_slack_ns,0.010699
-iotlb-base,synth_cells,49882
-iotlb-base,timed_endpoints,39209
-iotlb-base,wire_length_um,710574
+iotlb-base,power_mw,138.058
+iotlb-base,setup_slack_ns,0.009981
+iotlb-base,synth_cells,49358
+iotlb-base,timed_endpoints,39220
+iotlb-base,wire_length_um,709883
 iotlb-eco,bench_accepted_per_cycle_in_ring_reset,2
 iotlb-eco,bench_clearing_inv_cycles,728
 iotlb-eco,bench_clearing_ready_low_max,7
