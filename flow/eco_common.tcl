@@ -300,6 +300,57 @@ proc vt_swap_hold {target setup_floor {max_rounds 4}} {
                                 -slack_max $target] slower_twin slack_max $setup_floor $max_rounds "vt hold"]
 }
 
+# Hold below 'target' at FF on a path whose gates cannot move is raised by
+# moving its launching register to the next slower twin. Run E3 left one such
+# path: u_miss_queue.miss_word[57] to the scan input of
+# g_bank[0].u_page_bank.plru[326] through one RVT hold buffer, at -0.1 ps,
+# with no gate of a slower flavor to move to. The slower register's later
+# output delays every path from it, so it moves only where its outputs keep
+# at least 'setup_floor' of setup slack at SS; its own data input and clock
+# pin keep their place and their wires. One flavor a round.
+proc vt_swap_hold_launch {target setup_floor {max_rounds 2}} {
+    set swapped {}
+    for {set round 1} {$round <= $max_rounds} {incr round} {
+        # The start points are read before any slack is asked of the timer
+        set starts {}
+        set paths [find_timing_paths -path_delay min -scenes ff -group_path_count 1000 \
+                       -endpoint_path_count 1 -slack_max $target]
+        foreach path $paths {
+            set iterm [sta::sta_to_db_pin [get_property $path startpoint]]
+            if {$iterm eq "NULL" || $iterm eq ""} continue
+            set inst [$iterm getInst]
+            dict set starts [$inst getName] $inst
+        }
+        set candidates {}
+        dict for {name inst} $starts {
+            set master [$inst getMaster]
+            if {![is_flop $inst] || [$inst isDoNotTouch]} continue
+            set twin [slower_twin $master]
+            if {$twin eq ""} continue
+            set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+            set worst 1e30
+            foreach pin $outputs {
+                set slack [get_property $pin slack_max]
+                if {[string is double -strict $slack]} {
+                    set worst [expr {min($worst, $slack)}]
+                }
+            }
+            if {$worst < $setup_floor} continue
+            dict set candidates $name [list $inst $twin]
+        }
+        if {![dict size $candidates]} break
+        dict for {name pair} $candidates {
+            lassign $pair inst twin
+            lappend swapped [list $name [[$inst getMaster] getName] [$twin getName]]
+            $inst swapMaster $twin
+        }
+        puts [format "vt hold launch round %d: %d endpoints, %d registers moved, worst setup %.1f ps at SS, hold %.1f ps at FF" \
+                  $round [llength $paths] [dict size $candidates] [sta::worst_slack -max -scene ss] \
+                  [sta::worst_slack -min -scene ff]]
+    }
+    return $swapped
+}
+
 # Applies the swaps that vt_swap_setup returned, as written to a file of one
 # 'name old_master new_master' a line, to the database in memory. Stops if a
 # cell is missing or no longer has the old master.

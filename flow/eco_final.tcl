@@ -49,6 +49,10 @@ set swapped [vt_swap_setup 5 10]
 # flat timing at a top can read hold 4 to 6 ps worse than the block alone
 # (integration notes, section 7)
 lappend swapped {*}[vt_swap_hold 7 15]
+# A short path left under 7 ps with no gate that can move gets its
+# launching register's slower twin, where that register keeps 15 ps of
+# setup slack (eco_common.tcl)
+lappend swapped {*}[vt_swap_hold_launch 7 15]
 set file [open $out/vt_swapped.txt w]
 foreach swap $swapped {
     puts $file $swap
