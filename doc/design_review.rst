@@ -314,7 +314,8 @@ against it says so.
        other register.
      - *Release 1.1*, sections 3 to 5 (sign-off S32 of run F5: equiv,
        frozen with the one exception, clocks, electrical); *Release 1.1:
-       page TLB mends and build* (sign-off of the new build)
+       page TLB mends and build*, section 5 (sign-off S34 of the new
+       build's base: equiv, rtl, clocks, electrical)
    * - FE3
      - One checkout cannot hold both the 1.0 start and the 1.1 RTL. With
        rtl/ at 1.1 the base would be built again from the new RTL, and with
@@ -341,8 +342,8 @@ against it says so.
      - Release 1.1 is built anew, so the release run holds the flow, the
        ECO stage and the two sign-offs side by side, as in release 1.0
        (16,377 s in run S28).
-     - *Release 1.1: page TLB mends and build* (stage times of run N4);
-       the release run is not made yet
+     - *Release 1.1: page TLB mends and build*, sections 4 to 6 (stage
+       times of runs N4, N5 and E4); the release run is not made yet
 
 2 Surviving mutant
 ==================

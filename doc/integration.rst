@@ -191,11 +191,14 @@ the reset gating. The incoming readies ``rspP_ready`` and ``miss_ready`` act in 
 cycle in which they are high, through the budget above. Every outgoing ready
 also falls without a clock when its domain's reset is asserted.
 
-The base revision's least hold slack is +10.7, +14.6 and +9.3 ps at SS,
-TT and FF (sign-off S25), at SS and TT at the walker input capture
-registers with the minimum external delay at 0. The earlier base read
-+5.7, +5.1 and +2.7 ps (S18). The ECO revision reads +11.8, +8.5 and
-+3.3 ps (sign-off S27e), at the ``fill_data`` capture registers. Timing the block flat
+In release 1.1 the base revision's least hold slack is +19.3, +15.4 and
++8.7 ps at SS, TT and FF (sign-off S34): at SS and TT at input capture
+registers (``fill_data``, ``ring_in``) with the minimum external delay at
+0, at FF at a range SRAM's address. The ECO revision reads +19.5, +14.0
+and +7.6 ps (sign-off S36e), at TT and FF on a scan link into bank 0's
+``plru`` register. In release 1.0 the base read +10.7, +14.6 and +9.3 ps
+(sign-off S25) and the ECO revision +11.8, +8.5 and +3.3 ps (sign-off
+S27e), at the ``fill_data`` capture registers. Timing the block flat
 inside the chip can read hold inside it 4 to 6 ps worse than the block's
 own sign-off, so a top that times the block flat, or drives the walker
 inputs with less than 0 ps of minimum delay, must recheck those inputs. Neither revision has been timed inside a top.
@@ -326,10 +329,19 @@ so every cell placement and route differs from 1.0's and the timing models
 change throughout. Every model gains a setup and a hold arc from
 ``core_clk`` to ``inv_data[63]``, which 1.0 left unread. The outline and the
 pins come from the same floorplan script and ports as in 1.0: the pins of
-the 1.1 floorplan database were compared shape by shape with those of 1.0's
-floorplan stage, run again from commit c830e17, and were equal (696 pin
-shapes, run N4). No change list against the 1.0 views was written for this
-build, because the 1.0 views were not rebuilt beside it.
+the 1.1 floorplan database and of the base revision's final database were
+compared shape by shape with those of 1.0's floorplan stage, run again from
+commit c830e17, and were equal (696 pin shapes, runs N4 and N5). No change
+list against the 1.0 views was written for this build, because the 1.0
+views were not rebuilt beside it. Between the two 1.1 revisions the change
+list (``make change-list``, run record *Release 1.1: page TLB mends and
+build*, section 6) gives what the ECO revision changes: the 212 walker pins
+on the notch's east edge, the walker ports' setup, hold and output arcs
+(by up to 152 ps at SS), 275 to 346 arcs of each model in all, and no
+change to any scan chain's length or order. The worst hold slack inside
+the block is +8.7 ps at FF in the base revision (S34) and +7.6 ps in the
+ECO revision (S36e), above the 4 to 6 ps by which flat timing can read
+hold worse (section 7).
 
 The top level needs the following from this document together with the
 views. They hold for both revisions except where a column differs.

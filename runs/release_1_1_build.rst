@@ -175,22 +175,191 @@ path of bank 0 (``wr_way`` and ``wr_way_sel``, from the fill unit's
 range SRAMs' address pins. After the detailed route the extraction read
 -0.5 ps at one endpoint and -14.7 ps of hold at the range SRAMs. The repair
 stage took both to +13.8 and +10.0 ps on its estimates, and its detailed
-route of the changed nets then stopped twice on a pin without an access
-point (DRT-1231, on scan enable pins of untouched nets) and began again
-each time. The third attempt was at 2,149 violations after its second
-iteration when the session ended, so N4 gave no routed base and no
-sign-off.
+route of the changed nets then stopped on a pin without an access point
+(DRT-1231) three times: on the scan enable pins of
+``g_bank[1].u_page_bank.plru[142]`` and
+``u_miss_queue.g_port[0].u_slots.g_slot[7].vpn[16]`` and on the scan input
+of ``u_miss_queue.g_port[1].u_slots.g_slot[1].vpn[29]``, none of them on a
+net that the repair changed. Each attempt began with the violations of the
+one before it (638, then 1,396, then 2,149), and the third stop came as the
+session ended, so N4 gave no routed base.
 
-5. Not run, and open
+5. Run N5 and sign-off of the base revision
+===========================================
+
+N5 ran the repair, tune and finish stages again on N4's routed database
+(``route.odb``, kept in the build folder), with the flow of commit
+02fe6c2: the repair stage now destroys the wires of the nets of the three
+pins above before its first detailed route attempt. The synthesis stage ran
+again on the RTL of d3f1dbe and wrote the same netlist, so no stage
+between synthesis and routing ran again (their inputs' content was
+unchanged). The repair gave the same cells as in N4 (217 added, one
+resized, two Vt swaps, 232 nets routed again), and the detailed route ended
+in its first attempt with no violation and no DRT-1231. The stage reports
+are in ``runs/n5_base.rpt`` and a picture of the final database in
+``runs/s34_base.png``.
+
+.. table:: Run N5 by stage (SS setup, FF hold)
+
+   ================= ======== =========== =========== ========================
+   stage             time (s) setup (ps)  hold (ps)   note
+   ================= ======== =========== =========== ========================
+   repair on the     3,753    +10.0       +8.7        extracted after the
+   routed database                                    detailed route (3,457 s,
+                                                      0 violations)
+   tune              126      +10.0       +8.7        no swap needed
+   finish            157      +10.0       +8.7        final database
+   ================= ======== =========== =========== ========================
+
+Sign-off S34 of the base revision (``signoff run signoff/iotlb.toml -D
+variant=base -j 4 --out build/signoff/iotlb-base --record``) gave SIGNOFF
+PASS, 28 checks passed, with frozen, antenna, rebuilt, levels, faults and
+record not applicable (record because ``--record`` wrote the figures to
+``runs/signoff.csv``). Its figures:
+
+.. table:: Sign-off S34, base revision
+
+   ======================== ============================================================
+   figure                   S34
+   ======================== ============================================================
+   setup, SS                +9.98 ps, ``u_fill_unit.held_set[0]`` to
+                            ``g_bank[0].u_page_bank.wr_way_sel[0]``
+   hold, FF                 +8.71 ps, ``u_range_tlb.kill_index[3]`` to the base SRAM's
+                            ``addr_in[3]`` (port 0)
+   hold, SS                 +19.3 ps, ``fill_data[39]`` to the fill unit's input register
+   slew and capacitance     no pin over; worst 285.5 ps of 320 and 17.4 fF of 23.0 (SS)
+   drop                     1.72% (VDD) and 1.92% (VSS), at most 3%
+   power (TT, workload)     138.1 mW
+   routing                  0 violations, 0 opens of 69,822 nets, 0 shorts
+   equivalence              layout to synthesized netlist and synthesized netlist to
+                            the RTL of d3f1dbe, every output, register and macro input
+   cells, area              49,358 synthesized cells (sign-off's count), 9,901.1 um2
+                            of standard cells, wire 709,883 um
+   ======================== ============================================================
+
+The project's own checks passed on this build: ``flow-check``, ``ci-flow``,
+``flow-check-fails``, ``walker-check`` (185 walker registers, none outside
+the corridor), ``check-vt`` (SLVT share 12.96% of a limit of 32%),
+``own-checks-fail``, ``clock-report`` (``core_clk`` skew 56.5 ps at SS and
+35.0 ps at FF over 8,997 registers) and ``clock-report-fails``. The signal
+pins of the final database equal, shape by shape, those of 1.0's floorplan
+stage (696 shapes); the final database adds the 103 supply pin shapes of
+the grid.
+
+6. ECO revision (runs E3, S35e, E4 and S36e)
+============================================
+
+The ECO stage (``make eco``, 14 threads) ran on S34's base with the
+scripts of release 1.0's ECO revision, which apply to the new base as they
+stand: the walker pins move to the notch's vertical edge with the buffers
+at each pin, the clock-gate enable logic of ``miss_ready`` moves beside
+its gate, and the base's repeaters on the walker outputs are removed. The
+pin that the ECO pin list names (``u_range_tlb.entry_valid[2]``, from runs
+on the 1.0 base) stands in this base too, and its net was routed anew.
+
+**E3** (commit 13e4202). The first start was killed by the kernel for
+memory in its detailed route, beside sign-off S34 (about 30 GB and 15 GB
+on 47 GB); the stage was started again once S34 had passed its heavy
+checks, and its router was held for 7 minutes (``SIGSTOP``) while S34
+ended. The stage added 418 cells, removed 243 repeaters, resized 75 and
+moved 376 (1.06% added or moved against 3%), routed 1,123 nets again with
+no overflow, and its detailed route ended in one attempt with no
+violation. On its extraction setup was +9.6 ps at SS and hold -0.1 ps at
+FF, at the scan input of ``g_bank[0].u_page_bank.plru[326]`` from
+``u_miss_queue.miss_word[57]`` through one RVT hold buffer: the ECO's moved
+chain buffers and the bank's later clock (227.0 ps against 191.2 ps at FF)
+leave that link short. The stage's hold step moves only gates to a slower
+flavor, and the hold buffer is already of the slowest, so it changed
+nothing. The ECO sign-off S35e on E3 failed ``slack`` on that endpoint
+(hold -0.069 ps at FF in both modes; the 15 other checks that had ended
+by then passed) and was stopped, so its remaining checks did not run.
+
+**The hold step.** The final steps of the stage (``flow/eco_final.tcl``)
+now give a hold path at FF under 7 ps, whose gates cannot move, its
+launching register's next slower twin, where that register's outputs keep
+15 ps of setup slack at SS (``vt_swap_hold_launch``, commit cff5996). The
+twin has the same cell outline and pins, so no wire changes. Run alone on
+E3's final files, the step moved 14 registers of ``miss_word`` from LVT to
+RVT and raised hold at FF to +7.6 ps, with setup unchanged at +9.6 ps.
+
+**E4** (the whole stage again with the new step) took 3,182 s and wrote
+the same 14 swaps, and a final DEF and netlist equal byte for byte to
+those of E3's files finished alone. Its reports are in
+``runs/e4_eco.rpt`` and a picture of its final database in
+``runs/e4_eco.png``.
+
+.. table:: ECO stage E4 (the stage's extraction)
+
+   ======================== ================================================
+   figure                   E4
+   ======================== ================================================
+   cells                    418 added, 243 removed, 75 resized, 376 moved;
+                            1.06% added or moved; 14 registers to RVT
+   routing                  1,123 nets routed again, no overflow, detailed
+                            route 0 violations in one attempt
+   setup, SS                +9.6 ps
+   hold, FF / TT / SS       +7.6 / +14.0 / +16.5 ps
+   walker links             +40.3 ps in, +108.8 ps out
+   ======================== ================================================
+
+Sign-off S36e of the ECO revision (``signoff run signoff/iotlb.toml -D
+variant=eco -j 8 --out build/signoff/iotlb-eco --record``, on E4) gave
+SIGNOFF PASS, 29 checks passed, with antenna, rebuilt, levels, faults and
+record not applicable. The frozen items (ports, logic, clock tree, outline,
+V7 to M9) are unchanged against S34's base, and the register swaps count as
+resized cells there.
+
+.. table:: Sign-off S36e, ECO revision
+
+   ======================== ============================================================
+   figure                   S36e
+   ======================== ============================================================
+   setup, SS / TT / FF      +9.58 ps (the base's victim path, as in S34) / +123.7 /
+                            +168.3 ps
+   hold, FF / TT / SS       +7.60 / +14.0 / +19.5 ps; at FF and TT the scan input of
+                            ``g_bank[0].u_page_bank.plru[300]`` from
+                            ``u_miss_queue.miss_word[6]``
+   slew and capacitance     no pin over; worst 285.8 ps of 320 and 17.2 fF of 23.0 (SS)
+   drop                     1.72% (VDD) and 1.92% (VSS)
+   power (TT, workload)     138.0 mW
+   ECO change               1.15% of the base's placed cells added or moved
+                            (``eco_changed_share``, at most 3%)
+   routing                  0 violations, 0 opens of 69,997 nets, 0 shorts
+   equivalence              layout to synthesized netlist and synthesized netlist to
+                            the RTL of d3f1dbe
+   ======================== ============================================================
+
+``make check-vt-eco`` reads an SLVT share of 13.00%. ``make
+handoff-revision`` wrote and checked the views of both revisions (16 views
+and 698 ports each). ``make change-list OLD=build/flow/handoff
+NEW=build/iotlb-eco/handoff`` compares the ECO revision's views with the
+base's (``runs/change_list_1_1_build_eco.rpt``): the 212 walker pins moved
+from the south edge to the notch's east edge, between 275 and 346 arcs of
+each model moved by more than 5 ps (the walker ports' setup, hold and
+output arcs most, by up to 152 ps), every scan chain keeps its length and
+order, and the netlist has 418 instances added, 243 removed and 89 with
+another cell. A CI replica of commit cff5996 from a clean clone with an
+empty HOME passed in 683 s beside S36e.
+
+7. Not run, and open
 ====================
 
-- Run N4 ends in the repair stage. The base revision of the new build has
-  no final database, no sign-off and no hand-off views yet; the ECO
-  revision on it is not made.
-- The stage's DRT-1231 restarts cost about 20 minutes each. The two pins
-  met here are not yet in a list that the repair stage reads before its
-  first attempt.
-- No change list compares the 1.1 views with the 1.0 views.
+- The release run from a clean checkout is not made. The base of this
+  build comes from two runs of the flow, N4 to the detailed route and N5
+  from the repair after routing, with the repair stage's pin list added
+  in between; no single run of the committed scripts has yet gone from
+  synthesis to both sign-offs.
+- The ECO stage's new hold step moved 14 registers to RVT in E4; it has
+  run on this base only, and no case in the tree makes it fail.
+- No change list compares the 1.1 views with the 1.0 views, because the
+  1.0 views were not rebuilt beside this build.
+- Code written twice: the lines that destroy the wire of a named pin's net
+  stand in ``flow/route_repair.tcl``, in ``detailed_route_again``
+  (``flow/common.tcl``) and in ``flow/eco_route.tcl``, and the swap loop
+  of ``vt_swap_hold_launch`` repeats that of ``vt_swap_rounds``
+  (``flow/eco_common.tcl``). Joining them changes files that the backend
+  and ECO stages read, so that the signed-off layouts would no longer
+  come from the committed scripts; it waits for the next build.
 - The bounds that the interface gives for fills and answers were derived
   from the RTL and met in a probe bench outside the repository. The
   testbench does not check them.

@@ -112,6 +112,12 @@ and the reasons.
    N2    f7dd9b4                 clock tree    n/r      n/r        n/r       n/a      n/a   n/r          1.1 build (3), branch balance error
    N3    f7dd9b4                 global route  -69.4    n/r        n/r       0        n/r   n/r          1.1 build (3), victim path, stopped
    N4    7e3af31                 route repair  +13.8 e. 0.0 e.     +10.0 e.  0        n/r   n/r          1.1 build (4), stopped in the repair's route
+   N5    7e3af31, flow 02fe6c2   finish        +10.0    0.0        +8.7 FF   0        0     n/r          1.1 build (5), N4's routed database
+   S34   d3f1dbe, N5             sign-off      +10.0    0.0        +8.7 FF   0        0     9,901        1.1 build (5), base PASS, figures recorded
+   E3    13e4202, base S34       ECO, route    +9.6     0.0        -0.1 FF   0        0     n/r          1.1 build (6), one scan link short
+   S35e  13e4202, E3             sign-off      n/r      n/r        -0.1 FF   n/a      n/r   n/r          1.1 build (6), ECO FAIL: slack, stopped
+   E4    cff5996, base S34       ECO, route    +9.6     0.0        +7.6 FF   0        0     n/r          1.1 build (6), 14 registers to RVT
+   S36e  cff5996, E4             sign-off      +9.6     0.0        +7.6 FF   0        0     9,912        1.1 build (6), ECO PASS, figures recorded
    ===== ======================= ============= ======== ========== ========= ======== ===== ============ ==========================
 
 "n/a" marks a figure that the stage does not give yet and "n/r" one that the

@@ -56,17 +56,17 @@ iotlb-eco,bench_same_bank_per_cycle,1
 iotlb-eco,bench_same_bank_per_cycle_bank1,1
 iotlb-eco,bench_window_end_ns,2484.3
 iotlb-eco,bench_window_start_ns,666.298
-iotlb-eco,cell_area_um2,9918.88
+iotlb-eco,cell_area_um2,9911.51
 iotlb-eco,core_area_um2,42269.8
 iotlb-eco,die_area_um2,44116.2
-iotlb-eco,eco_changed_share,0.0106394
-iotlb-eco,excepted_endpoints,2932
+iotlb-eco,eco_changed_share,0.0114966
+iotlb-eco,excepted_endpoints,2930
 iotlb-eco,exceptions,20
-iotlb-eco,hold_slack_ns,0.008948
+iotlb-eco,hold_slack_ns,0.007596
 iotlb-eco,max_delays_ns,14.909
 iotlb-eco,period_ns,0.909
-iotlb-eco,power_mw,137.732
-iotlb-eco,setup_slack_ns,0.012054
-iotlb-eco,synth_cells,49510
-iotlb-eco,timed_endpoints,39213
-iotlb-eco,wire_length_um,701958
+iotlb-eco,power_mw,138.048
+iotlb-eco,setup_slack_ns,0.009579
+iotlb-eco,synth_cells,49358
+iotlb-eco,timed_endpoints,39220
+iotlb-eco,wire_length_um,699947

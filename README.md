@@ -6,23 +6,26 @@ TLB of two banks of four ways keeps 4 KB and 2 MB pages in 16 SRAM macros, a
 range TLB of 10 entries in flip-flops keeps contiguous runs and 1 GB pages,
 misses go to the IOMMU walker, and configuration travels on the chip's
 register ring in its own clock domain. It is built flat as the level `iotlb`
-in ASAP7 at 1.1 GHz, with about 49,900 standard cells and 18 SRAM macros on
+in ASAP7 at 1.1 GHz, with about 49,400 standard cells and 18 SRAM macros on
 an L-shaped outline.
 
-![Routed design](runs/final_s25.png)
+![Routed design](runs/s34_base.png)
 
-The picture is the routed and filled layout of the base revision signed off
-in run S25 (written by the finish stage): bank 1 against the north edge of
+The picture is the routed and filled layout of the release 1.1 base
+revision signed off in run S34 (`scripts/layout_picture.tcl` on the finish
+stage's database, supply nets hidden): bank 1 against the north edge of
 the west leg, bank 0 in the foot, request and response pins on the west
-edge and the walker bus on the south edge. The walker registers stand in
-the walker corridor between bank 1 and the notch (`runs/walker_p25.png`).
+edge and the walker bus on the south edge. The ECO revision moves the
+walker pins to the notch's vertical edge (`runs/e4_eco.png`). The walker
+registers stand in the walker corridor between bank 1 and the notch
+(`runs/walker_p25.png`, release 1.0).
 
 ## Releases
 
 | release | commit | content | runs |
 | --- | --- | --- | --- |
 | 1.0 | c830e17 (tag `v1.0`) | base and ECO revisions, both SIGNOFF PASS with the release bars from a clean checkout | S28, S28e |
-| 1.1 (in progress) | main | `inv_data[63]` becomes `KEEP_GLOBAL`, and the page TLB's replacement, its order of a hit and a fill, and a fill during the sweep are mended; the base revision is being built anew from this RTL (stopped in its repair after routing), the ECO revision is not made, and there is no sign-off or release run | fn-pt, N4 |
+| 1.1 (in progress) | main | `inv_data[63]` becomes `KEEP_GLOBAL`, and the page TLB's replacement, its order of a hit and a fill, and a fill during the sweep are mended; the base revision is built anew from this RTL and the ECO revision made on it, each signed off; the release run from a clean checkout is not made | fn-pt, N4, N5, S34, E4, S36e |
 | earlier 1.1 candidate | d681989 | `KEEP_GLOBAL` alone, by functional ECO on the rebuilt 1.0 base, ECO revision on it; each passed its own sign-off; superseded | S29, F5, S32, E2, S33e |
 
 Release 1.0 stays buildable from its commit: `git checkout c830e17` (or
@@ -33,44 +36,83 @@ d681989 with `make start func-eco eco`; its rules now stand in
 
 ## Status of release 1.1
 
-Release 1.1 is not released yet. Its RTL makes `inv_data[63]` the
-invalidation's `KEEP_GLOBAL` bit (document *I/O TLB interface*, section
-6.1) and mends three faults of the page TLB bank: way 1 of either bank was
-never filled, a page hit just before a fill of its set could be replaced
-by it, and the sweep could clear a fill that did not match the
-invalidation (document *I/O TLB specification*, sections 3.3 and 3.6). The
-testbench has a test for each fault, which fails on the earlier RTL. The
-function sign-off fn-pt passes (bench 12 runs, lines 673 of 673, branches
-294 of 296, mutants 30 of 30 and control mutants 19 of 20 with the listed
-survivor 101), and every throughput, latency and ready-low figure of the
-bench is unchanged. A second functional ECO could not hold the mends within
-1% or within a six-hour release run, so the base revision is built anew
-from the RTL by the flow (run N4, run record *Release 1.1: page TLB mends
+Release 1.1 is not released yet: both revisions of its new build are
+signed off, and the release run from a clean checkout is not made. Its RTL
+makes `inv_data[63]` the invalidation's `KEEP_GLOBAL` bit (document *I/O
+TLB interface*, section 6.1) and mends three faults of the page TLB bank:
+way 1 of either bank was never filled, a page hit just before a fill of
+its set could be replaced by it, and the sweep could clear a fill that did
+not match the invalidation (document *I/O TLB specification*, sections 3.3
+and 3.6). The testbench has a test for each fault, which fails on the
+earlier RTL. The function sign-off fn-pt passes (bench 12 runs, lines 673
+of 673, branches 294 of 296, mutants 30 of 30 and control mutants 19 of 20
+with the listed survivor 101), and every throughput, latency and ready-low
+figure of the bench is unchanged. A second functional ECO could not hold
+the mends within 1% or within a six-hour release run, so the base revision
+is built anew from the RTL by the flow, and the ECO revision is made on it
+by the ECO stage of release 1.0 (run record *Release 1.1: page TLB mends
 and build*).
 
-Run N4 of this RTL reached the repair after routing: the detailed route
-ended with no violation, the extraction read -0.5 ps of setup at SS and
--14.7 ps of hold at FF, and the repair took both to +13.8 and +10.0 ps on
-its estimates. Its detailed route of the changed nets had not ended when
-the session that ran it stopped, so the new build has no final database,
-sign-off, ECO revision or hand-off views yet. The clock tree stage now
-mirrors cells in a session of its own; it repeated its placement in two
-reruns but not yet its database bytes in one of them (`signoff/pending`).
-The figures of the earlier 1.1 candidate (runs S32 and S33e) no longer
-describe the RTL, and the base figures in `runs/signoff.csv` are those of
-S32 until a sign-off of the new build records its own.
+**The base revision `iotlb-base`: SIGNOFF PASS in run S34**
+(`signoff run signoff/iotlb.toml -D variant=base -j 4 --out
+build/signoff/iotlb-base --record` on build N4/N5, figures in
+`runs/signoff.csv`, run record sections 4 and 5): setup +10.0 ps at SS on
+bank 0's victim path from the fill unit's `held_set`, hold +8.7 ps at FF
+on a range SRAM's address, no pin over a slew or capacitance limit, drop
+1.72% on VDD and 1.92% on VSS, DRC, LVS, equivalence to the synthesized
+netlist and to the RTL pass, 28 checks pass. N4 ran the flow from
+synthesis to the detailed route; N5 ran the repair after routing, the
+tune and the finish on N4's routed database, after the repair stage was
+given the three pins on which N4's router had stopped (DRT-1231). Every
+project check of `make signoff` passes on the base (`walker-check`: 0 of
+185 walker registers outside the corridor; `check-vt`: SLVT 12.96%).
 
-| target | specification | 1.1 base revision (new build) | run |
-| --- | --- | --- | --- |
-| function | `KEEP_GLOBAL` and the three page TLB mends | bench (12 runs, each mend with its test), lines 673 of 673, branches 294 of 296, mutants 30 of 30, control 19 of 20 | fn-pt |
-| throughput and hit latency | >= 1.99 and >= 0.99 per cycle, <= 7 cycles | 2.00, 1.00, 5 cycles unloaded and 7 under load (bench) | fn-pt |
-| ready low | at most 10 cycles | 10 cycles (`range_write_ready_low_max`) | fn-pt |
-| setup at SS, hold at FF | slack >= 0 | -0.5 ps and -14.7 ps extracted after the detailed route; +13.8 and +10.0 ps on the repair's estimates; no sign-off yet | N4 |
-| routing | M1 to M7, no violation | detailed route 0 violations before the repair | N4 |
-| pins | as 1.0 | floorplan pins equal to 1.0's, 696 shapes | N4 |
-| scan | 16 chains, at most 600 flops | 15 core chains of 599 or 600, ring chain 77; all shift (`make scan-sim` in CI) | N4, CI |
-| sign-off, ECO revision, hand-off, release run | SIGNOFF PASS for both revisions, views, clean-checkout run within six hours | not made | |
-| CI | green, under 20 minutes | 725 s alone (commit 95c2bb1); 1,983 s beside N4's detailed route at nice 10 (commit d3f1dbe) | CI replica |
+**The ECO revision `iotlb-eco`: SIGNOFF PASS in run S36e**
+(`signoff run signoff/iotlb.toml -D variant=eco -j 8 --out
+build/signoff/iotlb-eco --record` on run E4, figures in `runs/signoff.csv`,
+run record section 6): setup +9.6 ps at SS (the base's victim path), hold
++7.6 ps at FF, the frozen items unchanged against S34's base, 1.15% of
+the base's cells added or moved against 3%, drop 1.72% and 1.92%, 29
+checks pass. The ECO stage moves the 212 walker pins to the notch with
+their buffers as in release 1.0. Its first
+run E3 left one hold path at FF at -0.1 ps (a scan link through an RVT
+hold buffer, which the stage's hold step could not slow), and its
+sign-off failed there by 0.069 ps. The stage now gives such a path's
+launching register its slower twin, and E4 moved 14 `miss_word` registers
+from LVT to RVT.
+
+The base's views were written and checked by `make handoff-revision
+VARIANT=base` (16 views, 698 ports), and the ECO revision's by `make
+handoff-revision VARIANT=eco` (16 views, 698 ports).
+`runs/change_list_1_1_build_eco.rpt` compares the ECO revision's views
+with the base's: 212 walker pins moved to the notch, 275 to 346 arcs of
+each model moved by more than 5 ps, the scan chains unchanged in length
+and order. The signal pins of the base's final database equal 1.0's
+floorplan pins shape by shape (696 shapes). No change list
+compares the 1.1 views with the 1.0 views, because the 1.0 views were not
+rebuilt beside this build. The clock tree stage mirrors cells in a session
+of its own; it repeated its placement in two reruns but not yet its
+database bytes in one of them (`signoff/pending`).
+
+| target | specification | base revision | run | ECO revision | run |
+| --- | --- | --- | --- | --- | --- |
+| function | `KEEP_GLOBAL` and the three page TLB mends | bench (12 runs, each mend with its test), lines 673 of 673, branches 294 of 296, mutants 30 of 30, control 19 of 20 | fn-pt, S34 | as base | S36e |
+| throughput and hit latency | >= 1.99 and >= 0.99 per cycle, <= 7 cycles | 2.00, 1.00, 5 cycles unloaded and 7 under load (bench) | S34 | as base | S36e |
+| ready low | at most 10 cycles | 10 cycles (`range_write_ready_low_max`) | S34 | as base | S36e |
+| core clock, setup at SS | 909 ps, slack >= 0 | +10.0 ps (bank 0's victim path) | S34 | +9.6 ps (the same path) | S36e |
+| hold at FF | slack >= 0 | +8.7 ps (range SRAM address) | S34 | +7.6 ps (a scan link into bank 0's `plru`) | S36e |
+| walker links | 410 ps | at the south-edge pins, met | S34 | at the notch pins, +40.3 ps in and +108.8 ps out (the stage's extraction) | E4, S36e |
+| ECO change | at most 3% of instances added or moved | n/a | | 1.06% in the stage's count (418 added, 376 moved, 75 resized, 243 repeaters removed, 14 registers to RVT), 1.15% in sign-off's | E4, S36e |
+| static IR drop | <= 3% per rail | 1.72% VDD, 1.92% VSS at 138.1 mW | S34 | 1.72% VDD, 1.92% VSS at 138.0 mW | S36e |
+| slew and capacitance | within the limits | no pin over a limit | S34 | no pin over a limit (worst slew 285.8 ps at SS against 320 ps) | S36e |
+| routing | M1 to M7, no violation | M2 to M7, 0 violations, 0 opens | N5, S34 | 0 violations | E4, S36e |
+| pins | as 1.0 | signal pins of the final database equal to 1.0's floorplan pins, 696 shapes | N5 | 212 walker pins on the notch's east edge (change list) | E4 |
+| scan | 16 chains, at most 600 flops | 15 core chains of 599 or 600, ring chain 77; all shift (`make scan-sim` in CI) | N4, CI | as base | |
+| SLVT share | <= 32% of cells | 12.96% | N5 (`make check-vt`) | 13.00% | E4 (`make check-vt-eco`) |
+| cells | about 51,000 | 49,358 synthesized | S34 | as base | |
+| sign-off | SIGNOFF PASS for both revisions | SIGNOFF PASS | S34 | SIGNOFF PASS | S36e |
+| release run | clean checkout within six hours | not made | | not made | |
+| CI | green, under 20 minutes | 683 s beside S36e (commit cff5996), 725 s alone (commit 95c2bb1) | CI replica | | |
 
 ## Status of release 1.0
 
@@ -179,7 +221,7 @@ Vt check's failing cases (`make own-checks-fail`), `signoff run --early` on
 the stitched database, a shift through every scan chain of the stitched
 netlist (`make scan-sim`), and a comparison of the committed bump feed
 points with the grid (`make power-sources-check`). In runs from a clean
-clone with an empty HOME on 8 cores it took 725 s (commit 95c2bb1, alone), 1,983 s (commit d3f1dbe, at nice 10 beside the detailed route of N4), 696 s (commit dd20cb3, alone),
+clone with an empty HOME on 8 cores it took 683 s (commit cff5996, beside the ECO sign-off S36e), 725 s (commit 95c2bb1, alone), 1,983 s (commit d3f1dbe, at nice 10 beside the detailed route of N4), 696 s (commit dd20cb3, alone),
 714 s (commit 0070131, beside the ECO sign-off S33e), 761 s (commit f34aaa8, beside
 the detailed route of F1), 565 s (commit ea2ef84, alone), 606 s (commit 59903cb, alone), 691 s (commit 7f944da, beside the sign-off S27r), 750 s (commit d418d3a, beside
 the project checks of S25), 679 s (commit 0fccc53, beside the clock tree
@@ -210,7 +252,7 @@ Other targets:
 | `make place` | synthesis, scan, floorplan, grid, placement and stitching in `build/flow` |
 | `make cts global-route route route-repair route-tune finish` | clock tree (its mirroring in a session of its own), global route with repair, detailed route, repair on the extracted routed database with a detailed route of the changed nets, Vt swaps for the last slew and hold misses, fill, final database and GDS |
 | `make change-list OLD=dir NEW=dir` | pins, pin order, timing arcs, scan chains and cells of two hand-off folders compared |
-| `make eco` | the ECO revision on the routed base revision: walker pins to the notch with the buffers at each pin, the clock-gate enable logic of `miss_ready` beside its gate, the base's repeaters on the walker outputs removed, repair at the final budgets, global route, each detailed route attempt in a session of its own, fill, extraction and GDS in `build/iotlb-eco` |
+| `make eco` | the ECO revision on the routed base revision: walker pins to the notch with the buffers at each pin, the clock-gate enable logic of `miss_ready` beside its gate, the base's repeaters on the walker outputs removed, repair at the final budgets, global route, each detailed route attempt in a session of its own, fill, extraction, Vt swaps for the last setup and hold misses (a hold path with no gate that can move gets its launching register's slower twin) and GDS in `build/iotlb-eco` |
 | `make wire-rc`, `make rc-correlation`, `make rc-correlation-global` | wire values per layer fitted to the extraction, and estimated (placement or global-route estimates) against extracted setup on the worst 100 endpoints |
 | `make signoff` | builds both revisions, runs the whole sign-off of `iotlb-base` at the base budgets and of `iotlb-eco` at the final ones side by side, then the project's own checks; `make signoff-base` and `make signoff-eco` run one revision's sign-off |
 | `make handoff` | GDS, LEF abstract, Liberty models of the functional and the shift mode at SS, TT and FF with VDD and VSS as supply pins, netlists, SPEF, SDC per mode and pin order of both revisions in `build/flow/handoff` and `build/iotlb-eco/handoff`, each checked against the ports (`make handoff-revision VARIANT=base` or `eco` for one; `make handoff-check-fails` shows the check failing) |
