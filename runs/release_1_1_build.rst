@@ -193,8 +193,8 @@ N5 ran the repair, tune and finish stages again on N4's routed database
 pins above before its first detailed route attempt. The synthesis stage ran
 again on the RTL of d3f1dbe and wrote the same netlist, so no stage
 between synthesis and routing ran again (their inputs' content was
-unchanged). The repair gave the same cells as in N4 (217 added, one
-resized, two Vt swaps, 232 nets routed again), and the detailed route ended
+unchanged). The repair gave the same counts as in N4 (217 cells added,
+one resized, two Vt swaps, 232 nets routed again), and the detailed route ended
 in its first attempt with no violation and no DRT-1231. The stage reports
 are in ``runs/n5_base.rpt`` and a picture of the final database in
 ``runs/s34_base.png``.
@@ -258,9 +258,9 @@ pin that the ECO pin list names (``u_range_tlb.entry_valid[2]``, from runs
 on the 1.0 base) stands in this base too, and its net was routed anew.
 
 **E3** (commit 13e4202). The first start was killed by the kernel for
-memory in its detailed route, beside sign-off S34 (about 30 GB and 15 GB
-on 47 GB); the stage was started again once S34 had passed its heavy
-checks, and its router was held for 7 minutes (``SIGSTOP``) while S34
+memory in its detailed route (about 30 GB, beside the tools of sign-off
+S34, on 47 GB); the stage was started again while S34 ran its last
+checks, and its router was held for 7 minutes (``SIGSTOP``) until S34
 ended. The stage added 418 cells, removed 243 repeaters, resized 75 and
 moved 376 (1.06% added or moved against 3%), routed 1,123 nets again with
 no overflow, and its detailed route ended in one attempt with no
