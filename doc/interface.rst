@@ -298,9 +298,13 @@ Responses of one port may leave in any order; the tag tells them apart. The
 host must not reuse a tag of a port while a request with that tag is waiting
 for its response. Requests answered by one fill leave in the order in which
 they were accepted on their port. A hit can overtake a miss that was accepted
-earlier. While ``rspP_ready`` is high and no invalidation is in progress,
-every request that a fill answers has left the response pins within 147
-cycles of the fill's transfer. The testbench does not check this bound.
+earlier. While ``rspP_ready`` is high, every request that a fill answers
+has left the response pins within 147 cycles of the fill's transfer, or
+within 172 cycles when an invalidation is in progress at some time between
+the transfer and the last of these responses. For this and the bounds of
+sections 5.1 and 5.2, an invalidation is in progress from the edge at which
+it is taken to its completion edge (section 6.2). The testbench does not
+check this bound.
 
 5 Walker links
 ==============
@@ -311,8 +315,9 @@ cycles of the fill's transfer. The testbench does not check this bound.
 A request that misses is merged into a walk of the same VA page and PASID
 that has not been marked stale. A walk takes merges until its fill has been
 installed or dropped, also after the fill has transferred, which is no later
-than 25 cycles after the edge at which the fill transfers while no
-invalidation is in progress. The testbench does not check this bound. A
+than 25 cycles after the edge at which the fill transfers, or 50 cycles when
+an invalidation is in progress (section 4.5) at some time in between. The
+testbench does not check this bound. A
 request that finds no such walk takes a free walk record, and a walk request
 is sent on ``miss_data``. The block has 8 walk records; a miss that finds
 none waits in its miss slot until one is free. At most one walk that is not
@@ -385,11 +390,13 @@ stale (section 6), in which case nothing is installed.
    or 1 GB
    ========================== ==============================================
 
-While no invalidation is in progress, a request accepted 25 cycles or more
-after the fill's transfer finds the page TLB entry that the fill installs,
-and one accepted 28 cycles or more after it finds the range entry that
-holds the fill, until a later fill replaces the entry. The testbench does
-not check these bounds.
+A request accepted 25 cycles or more after the fill's transfer finds the
+page TLB entry that the fill installs, and one accepted 28 cycles or more
+after it finds the range entry that holds the fill, until a later fill
+replaces the entry or an invalidation removes it. When an invalidation is
+in progress (section 4.5) at some time between the transfer and the
+acceptance, the figures are 50 cycles for the page TLB entry and 46 for the
+range entry. The testbench does not check these bounds.
 
 5.3 Range entries
 -----------------
@@ -601,8 +608,12 @@ requests meet on one address or resource.
                                          matches (section 6.1); its requests
                                          are answered from its fill before
                                          completion
-   invalidation against a held fill or   the fill is not installed, or the
-   a pending range write                 pending write is cancelled
+   invalidation against a held fill or   the fill is not installed when its
+   a pending range write                 walk is stale, and may be left
+                                         uninstalled when it is a page TLB
+                                         fill that matches (section 6.2); the
+                                         pending write is cancelled when its
+                                         new range matches
    writes against lookups on one bank    accepted lookups go first; a waiting
                                          write lowers ``reqP_ready`` until
                                          it has been made, and completes in
