@@ -360,6 +360,20 @@ empty HOME passed in 683 s beside S36e.
   (``flow/eco_common.tcl``). Joining them changes files that the backend
   and ECO stages read, so that the signed-off layouts would no longer
   come from the committed scripts; it waits for the next build.
-- The bounds that the interface gives for fills and answers were derived
-  from the RTL and met in a probe bench outside the repository. The
-  testbench does not check them.
+- The bounds that the interface gives for fills and answers, with and
+  without an invalidation in progress, were derived from the RTL and met
+  in a probe bench outside the repository. The testbench does not check
+  them.
+- Open fault, not mended in this release: a port's misses are compared
+  with the walk records one at a time, oldest first (the attach candidate
+  of ``miss_slots.sv``). A miss that finds no walk of its page and no free
+  record goes back and is picked again, so the port's later misses are
+  not compared until a record frees. A later miss whose page's walk is
+  answered meanwhile then starts a second walk instead of merging, against
+  the merge rule of the interface (sections 5.1 and 8). The probe bench
+  met it in 664 of 539,040 trials, all with both ports streaming misses
+  to fresh pages: two port 0 requests accepted 42 and 46 cycles before the
+  fill of their page's walk, after its walk request, were answered only by
+  a second walk sent 14 cycles after that fill. Every translation was
+  right. The cost is one more walk and its wait. The testbench has no
+  test of it.

@@ -94,6 +94,16 @@ rebuilt beside this build. The clock tree stage mirrors cells in a session
 of its own; it repeated its placement in two reruns but not yet its
 database bytes in one of them (`signoff/pending`).
 
+One fault is open in both revisions: a port compares its misses with the
+walk records one at a time, oldest first, and a miss that waits for a free
+walk record holds back the port's later misses. A later miss for a page
+whose walk is answered in the meantime then starts a second walk instead
+of merging into the first, against sections 5.1 and 8 of document *I/O
+TLB interface*. Translations stay right, and the cost is one more walk.
+It was found by a probe bench outside the repository, has no test in the
+testbench yet, and is not mended in release 1.1 (run record *Release 1.1:
+page TLB mends and build*, section 7).
+
 | target | specification | base revision | run | ECO revision | run |
 | --- | --- | --- | --- | --- | --- |
 | function | `KEEP_GLOBAL` and the three page TLB mends | bench (12 runs, each mend with its test), lines 673 of 673, branches 294 of 296, mutants 30 of 30, control 19 of 20 | fn-pt, S34 | as base | S36e |
