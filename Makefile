@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 THREADS ?= 8
 VARIANT ?= base
 
-.PHONY: all ci ci-function ci-early bench lint signoff-function clean
+.PHONY: all ci ci-function ci-early bench bench-build bench-open lint signoff-function clean
 
 all: place
 
@@ -23,14 +23,28 @@ MODEL_FILES := $(wildcard tb/models/*.sv)
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module iotlb $(RTL_FILES) $(MODEL_FILES)
 
-bench:
+bench-build:
 	mkdir -p build/bench-local
 	verilator --binary --timing -Wno-fatal -j $(THREADS) --Mdir build/bench-local/obj \
 	  --top-module iotlb_tb $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES)
+
+bench: bench-build
 	for args in $$(python3 -c 'import json;print(" ".join(a.replace(" ","@") for a in json.load(open("design.json"))["bench"]["plusargs"]))'); do \
 	  echo "== $$args"; build/bench-local/obj/Viotlb_tb $${args//@/ } +period_ns=0.909 > build/bench-local/run.log || exit 1; \
 	  tail -3 build/bench-local/run.log; grep -q "^BENCH PASS" build/bench-local/run.log || exit 1; \
 	done
+
+# Tests of open faults, kept out of the bench list until the RTL is mended.
+OPEN_TESTS := +test=merge_behind_wait
+
+bench-open: bench-build
+	failed=0; \
+	for args in $(OPEN_TESTS); do \
+	  echo "== $$args"; build/bench-local/obj/Viotlb_tb $${args//@/ } +period_ns=0.909 > build/bench-local/open.log || failed=1; \
+	  grep "^BENCH" build/bench-local/open.log || echo "BENCH FAIL $$args: no result line"; \
+	  grep -q "^BENCH PASS" build/bench-local/open.log || failed=1; \
+	done; \
+	exit $$failed
 
 signoff-function:
 	signoff run signoff/iotlb.toml -D variant=$(VARIANT) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function

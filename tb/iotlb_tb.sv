@@ -4168,25 +4168,134 @@ module iotlb_tb;
   endtask
 
   // ==========================================================================
+  // Open faults
+  // ==========================================================================
+
+  // Until the port's queued requests have been accepted
+  task automatic wait_accepted(int p);
+    int waited;
+    waited = 0;
+    while (host_q[p].size() > 0 || host_valid[p]) begin
+      cycles(1);
+      waited++;
+      if (waited > PATIENCE) begin
+        fail($sformatf("port %0d took no request for %0d cycles", p, PATIENCE));
+        return;
+      end
+    end
+  endtask
+
+  // Port 0 misses page P while P's walk waits for its fill. With behind set,
+  // older misses of port 0 on fresh pages have found all eight walk records
+  // held first, so the P miss stands behind misses that cannot start a walk.
+  task automatic merge_wait_round(bit behind, int older, logic [35:0] base);
+    logic [35:0] held_page;
+    int held;
+    int waited;
+    longint first_walks;
+    longint base_fills;
+    longint walks_open;
+    bit found;
+    held_page = base;
+    held = map_exact(KIND_4K, CASE_PASID, 0, held_page, 1, {4'h9, base}, 3'b011);
+
+    // eight walks held, P among them
+    walker_hold = 1;
+    first_walks = walks_issued;
+    send_va(0, {held_page, 12'h010}, CASE_PASID, 3'b001, F_WALK | F_ORDER, 1, held);
+    for (int i = 0; i < 7; i++) begin
+      logic [35:0] v;
+      v = base + 36'h10 + 36'(i);
+      send_va(1, {v, 12'h020}, CASE_PASID, 3'b001, F_WALK, -1,
+              map_exact(KIND_4K, CASE_PASID, 0, v, 1, {4'h9, v}, 3'b011));
+    end
+    wait_walks(first_walks + 8);
+    walks_open = now_ps();
+    found = 0;
+    for (int id = 0; id < 8; id++) begin
+      found |= walks[id].live && walks[id].vpn == held_page && walks[id].pasid == CASE_PASID;
+    end
+    if (!found) begin
+      fail($sformatf("no walk for page %09h among the eight held", held_page));
+    end
+
+    // fresh pages find no free walk record; P misses behind them, or ahead
+    if (!behind) begin
+      send_va(0, {held_page, 12'h040}, CASE_PASID, 3'b010, F_WALK | F_ORDER, 3, held);
+    end
+    for (int i = 0; i < older; i++) begin
+      logic [35:0] v;
+      v = base + 36'h20 + 36'(i);
+      send_va(0, {v, 12'h030}, CASE_PASID, 3'b001, F_WALK, 16 + i,
+              map_exact(KIND_4K, CASE_PASID, 0, v, 1, {4'h9, v}, 3'b011));
+    end
+    wait_accepted(0);
+    cycles(20);
+    if (walks_issued != first_walks + 8) begin
+      fail($sformatf("%0d walks started with every walk record held", walks_issued - first_walks - 8));
+    end
+    if (behind) begin
+      send_va(0, {held_page, 12'h040}, CASE_PASID, 3'b010, F_WALK | F_ORDER, 3, held);
+    end
+    wait_accepted(0);
+    cycles(40);
+
+    // P's fill alone; every other walk, and any second walk for P, stays held
+    base_fills = fills_done;
+    walker_release_range(held_page, held_page);
+    waited = 0;
+    while (fills_done == base_fills && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    if (fills_done == base_fills) begin
+      fail($sformatf("fill for page %09h not taken", held_page));
+    end
+    for (waited = 0; waited < 300 && pend[0][3].live; waited++) begin
+      cycles(1);
+    end
+    if (pend[0][3].live) begin
+      fail($sformatf("%s, behind %0d misses: not answered by the fill of the walk that waited for its page at acceptance; a miss must merge into a waiting, not stale walk of its page and PASID",
+                     describe(0, 3), older));
+    end
+
+    walker_release(0);
+    quiet();
+    if (model.walk_issued_between(key_of(CASE_PASID, held_page), walks_open, now_ps())) begin
+      fail($sformatf("second walk for page %09h pasid %05h, sent after a miss of it found its first walk waiting; at most one walk that is not stale exists for a page and PASID, and the miss merges into it",
+                     held_page, CASE_PASID));
+    end
+  endtask
+
+  // One older miss up to ten, which with tags 1 and 3 takes all twelve slots
+  task automatic test_merge_wait(bit behind);
+    for (int older = 1; older <= 10; older++) begin
+      merge_wait_round(behind, older, 36'h1000 * 36'(older));
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
   task automatic run_test(string name);
     case (name)
-      "workload":    test_workload();
-      "same_bank":   test_same_bank();
-      "miss_dup":    test_miss_dup();
-      "fills":       test_fills();
-      "inval":       test_inval();
-      "keep_global": test_keep_global();
-      "ways":        test_ways();
-      "random":      test_random(0);
-      "stress":      test_random(1);
-      "core_reset":  test_core_reset();
-      "ring_reset":  test_ring_reset();
-      "ring_regs":   test_ring_regs();
-      "model_cases": test_model_cases();
-      default:       fail($sformatf("unknown test %s", name));
+      "workload":            test_workload();
+      "same_bank":           test_same_bank();
+      "miss_dup":            test_miss_dup();
+      "fills":               test_fills();
+      "inval":               test_inval();
+      "keep_global":         test_keep_global();
+      "ways":                test_ways();
+      "random":              test_random(0);
+      "stress":              test_random(1);
+      "core_reset":          test_core_reset();
+      "ring_reset":          test_ring_reset();
+      "ring_regs":           test_ring_regs();
+      "model_cases":         test_model_cases();
+      "merge_behind_wait":   test_merge_wait(1);
+      "merge_ahead_of_wait": test_merge_wait(0);
+      default:               fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
