@@ -367,13 +367,17 @@ empty HOME passed in 683 s beside S36e.
 - Open fault, not mended in this release: a port's misses are compared
   with the walk records one at a time, oldest first (the attach candidate
   of ``miss_slots.sv``). A miss that finds no walk of its page and no free
-  record goes back and is picked again, so the port's later misses are
-  not compared until a record frees. A later miss whose page's walk is
+  record goes back and is picked again, so while two or more of them wait
+  the port's later misses are not compared. A later miss whose page's walk is
   answered meanwhile then starts a second walk instead of merging, against
   the merge rule of the interface (sections 5.1 and 8). The probe bench
   met it in 664 of 539,040 trials, all with both ports streaming misses
   to fresh pages: two port 0 requests accepted 42 and 46 cycles before the
   fill of their page's walk, after its walk request, were answered only by
   a second walk sent 14 cycles after that fill. Every translation was
-  right. The cost is one more walk and its wait. The testbench has no
-  test of it.
+  right. The cost is one more walk and its wait. The testbench's
+  ``merge_behind_wait`` test builds the case with 1 to 10 older misses and
+  fails from two on (``BENCH FAIL merge_behind_wait ... behind 2 misses:
+  not answered by the fill of the walk that waited for its page at
+  acceptance``); its variant ``merge_ahead_of_wait`` passes. The test is
+  kept out of the bench list, and ``make bench-open`` runs it.

@@ -95,14 +95,15 @@ of its own; it repeated its placement in two reruns but not yet its
 database bytes in one of them (`signoff/pending`).
 
 One fault is open in both revisions: a port compares its misses with the
-walk records one at a time, oldest first, and a miss that waits for a free
-walk record holds back the port's later misses. A later miss for a page
-whose walk is answered in the meantime then starts a second walk instead
-of merging into the first, against sections 5.1 and 8 of document *I/O
-TLB interface*. Translations stay right, and the cost is one more walk.
-It was found by a probe bench outside the repository, has no test in the
-testbench yet, and is not mended in release 1.1 (run record *Release 1.1:
-page TLB mends and build*, section 7).
+walk records one at a time, oldest first, and while two or more of its
+misses wait for a free walk record, its later misses are not compared. A
+later miss for a page whose walk is answered in the meantime then starts a
+second walk instead of merging into the first, against sections 5.1 and 8
+of document *I/O TLB interface*. Translations stay right, and the cost is
+one more walk. The testbench's `merge_behind_wait` test fails on it and is
+kept out of the bench list; `make bench-open` runs it. The fault is not
+mended in release 1.1 (run record *Release 1.1: page TLB mends and
+build*, section 7).
 
 | target | specification | base revision | run | ECO revision | run |
 | --- | --- | --- | --- | --- | --- |
@@ -259,6 +260,7 @@ Other targets:
 | target | what it does |
 | --- | --- |
 | `make bench` | builds the testbench with Verilator and runs every bench run |
+| `make bench-open` | runs the tests of open faults (`merge_behind_wait`); fails while the fault is open |
 | `make place` | synthesis, scan, floorplan, grid, placement and stitching in `build/flow` |
 | `make cts global-route route route-repair route-tune finish` | clock tree (its mirroring in a session of its own), global route with repair, detailed route, repair on the extracted routed database with a detailed route of the changed nets, Vt swaps for the last slew and hold misses, fill, final database and GDS |
 | `make change-list OLD=dir NEW=dir` | pins, pin order, timing arcs, scan chains and cells of two hand-off folders compared |
