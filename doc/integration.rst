@@ -326,14 +326,18 @@ netlist, and the cells that were added, removed or resized.
 
 Release 1.1 against release 1.0. Release 1.1 is built anew from its RTL,
 so every cell placement and route differs from 1.0's and the timing models
-change throughout. Every model gains a setup and a hold arc from
-``core_clk`` to ``inv_data[63]``, which 1.0 left unread. The outline and the
-pins come from the same floorplan script and ports as in 1.0: the pins of
-the 1.1 floorplan database and of the base revision's final database were
-compared shape by shape with those of 1.0's floorplan stage, run again from
-commit c830e17, and were equal (696 pin shapes, runs N4 and N5). No change
-list against the 1.0 views was written for this build, because the 1.0
-views were not rebuilt beside it. Between the two 1.1 revisions the change
+change throughout. The change list of the base revision against the 1.0
+views, rebuilt from commit c830e17 (run record *Release 1.1: page TLB
+mends and build*, section 7), gives the following. The outline, the 698
+abstract pins and the pin order are unchanged. Every model gains a setup
+and a hold arc from ``core_clk`` to ``inv_data[63]``, which 1.0 left
+unread, and 867 to 1,019 arcs of each model move by more than 5 ps, the
+most the ring outputs' clock to output (up to 319 ps earlier at SS). The
+models give ``VDD`` and ``VSS`` as supply pins, where 1.0's gave them as
+signal pins, and the shift models are new. The 16 scan chains keep their
+lengths within one flop (9,071 scan flops against 9,068) and every core
+chain has a new order, so the chip's scan patterns must be generated
+again. Between the two 1.1 revisions the change
 list (``make change-list``, run record *Release 1.1: page TLB mends and
 build*, section 6) gives what the ECO revision changes: the 212 walker pins
 on the notch's east edge, the walker ports' setup, hold and output arcs

@@ -341,7 +341,55 @@ order, and the netlist has 418 instances added, 243 removed and 89 with
 another cell. A CI replica of commit cff5996 from a clean clone with an
 empty HOME passed in 683 s beside S36e.
 
-7. Not run, and open
+7. Change lists against release 1.0 (runs R10 and R10e)
+=======================================================
+
+The views of release 1.0 were rebuilt in a clean clone of commit c830e17
+with its own build folder: ``make finish``, ``make handoff-revision
+VARIANT=base``, ``make eco`` and ``make handoff-revision VARIANT=eco``,
+on the otherwise idle machine (run R10 for the base, R10e for the ECO
+revision). R10 took 13,145 s to the final database (route 6,194 s, repair
+after routing 4,037 s) and gave the figures of the delivered 1.0 base:
+setup +33.4 ps at SS and hold +8.0 ps at FF in the finish stage's
+extraction, 0 route violations. Its clock tree stage is the one that does
+not repeat byte for byte in 1.0 (record *Release runs from a clean clone*,
+section 7), so R10's database can differ from S28's in a few mirrored
+cells; no sign-off was run on it.
+
+``make change-list OLD=<R10 views> NEW=build/flow/handoff`` wrote
+``runs/change_list_1_1_build_base_vs_1_0.rpt``. Its findings for the base
+revision:
+
+.. table:: Base revision 1.1 (N4 and N5) against 1.0 (R10)
+
+   ================ =========================================================
+   view             change
+   ================ =========================================================
+   outline, pins    unchanged: 265.68 x 166.05 um, 698 abstract pins equal
+                    in name, direction, use and shapes, 799 pin order rows
+   timing models    1,069 arcs against 1,067: setup and hold from
+                    ``core_clk`` to ``inv_data[63]`` added; 1,019 (SS),
+                    955 (TT) and 867 (FF) arcs moved by more than 5 ps,
+                    the largest the ring outputs' clock to output (up to
+                    319 ps earlier at SS); ``VDD`` and ``VSS`` become
+                    supply pins (``pg_pin``) in place of signal pins
+   shift models     new in 1.1 (1,079 arcs each)
+   scan chains      16 chains in both; 9,071 scan flops against 9,068,
+                    lengths 599 or 600 (ring chain 77), every core chain
+                    in a new order
+   netlist          75,197 instances against 75,514; the cell names of a
+                    new synthesis differ, so the counts of added (4,293),
+                    removed (4,610) and resized (39,882) instances count
+                    renamed cells
+   ================ =========================================================
+
+The ring outputs' clock to output was traced in the netlists only, for
+``ring_out[29]``: in R10 its register drives the port buffer through three
+``BUFx12f`` long-wire repeaters, and in 1.1 through none, so the register
+stands nearer its pin in the new build. The placement itself was not
+compared.
+
+8. Not run, and open
 ====================
 
 - The release run from a clean checkout is not made. The base of this
@@ -351,8 +399,6 @@ empty HOME passed in 683 s beside S36e.
   synthesis to both sign-offs.
 - The ECO stage's new hold step moved 14 registers to RVT in E4; it has
   run on this base only, and no case in the tree makes it fail.
-- No change list compares the 1.1 views with the 1.0 views, because the
-  1.0 views were not rebuilt beside this build.
 - Code written twice: the lines that destroy the wire of a named pin's net
   stand in ``flow/route_repair.tcl``, in ``detailed_route_again``
   (``flow/common.tcl``) and in ``flow/eco_route.tcl``, and the swap loop

@@ -118,6 +118,7 @@ and the reasons.
    S35e  13e4202, E3             sign-off      n/r      n/r        -0.1 FF   n/a      n/r   n/r          1.1 build (6), ECO FAIL: slack, stopped
    E4    cff5996, base S34       ECO, route    +9.6     0.0        +7.6 FF   0        0     n/r          1.1 build (6), 14 registers to RVT
    S36e  cff5996, E4             sign-off      +9.6     0.0        +7.6 FF   0        0     9,912        1.1 build (6), ECO PASS, figures recorded
+   R10   c830e17, clean clone    finish        +33.4    0.0        +8.0 FF   0        0     n/r          1.1 build (7), 1.0 base rebuilt for the change list
    ===== ======================= ============= ======== ========== ========= ======== ===== ============ ==========================
 
 "n/a" marks a figure that the stage does not give yet and "n/r" one that the

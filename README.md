@@ -88,9 +88,13 @@ handoff-revision VARIANT=eco` (16 views, 698 ports).
 with the base's: 212 walker pins moved to the notch, 275 to 346 arcs of
 each model moved by more than 5 ps, the scan chains unchanged in length
 and order. The signal pins of the base's final database equal 1.0's
-floorplan pins shape by shape (696 shapes). No change list
-compares the 1.1 views with the 1.0 views, because the 1.0 views were not
-rebuilt beside this build. The clock tree stage mirrors cells in a session
+floorplan pins shape by shape (696 shapes).
+`runs/change_list_1_1_build_base_vs_1_0.rpt` compares the base revision's
+views with those of the 1.0 base, rebuilt from c830e17 in run R10: outline,
+pins and pin order unchanged, setup and hold arcs added for
+`inv_data[63]`, 867 to 1,019 arcs of each model moved by more than 5 ps,
+supply pins as `pg_pin`, shift models new, and every core scan chain in a
+new order (9,071 scan flops against 9,068). The clock tree stage mirrors cells in a session
 of its own; it repeated its placement in two reruns but not yet its
 database bytes in one of them (`signoff/pending`).
 
@@ -103,7 +107,7 @@ of document *I/O TLB interface*. Translations stay right, and the cost is
 one more walk. The testbench's `merge_behind_wait` test fails on it and is
 kept out of the bench list; `make bench-open` runs it. The fault is not
 mended in release 1.1 (run record *Release 1.1: page TLB mends and
-build*, section 7).
+build*, section 8).
 
 | target | specification | base revision | run | ECO revision | run |
 | --- | --- | --- | --- | --- | --- |
@@ -117,7 +121,7 @@ build*, section 7).
 | static IR drop | <= 3% per rail | 1.72% VDD, 1.92% VSS at 138.1 mW | S34 | 1.72% VDD, 1.92% VSS at 138.0 mW | S36e |
 | slew and capacitance | within the limits | no pin over a limit | S34 | no pin over a limit (worst slew 285.8 ps at SS against 320 ps) | S36e |
 | routing | M1 to M7, no violation | M2 to M7, 0 violations, 0 opens | N5, S34 | 0 violations | E4, S36e |
-| pins | as 1.0 | signal pins of the final database equal to 1.0's floorplan pins, 696 shapes | N5 | 212 walker pins on the notch's east edge (change list) | E4 |
+| pins | as 1.0 | signal pins of the final database equal to 1.0's floorplan pins, 696 shapes; abstract pins and pin order equal to the rebuilt 1.0 views (change list) | N5, R10 | 212 walker pins on the notch's east edge (change list) | E4 |
 | scan | 16 chains, at most 600 flops | 15 core chains of 599 or 600, ring chain 77; all shift (`make scan-sim` in CI) | N4, CI | as base | |
 | SLVT share | <= 32% of cells | 12.96% | N5 (`make check-vt`) | 13.00% | E4 (`make check-vt-eco`) |
 | cells | about 51,000 | 49,358 synthesized | S34 | as base | |
