@@ -337,9 +337,11 @@ models give ``VDD`` and ``VSS`` as supply pins, where 1.0's gave them as
 signal pins, and the shift models are new. The 16 scan chains keep their
 lengths within one flop (9,071 scan flops against 9,068) and every core
 chain has a new order, so the chip's scan patterns must be generated
-again. Between the two 1.1 revisions the change
-list (``make change-list``, run record *Release 1.1: page TLB mends and
-build*, section 6) gives what the ECO revision changes: the 212 walker pins
+again. The ECO revision against 1.0's, rebuilt alike, changes in the
+same way (893 to 1,020 arcs of each model moved). Between the two 1.1
+revisions the change list (``make change-list``, run record *Release 1.1:
+page TLB mends and build*, section 6) gives what the ECO revision
+changes: the 212 walker pins
 on the notch's east edge, the walker ports' setup, hold and output arcs
 (by up to 152 ps at SS), 275 to 346 arcs of each model in all, and no
 change to any scan chain's length or order. The worst hold slack inside

@@ -383,6 +383,20 @@ revision:
                     renamed cells
    ================ =========================================================
 
+R10e, the ECO stage of c830e17 on R10's final database, took 3,143 s and
+added and moved as many cells as S28e's ECO revision (321 and 399), with
+93 resized and 309 repeaters removed (0.95% in the stage's count), one
+detailed route attempt with 0 violations, setup +18.1 ps at SS and hold
++1.6 ps at FF in the stage's extraction. ``make change-list OLD=<R10e
+views> NEW=build/iotlb-eco/handoff`` wrote
+``runs/change_list_1_1_build_eco_vs_1_0.rpt``. The ECO revisions differ
+as the base revisions do: pins and pin order unchanged (the walker pins
+on the notch in both), the ``inv_data[63]`` arcs added, 893 (FF) to 1,020
+(SS) arcs moved by more than 5 ps, the same ring outputs first, supply
+pins as ``pg_pin``, shift models new, and the same scan chain lengths.
+Three arcs have other table axes (``inv_ready``, ``rsp0_valid`` and
+``rsp1_valid``), one in the base revisions.
+
 The ring outputs' clock to output was traced in the netlists only, for
 ``ring_out[29]``: in R10 its register drives the port buffer through three
 ``BUFx12f`` long-wire repeaters, and in 1.1 through none, so the register

@@ -119,6 +119,7 @@ and the reasons.
    E4    cff5996, base S34       ECO, route    +9.6     0.0        +7.6 FF   0        0     n/r          1.1 build (6), 14 registers to RVT
    S36e  cff5996, E4             sign-off      +9.6     0.0        +7.6 FF   0        0     9,912        1.1 build (6), ECO PASS, figures recorded
    R10   c830e17, clean clone    finish        +33.4    0.0        +8.0 FF   0        0     n/r          1.1 build (7), 1.0 base rebuilt for the change list
+   R10e  c830e17, R10            ECO, route    +18.1    0.0        +1.6 FF   0        0     n/r          1.1 build (7), 1.0 ECO revision rebuilt for the change list
    ===== ======================= ============= ======== ========== ========= ======== ===== ============ ==========================
 
 "n/a" marks a figure that the stage does not give yet and "n/r" one that the

@@ -94,7 +94,10 @@ views with those of the 1.0 base, rebuilt from c830e17 in run R10: outline,
 pins and pin order unchanged, setup and hold arcs added for
 `inv_data[63]`, 867 to 1,019 arcs of each model moved by more than 5 ps,
 supply pins as `pg_pin`, shift models new, and every core scan chain in a
-new order (9,071 scan flops against 9,068). The clock tree stage mirrors cells in a session
+new order (9,071 scan flops against 9,068).
+`runs/change_list_1_1_build_eco_vs_1_0.rpt` compares the ECO revisions of
+both releases (1.0's rebuilt in run R10e) and finds the same kinds of
+change, with 893 to 1,020 arcs moved. The clock tree stage mirrors cells in a session
 of its own; it repeated its placement in two reruns but not yet its
 database bytes in one of them (`signoff/pending`).
 
