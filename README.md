@@ -130,7 +130,7 @@ build*, section 8).
 | cells | about 51,000 | 49,358 synthesized | S34 | as base | |
 | sign-off | SIGNOFF PASS for both revisions | SIGNOFF PASS | S34 | SIGNOFF PASS | S36e |
 | release run | clean checkout within six hours | not made | | not made | |
-| CI | green, under 20 minutes | 771 s alone (commit 81d0717), 683 s beside S36e (commit cff5996) | CI replica | | |
+| CI | green, under 20 minutes | 573 s (commit c5054e7, beside the writing of R10e's views), 771 s alone (commit 81d0717) | CI replica | | |
 
 ## Status of release 1.0
 
@@ -239,7 +239,7 @@ Vt check's failing cases (`make own-checks-fail`), `signoff run --early` on
 the stitched database, a shift through every scan chain of the stitched
 netlist (`make scan-sim`), and a comparison of the committed bump feed
 points with the grid (`make power-sources-check`). In runs from a clean
-clone with an empty HOME on 8 cores it took 771 s (commit 81d0717, alone), 683 s (commit cff5996, beside the ECO sign-off S36e), 725 s (commit 95c2bb1, alone), 1,983 s (commit d3f1dbe, at nice 10 beside the detailed route of N4), 696 s (commit dd20cb3, alone),
+clone with an empty HOME on 8 cores it took 573 s (commit c5054e7, beside the writing of R10e's views), 771 s (commit 81d0717, alone), 683 s (commit cff5996, beside the ECO sign-off S36e), 725 s (commit 95c2bb1, alone), 1,983 s (commit d3f1dbe, at nice 10 beside the detailed route of N4), 696 s (commit dd20cb3, alone),
 714 s (commit 0070131, beside the ECO sign-off S33e), 761 s (commit f34aaa8, beside
 the detailed route of F1), 565 s (commit ea2ef84, alone), 606 s (commit 59903cb, alone), 691 s (commit 7f944da, beside the sign-off S27r), 750 s (commit d418d3a, beside
 the project checks of S25), 679 s (commit 0fccc53, beside the clock tree
