@@ -89,6 +89,11 @@ module miss_queue (
   logic [2:0]       attach_type;
   logic             attach_done;
   logic [2:0]       attach_walk;
+  logic [1:0]       claim_attached;
+
+  logic             fill_merge;
+  logic [35:0]      fill_vpn;
+  logic [19:0]      fill_pasid;
 
   logic [7:0]       walk_answering;
 
@@ -114,6 +119,11 @@ module miss_queue (
       .claim_type      (claim_type[p]),
       .attach_valid    (attach_done & (attach_port_q == p[0])),
       .attach_walk     (attach_walk),
+      .claim_attached  (claim_attached[p]),
+      .fill_valid      (fill_merge),
+      .fill_walk       (fa_walk),
+      .fill_vpn        (fill_vpn),
+      .fill_pasid      (fill_pasid),
       .walk_answering  (walk_answering),
       .walk_referenced (walk_referenced[p]),
       .answer_valid    (ans_valid[p]),
@@ -241,8 +251,10 @@ module miss_queue (
     .any     (free_any)
   );
 
-  // Nothing is attached in the cycle in which an invalidation marks walks
-  assign attach_go   = attach_q & attach_phase_q & ~inv_start;
+  // Nothing is attached in the cycle in which an invalidation marks walks.
+  // A slot merged by a fill since its compare is left as it is.
+  assign attach_go   = attach_q & attach_phase_q & ~inv_start
+                     & ~claim_attached[0] & ~claim_attached[1];
   assign merge       = attach_go & match_any;
   assign allocate    = attach_go & ~match_any & free_any;
   assign attach_done = merge | allocate;
@@ -532,6 +544,13 @@ module miss_queue (
   end
 
   assign fq_walk_vpn = walk_page[fq_walk][17:0];
+
+  // Key of the walk handed its fill, while the page field still holds the VA
+  // page. A stale walk, or one marked stale at this edge, takes no merges.
+  assign fill_vpn   = walk_page[fa_walk][35:0];
+  assign fill_pasid = walk_pasid[fa_walk];
+  assign fill_merge = fa_valid & ~walk_stale[fa_walk]
+                    & ~(inv_start & walk_inv_match[fa_walk]);
 
   // --------------------------------------------------------------------------
   // Answers

@@ -29,6 +29,13 @@ module miss_slots #(
   // walk taken by the claimed slot
   input  logic             attach_valid,
   input  logic [2:0]       attach_walk,
+  output logic             claim_attached,
+
+  // fill of a walk that takes merges
+  input  logic             fill_valid,
+  input  logic [2:0]       fill_walk,
+  input  logic [35:0]      fill_vpn,
+  input  logic [19:0]      fill_pasid,
 
   input  logic [7:0]  walk_answering,
   output logic [7:0]  walk_referenced,
@@ -89,8 +96,14 @@ module miss_slots #(
     logic [8:0]  tag;
     logic        epoch;
     logic        attach_here;
+    logic        merge_here;
 
+    // Every slot still without a walk is compared with a walk's key when the
+    // walk is handed its fill, so a miss that waits behind other misses for
+    // its compare is still merged.
     assign attach_here = attach_valid & claim_select[s];
+    assign merge_here   = fill_valid & valid & ~attached
+                       & (vpn == fill_vpn) & (pasid == fill_pasid);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -104,7 +117,7 @@ module miss_slots #(
           if (answer_take & (answer_slot_q == 4'(s))) begin
             valid <= 1'b0;
           end
-          if (attach_here) begin
+          if (attach_here | merge_here) begin
             attached <= 1'b1;
           end
         end
@@ -114,6 +127,8 @@ module miss_slots #(
     always_ff @(posedge clk) begin
       if (attach_here) begin
         walk <= attach_walk;
+      end else if (merge_here) begin
+        walk <= fill_walk;
       end
     end
 
@@ -181,6 +196,7 @@ module miss_slots #(
 
   assign candidate_valid = |attach_request;
   assign candidate_grant = attach_grant;
+  assign claim_attached  = |(claim_select & slot_attached);
 
   // The claim select is one-hot from flops and is all zero on the port that
   // holds no claim, so the key is an AND-OR of the slots with no decoder.
