@@ -11,6 +11,10 @@ package iotlb_model_pkg;
   // Fault status the walker returns for a page with no mapping
   localparam logic [3:0] STATUS_ABSENT = 4'hD;
 
+  // Core cycles after a fill's transfer in which its walk still takes merges
+  localparam longint FILL_MERGE_CYCLES     = 25;
+  localparam longint FILL_MERGE_CYCLES_INV = 50;
+
   typedef enum int {
     KIND_4K,
     KIND_2M,
@@ -100,7 +104,13 @@ package iotlb_model_pkg;
   typedef struct {
     longint issued;
     longint filled;
+    longint fill_cycle;
   } walk_span_t;
+
+  typedef struct {
+    longint first;
+    longint last;
+  } cycle_span_t;
 
   // How a translation was brought in, relative to an invalidation
   typedef enum int {
@@ -159,14 +169,15 @@ package iotlb_model_pkg;
 
   class iotlb_model;
 
-    mapping_t   maps[$];
-    int         region_maps[logic [17:0]][$];
-    ending_t    endings[$];
-    walk_span_t walk_log[logic [55:0]][$];
-    longint     cfg_time[$];
-    logic [1:0] cfg_value[$];
-    longint     cfg_window;
-    longint     table_start;
+    mapping_t    maps[$];
+    int          region_maps[logic [17:0]][$];
+    ending_t     endings[$];
+    walk_span_t  walk_log[logic [55:0]][$];
+    cycle_span_t inv_spans[$];
+    longint      cfg_time[$];
+    logic [1:0]  cfg_value[$];
+    longint      cfg_window;
+    longint      table_start;
 
     function new();
       cfg_time.push_back(0);
@@ -264,30 +275,54 @@ package iotlb_model_pkg;
       walk_span_t w;
       w.issued = now;
       w.filled = NEVER;
+      w.fill_cycle = NEVER;
       walk_log[key].push_back(w);
     endfunction
 
-    function void walk_filled(logic [55:0] key, longint issued, longint now);
+    function void walk_filled(logic [55:0] key, longint issued, longint now, longint cycle);
       if (!walk_log.exists(key)) begin
         return;
       end
       foreach (walk_log[key][k]) begin
         if (walk_log[key][k].issued == issued) begin
           walk_log[key][k].filled = now;
+          walk_log[key][k].fill_cycle = cycle;
         end
       end
     endfunction
 
-    // A walk for the page was issued after acceptance, or was outstanding at it
-    function bit walk_explains(logic [55:0] key, longint accepted, longint answered);
+    // A walk for the page was issued after acceptance, was outstanding at it,
+    // or had its fill transferred shortly before it.
+    // The window after the transfer is counted in core cycles, because times
+    // in ps come from $realtime, which Verilator truncates to whole ns in an
+    // expression, and that can put two edges in the same ns.
+    function bit walk_explains(logic [55:0] key, longint accepted, longint answered,
+                               longint accepted_cycle, longint answered_cycle);
       if (!walk_log.exists(key)) begin
         return 0;
       end
       foreach (walk_log[key][k]) begin
+        longint fill_cycle;
+        longint till;
+        longint window;
         if (walk_log[key][k].issued >= accepted && walk_log[key][k].issued <= answered) begin
           return 1;
         end
         if (walk_log[key][k].issued < accepted && walk_log[key][k].filled >= accepted) begin
+          return 1;
+        end
+
+        // merged after the transfer, before the fill is installed or dropped
+        fill_cycle = walk_log[key][k].fill_cycle;
+        if (fill_cycle == NEVER || fill_cycle > accepted_cycle) begin
+          continue;
+        end
+        till = fill_cycle + FILL_MERGE_CYCLES_INV;
+        if (answered_cycle < till) begin
+          till = answered_cycle;
+        end
+        window = inv_busy_between(fill_cycle, till) ? FILL_MERGE_CYCLES_INV : FILL_MERGE_CYCLES;
+        if (accepted_cycle - fill_cycle <= window) begin
           return 1;
         end
       end
@@ -491,10 +526,34 @@ package iotlb_model_pkg;
       endcase
     endfunction
 
+    // The block takes an invalidation at an edge the pins do not show, so its
+    // span starts at the first edge that sees inv_valid high.
+    function void inv_started(longint cycle);
+      cycle_span_t span;
+      span.first = cycle;
+      span.last  = NEVER;
+      inv_spans.push_back(span);
+    endfunction
+
+    // Some invalidation was in progress between the two core cycles
+    function bit inv_busy_between(longint from, longint till);
+      foreach (inv_spans[k]) begin
+        if (inv_spans[k].first <= till && inv_spans[k].last >= from) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     // Completion ends every removed translation that the invalidation matches
-    function void inv_done(inv_t inv, longint raised, longint now);
+    function void inv_done(inv_t inv, longint raised, longint now, longint cycle);
       logic [35:0] first;
       logic [35:0] last;
+      foreach (inv_spans[k]) begin
+        if (inv_spans[k].last == NEVER) begin
+          inv_spans[k].last = cycle;
+        end
+      end
       first = range_first(inv);
       last  = range_last(inv);
       foreach (maps[id]) begin

@@ -460,12 +460,13 @@ module iotlb_tb;
         if ((pend[p][tag].flags & F_HIT) != 0) begin
           fail($sformatf("%s: hit rose after edge n+%0d with rsp%0d_ready high, limit n+%0d",
                          describe(p, tag), latency, p, limit));
-        end else if (!model.walk_explains(key, pend[p][tag].t, now)) begin
+        end else if (!model.walk_explains(key, pend[p][tag].t, now, pend[p][tag].cyc, cyc)) begin
           fail($sformatf("%s: response after edge n+%0d with rsp%0d_ready high and no walk for its page, limit n+%0d",
                          describe(p, tag), latency, p, limit));
         end
       end
-      if (rsp_low_cyc[p] < pend[p][tag].cyc - 12 && !model.walk_explains(key, pend[p][tag].t, now)
+      if (rsp_low_cyc[p] < pend[p][tag].cyc - 12
+          && !model.walk_explains(key, pend[p][tag].t, now, pend[p][tag].cyc, cyc)
           && latency > max_hit_latency) begin
         max_hit_latency = latency;
       end
@@ -498,7 +499,7 @@ module iotlb_tb;
       fail($sformatf("%s: expected a hit, but a walk was sent for its page", describe(p, tag)));
     end
     if ((pend[p][tag].flags & F_WALK) != 0
-        && !model.walk_explains(key, pend[p][tag].t, now)) begin
+        && !model.walk_explains(key, pend[p][tag].t, now, pend[p][tag].cyc, cyc)) begin
       fail($sformatf("%s: expected a miss, but no walk was sent for its page", describe(p, tag)));
     end
     if ((pend[p][tag].flags & F_ORDER) != 0) begin
@@ -598,7 +599,7 @@ module iotlb_tb;
     longint waited;
     if (fill_cur_id >= 0) begin
       model.walk_filled(key_of(walks[fill_cur_id].pasid, walks[fill_cur_id].vpn),
-                        walks[fill_cur_id].issued, now);
+                        walks[fill_cur_id].issued, now, cyc);
       walks[fill_cur_id].live = 0;
     end
     waited = cyc - fill_rise_cyc;
@@ -635,7 +636,7 @@ module iotlb_tb;
       end
     end
 
-    model.inv_done(inv_cur, inv_raise_t, now);
+    model.inv_done(inv_cur, inv_raise_t, now, cyc);
     inv_log[inv_log_index].done = now;
     took = cyc - inv_raise_cyc;
     last_inv_cycles = took;
@@ -875,6 +876,7 @@ module iotlb_tb;
       r.done   = NEVER;
       inv_log.push_back(r);
       inv_log_index = inv_log.size() - 1;
+      model.inv_started(cyc + 1);
     end
   endtask
 
