@@ -28,6 +28,9 @@ module iotlb_tb;
   localparam int READY_LOW_LIMIT    = 10;
   localparam int READY_FREE_PENDING = 5;
 
+  // Answers of a fill leave within this many cycles of its transfer
+  localparam int FILL_ANSWER_LIMIT = 147;
+
   // Request flags
   localparam int F_HIT   = 1;    // no walk for its page between acceptance and response
   localparam int F_WALK  = 2;    // answered after a walk for its page
@@ -298,6 +301,14 @@ module iotlb_tb;
   longint  walks_issued;
   longint  fills_done;
   longint  fill_taken_cyc;
+
+  // One page that must get no second walk
+  bit          watch_on;
+  string       watch_case;
+  logic [35:0] watch_vpn;
+  logic [19:0] watch_pasid;
+  longint      watch_accept_cyc;
+  longint      watch_fill_cyc;
 
   // ==========================================================================
   // Invalidation sender
@@ -572,6 +583,12 @@ module iotlb_tb;
         fail($sformatf("walk %0d for page %09h pasid %05h while walk %0d for it waits and no invalidation matched it",
                        id, m.vpn, m.pasid, j));
       end
+    end
+    // a second walk before the first one's fill is caught above
+    if (watch_on && watch_fill_cyc >= 0 && m.vpn == watch_vpn && m.pasid == watch_pasid) begin
+      fail($sformatf("%s: second walk %0d for page %09h pasid %05h, %0d cycles after the first walk's fill at cycle %0d; the request accepted at cycle %0d missed while that walk waited and must merge into it",
+                     watch_case, id, m.vpn, m.pasid, cyc - watch_fill_cyc, watch_fill_cyc,
+                     watch_accept_cyc));
     end
     walks[id].live       = 1;
     walks[id].queued     = 0;
@@ -4170,7 +4187,7 @@ module iotlb_tb;
   endtask
 
   // ==========================================================================
-  // Open faults
+  // Merging behind other misses
   // ==========================================================================
 
   // Until the port's queued requests have been accepted
@@ -4187,17 +4204,70 @@ module iotlb_tb;
     end
   endtask
 
-  // Port 0 misses page P while P's walk waits for its fill. With behind set,
-  // older misses of port 0 on fresh pages have found all eight walk records
-  // held first, so the P miss stands behind misses that cannot start a walk.
-  task automatic merge_wait_round(bit behind, int older, logic [35:0] base);
+  // Later walks for the page fail the round
+  function automatic void watch_page(string label, logic [35:0] vpn, logic [19:0] pasid);
+    watch_on         = 1;
+    watch_case       = label;
+    watch_vpn        = vpn;
+    watch_pasid      = pasid;
+    watch_accept_cyc = -1;
+    watch_fill_cyc   = -1;
+  endfunction
+
+  // Misses of fresh pages from the given page on, tags from the given one
+  task automatic send_fresh(int p, int count, logic [35:0] first, int tag);
+    for (int i = 0; i < count; i++) begin
+      logic [35:0] v;
+      v = first + 36'(i);
+      send_va(p, {v, 12'h030}, CASE_PASID, 3'b001, F_WALK, (tag < 0) ? -1 : tag + i,
+              map_exact(KIND_4K, CASE_PASID, 0, v, 1, {4'h9, v}, 3'b011));
+    end
+  endtask
+
+  // The held walk of the page is released alone. Its fill must answer the
+  // request within the response bound of the fill's transfer.
+  task automatic fill_answers(string label, logic [35:0] page, int p, int tag);
+    longint base_fills;
+    int waited;
+    base_fills = fills_done;
+    walker_release_range(page, page);
+    waited = 0;
+    while (fills_done == base_fills && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    if (fills_done == base_fills) begin
+      fail($sformatf("%s: fill for page %09h not taken", label, page));
+      return;
+    end
+    watch_fill_cyc = fill_taken_cyc;
+    while (pend[p][tag].live && cyc < watch_fill_cyc + longint'(FILL_ANSWER_LIMIT)) begin
+      cycles(1);
+    end
+    if (pend[p][tag].live) begin
+      fail($sformatf("%s: %s not answered within %0d cycles of its page's fill at cycle %0d; it missed while that walk waited, so it must merge into the walk and leave with its fill",
+                     label, describe(p, 9'(tag)), FILL_ANSWER_LIMIT, watch_fill_cyc));
+    end
+  endtask
+
+  // Port 0 misses page P while P's walk and seven others hold every walk
+  // record. With behind set, misses of fresh pages wait for a record on
+  // both ports first, port 1's offset cycles after port 0's, and the P
+  // miss comes gap cycles after them.
+  task automatic merge_wait_round(bit behind, int older0, int older1, int offset, int gap,
+                                  logic [35:0] base);
+    string label;
+    string place;
     logic [35:0] held_page;
     int held;
-    int waited;
     longint first_walks;
-    longint base_fills;
-    longint walks_open;
     bit found;
+    place = "ahead of";
+    if (behind) begin
+      place = "behind";
+    end
+    label = $sformatf("P %s %0d misses waiting on port 0 and %0d on port 1 (port 1 offset %0d, gap %0d)",
+                      place, older0, older1, offset, gap);
     held_page = base;
     held = map_exact(KIND_4K, CASE_PASID, 0, held_page, 1, {4'h9, base}, 3'b011);
 
@@ -4205,74 +4275,148 @@ module iotlb_tb;
     walker_hold = 1;
     first_walks = walks_issued;
     send_va(0, {held_page, 12'h010}, CASE_PASID, 3'b001, F_WALK | F_ORDER, 1, held);
-    for (int i = 0; i < 7; i++) begin
-      logic [35:0] v;
-      v = base + 36'h10 + 36'(i);
-      send_va(1, {v, 12'h020}, CASE_PASID, 3'b001, F_WALK, -1,
-              map_exact(KIND_4K, CASE_PASID, 0, v, 1, {4'h9, v}, 3'b011));
-    end
+    send_fresh(1, 7, base + 36'h10, -1);
     wait_walks(first_walks + 8);
-    walks_open = now_ps();
     found = 0;
     for (int id = 0; id < 8; id++) begin
       found |= walks[id].live && walks[id].vpn == held_page && walks[id].pasid == CASE_PASID;
     end
     if (!found) begin
-      fail($sformatf("no walk for page %09h among the eight held", held_page));
+      fail($sformatf("%s: no walk for page %09h among the eight held", label, held_page));
     end
+    watch_page(label, held_page, CASE_PASID);
 
     // fresh pages find no free walk record; P misses behind them, or ahead
     if (!behind) begin
       send_va(0, {held_page, 12'h040}, CASE_PASID, 3'b010, F_WALK | F_ORDER, 3, held);
     end
-    for (int i = 0; i < older; i++) begin
-      logic [35:0] v;
-      v = base + 36'h20 + 36'(i);
-      send_va(0, {v, 12'h030}, CASE_PASID, 3'b001, F_WALK, 16 + i,
-              map_exact(KIND_4K, CASE_PASID, 0, v, 1, {4'h9, v}, 3'b011));
+    if (offset < 0) begin
+      send_fresh(1, older1, base + 36'h230, -1);
+      cycles(-offset);
+      send_fresh(0, older0, base + 36'h20, 16);
+    end else begin
+      send_fresh(0, older0, base + 36'h20, 16);
+      cycles(offset);
+      send_fresh(1, older1, base + 36'h230, -1);
     end
     wait_accepted(0);
-    cycles(20);
+    wait_accepted(1);
+    cycles(gap);
     if (walks_issued != first_walks + 8) begin
-      fail($sformatf("%0d walks started with every walk record held", walks_issued - first_walks - 8));
+      fail($sformatf("%s: %0d walks started with every walk record held", label,
+                     walks_issued - first_walks - 8));
     end
     if (behind) begin
       send_va(0, {held_page, 12'h040}, CASE_PASID, 3'b010, F_WALK | F_ORDER, 3, held);
     end
     wait_accepted(0);
+    watch_accept_cyc = pend[0][3].cyc;
     cycles(40);
 
     // P's fill alone; every other walk, and any second walk for P, stays held
-    base_fills = fills_done;
-    walker_release_range(held_page, held_page);
-    waited = 0;
-    while (fills_done == base_fills && waited < 1000) begin
-      cycles(1);
-      waited++;
-    end
-    if (fills_done == base_fills) begin
-      fail($sformatf("fill for page %09h not taken", held_page));
-    end
-    for (waited = 0; waited < 300 && pend[0][3].live; waited++) begin
-      cycles(1);
-    end
-    if (pend[0][3].live) begin
-      fail($sformatf("%s, behind %0d misses: not answered by the fill of the walk that waited for its page at acceptance; a miss must merge into a waiting, not stale walk of its page and PASID",
-                     describe(0, 3), older));
-    end
-
+    fill_answers(label, held_page, 0, 3);
     walker_release(0);
     quiet();
-    if (model.walk_issued_between(key_of(CASE_PASID, held_page), walks_open, now_ps())) begin
-      fail($sformatf("second walk for page %09h pasid %05h, sent after a miss of it found its first walk waiting; at most one walk that is not stale exists for a page and PASID, and the miss merges into it",
-                     held_page, CASE_PASID));
+    watch_on = 0;
+  endtask
+
+  task automatic test_merge_wait(bit behind);
+    int round;
+    round = 1;
+    // waiting misses on one or both ports, in both phases of the request for P
+    if (behind) begin
+      for (int gap = 20; gap <= 21; gap++) begin
+        for (int offset = -1; offset <= 1; offset++) begin
+          merge_wait_round(1, 1, 1, offset, gap, 36'h1000 * 36'(round));
+          round++;
+        end
+        merge_wait_round(1, 2, 0, 0, gap, 36'h1000 * 36'(round));
+        round++;
+        merge_wait_round(1, 0, 2, 0, gap, 36'h1000 * 36'(round));
+        round++;
+        merge_wait_round(1, 2, 2, 0, gap, 36'h1000 * 36'(round));
+        round++;
+      end
+    end
+
+    // one older miss on port 0 up to ten, which with tags 1 and 3 takes all twelve slots
+    for (int older = 1; older <= 10; older++) begin
+      merge_wait_round(behind, older, 0, 0, 20, 36'h1000 * 36'(round));
+      round++;
     end
   endtask
 
-  // One older miss up to ten, which with tags 1 and 3 takes all twelve slots
-  task automatic test_merge_wait(bit behind);
-    for (int older = 1; older <= 10; older++) begin
-      merge_wait_round(behind, older, 36'h1000 * 36'(older));
+  // P's walk is held with seven walk records free. Five cycles after it is
+  // sent, misses of fresh pages arrive on both ports on consecutive cycles
+  // (port 0 in bank 0, port 1 in bank 1), then P on port 0 at edge n, and
+  // P's fill transfers at edge n + delay.
+  task automatic merge_burst_round(int ahead, int delay, logic [35:0] base, inout int on_plan);
+    string label;
+    logic [35:0] page;
+    int held;
+    int waited;
+    longint first_walks;
+    longint accept_cyc;
+    label = $sformatf("P behind %0d misses, fill at n+%0d", ahead, delay);
+    page = base;
+    held = map_exact(KIND_4K, CASE_PASID, 0, page, 1, {4'h9, base}, 3'b011);
+
+    // P's walk sent and held
+    walker_hold = 1;
+    first_walks = walks_issued;
+    send_va(0, {page, 12'h010}, CASE_PASID, 3'b001, F_WALK | F_ORDER, 1, held);
+    wait_walks(first_walks + 1);
+    watch_page(label, page, CASE_PASID);
+
+    // burst from five edges after the walk request, then P
+    cycles(3);
+    send_fresh(0, (ahead + 1) / 2, base + 36'h20, 16);
+    send_fresh(1, ahead / 2, base + 36'h220, -1);
+    send_va(0, {page, 12'h040}, CASE_PASID, 3'b010, F_WALK | F_ORDER, 3, held);
+    waited = 0;
+    while (!pend[0][3].live) begin
+      cycles(1);
+      waited++;
+      if (waited > PATIENCE) begin
+        fail($sformatf("%s: request for page %09h not accepted", label, page));
+        return;
+      end
+    end
+    accept_cyc = pend[0][3].cyc;
+    watch_accept_cyc = accept_cyc;
+
+    // The fill is queued two edges ahead, because the walker raises
+    // fill_valid after the next edge and the transfer is the one after.
+    cycles(int'(accept_cyc + longint'(delay) - 2 - cyc));
+    fill_answers(label, page, 0, 3);
+    if (watch_fill_cyc == accept_cyc + longint'(delay)) begin
+      on_plan++;
+    end else begin
+      $display("INFO %s: fill transferred at n+%0d", label, watch_fill_cyc - accept_cyc);
+    end
+    walker_release(0);
+    quiet();
+    watch_on = 0;
+  endtask
+
+  task automatic test_merge_burst();
+    int round;
+    int on_plan;
+    round = 1;
+    on_plan = 0;
+    merge_burst_round(4, 9, 36'h1000 * 36'(round), on_plan);
+    round++;
+    merge_burst_round(6, 11, 36'h1000 * 36'(round), on_plan);
+    round++;
+    for (int ahead = 0; ahead <= 6; ahead++) begin
+      for (int delay = 7; delay <= 20; delay++) begin
+        merge_burst_round(ahead, delay, 36'h1000 * 36'(round), on_plan);
+        round++;
+      end
+    end
+    $display("INFO %0d of %0d fills transferred at their planned edge", on_plan, round - 1);
+    if (on_plan == 0) begin
+      fail("no fill transferred at its planned edge");
     end
   endtask
 
@@ -4297,6 +4441,7 @@ module iotlb_tb;
       "model_cases":         test_model_cases();
       "merge_behind_wait":   test_merge_wait(1);
       "merge_ahead_of_wait": test_merge_wait(0);
+      "merge_behind_burst":  test_merge_burst();
       default:               fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -4382,6 +4527,12 @@ module iotlb_tb;
     walks_issued    = 0;
     fills_done      = 0;
     fill_taken_cyc  = -1;
+    watch_on        = 0;
+    watch_case      = "";
+    watch_vpn       = '0;
+    watch_pasid     = '0;
+    watch_accept_cyc = -1;
+    watch_fill_cyc  = -1;
     junk_fill       = '0;
     junk_inv        = '0;
     inv_valid_q     = 0;
