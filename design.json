@@ -66,7 +66,9 @@
       "+test=ring_reset",
       "+test=ring_regs",
       "+test=ways",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=merge_behind_wait",
+      "+test=merge_behind_burst"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1129,6 +1129,16 @@ PASID therefore never start two walks that are not stale. The ports take
 turns when both have a waiting slot, and nothing is attached in the
 ``inv_start`` cycle.
 
+The attach register may reach a slot only after its page's walk has been
+handed its fill, or not at all while older slots of its port wait for a free
+record. When the fill unit hands a walk its fill (``fa_valid``), the walk's
+VA page and PASID are therefore compared with every slot of both ports that
+has no walk, and each matching slot attaches to the walk at that edge. The
+page field still holds the VA page in that cycle, so no register is added.
+A stale walk takes no such merge, nor does a walk that the invalidation
+started in that cycle marks stale. A slot merged in this way while it is in
+the attach register is left as it is by the register's decision.
+
 11.4 Invalidation signals
 -------------------------
 
