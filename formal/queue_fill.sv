@@ -73,6 +73,7 @@ module queue_fill #(
   logic [2:0]        fq_walk;
   logic              fa_valid;
   logic [2:0]        fa_walk;
+  logic [2:0]        fa_merge_walk;
   logic [39:0]       fa_ppn;
   logic [2:0]        fa_perm;
   logic [3:0]        fa_status;

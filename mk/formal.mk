@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# formal.mk   proofs about control mutant 101 and their failing cases
+# formal.mk   proofs about control mutant 100 and their failing cases
 # ----------------------------------------------------------------------------
 
 FORMAL_OUT := $(CURDIR)/build/formal
@@ -42,10 +42,10 @@ define sby_outcome
 	echo "$(2): $(3) as required"
 endef
 
-mutant-proof: $(FORMAL_SRC)/miss_queue_101.sv
+mutant-proof: $(FORMAL_SRC)/miss_queue_100.sv
 	mkdir -p $(FORMAL_OUT)
 	$(call sby_outcome,walk_facts.sby,facts,PASS,0)
-	$(call sby_outcome,mutant.sby,mutant101,PASS,0)
+	$(call sby_outcome,mutant.sby,mutant100,PASS,0)
 
 mutant-proof-fails: $(FORMAL_SRC)/miss_queue_109.sv $(FORMAL_SRC)/fill_unit_any_walk.sv
 	mkdir -p $(FORMAL_OUT)

@@ -43,6 +43,7 @@ module fill_unit (
   // answer hand-off
   output logic             fa_valid,
   output logic [2:0]       fa_walk,
+  output logic [2:0]       fa_merge_walk,
   output logic [39:0]      fa_ppn,
   output logic [2:0]       fa_perm,
   output logic [3:0]       fa_status
@@ -207,6 +208,16 @@ module fill_unit (
     end
   end
 
+  // The miss queue selects the merge key of the fill's walk with its own
+  // copy of the walk number, placed beside the miss slots. From the fill
+  // unit's register the select crossed the core through 15 buffers and
+  // missed setup by 92 ps (run N6, clock tree database).
+  (* keep *) logic [2:0] held_merge_walk;
+
+  always_ff @(posedge held_clk) begin
+    held_merge_walk <= in_walk;
+  end
+
   // The range TLB registers its compares with the held fill, so a range fill
   // is offered from the second cycle in which it is held.
   always_ff @(posedge clk) begin
@@ -264,6 +275,7 @@ module fill_unit (
   // A fill for no waiting walk is dropped without an answer
   assign fa_valid  = consume & waiting;
   assign fa_walk   = held_walk;
+  assign fa_merge_walk = held_merge_walk;
   // The walk's page lies in the fill's 1 GB region, so its PA page is the
   // fill's offset plus the walk's VA page with the upper bits of the fill.
   assign fa_ppn    = held_offset + {4'h0, held_first[35:18], held_walk_vpn};

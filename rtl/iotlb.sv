@@ -218,6 +218,7 @@ module iotlb #(
   logic [17:0]      fq_walk_vpn;
   logic             fa_valid;
   logic [2:0]       fa_walk;
+  logic [2:0]       fa_merge_walk;
   logic [39:0]      fa_ppn;
   logic [2:0]       fa_perm;
   logic [3:0]       fa_status;
@@ -487,6 +488,7 @@ module iotlb #(
     .fq_walk_vpn  (fq_walk_vpn),
     .fa_valid     (fa_valid),
     .fa_walk      (fa_walk),
+    .fa_merge_walk (fa_merge_walk),
     .fa_ppn       (fa_ppn),
     .fa_perm      (fa_perm),
     .fa_status    (fa_status)
@@ -531,6 +533,7 @@ module iotlb #(
     .fq_walk_vpn     (fq_walk_vpn),
     .fa_valid        (fa_valid),
     .fa_walk         (fa_walk),
+    .fa_merge_walk   (fa_merge_walk),
     .fa_ppn          (fa_ppn),
     .fa_perm         (fa_perm),
     .fa_status       (fa_status),

@@ -55,6 +55,7 @@ module miss_queue (
   output logic [17:0]       fq_walk_vpn,
   input  logic              fa_valid,
   input  logic [2:0]        fa_walk,
+  input  logic [2:0]        fa_merge_walk,
   input  logic [39:0]       fa_ppn,
   input  logic [2:0]        fa_perm,
   input  logic [3:0]        fa_status
@@ -121,7 +122,7 @@ module miss_queue (
       .attach_walk     (attach_walk),
       .claim_attached  (claim_attached[p]),
       .fill_valid      (fill_merge),
-      .fill_walk       (fa_walk),
+      .fill_walk       (fa_merge_walk),
       .fill_vpn        (fill_vpn),
       .fill_pasid      (fill_pasid),
       .walk_answering  (walk_answering),
@@ -547,10 +548,10 @@ module miss_queue (
 
   // Key of the walk handed its fill, while the page field still holds the VA
   // page. A stale walk, or one marked stale at this edge, takes no merges.
-  assign fill_vpn   = walk_page[fa_walk][35:0];
-  assign fill_pasid = walk_pasid[fa_walk];
-  assign fill_merge = fa_valid & ~walk_stale[fa_walk]
-                    & ~(inv_start & walk_inv_match[fa_walk]);
+  assign fill_vpn   = walk_page[fa_merge_walk][35:0];
+  assign fill_pasid = walk_pasid[fa_merge_walk];
+  assign fill_merge = fa_valid & ~walk_stale[fa_merge_walk]
+                    & ~(inv_start & walk_inv_match[fa_merge_walk]);
 
   // --------------------------------------------------------------------------
   // Answers
