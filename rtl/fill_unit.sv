@@ -153,7 +153,7 @@ module fill_unit (
   logic        held_page4k;
   logic        held_page2m;
   logic        held_range;
-  logic [2:0]  held_walk;
+  (* keep *) logic [2:0] held_walk;
   logic [35:0] held_first;
   logic [35:0] held_last;
   logic [36:0] held_before;
@@ -211,7 +211,8 @@ module fill_unit (
   // The miss queue selects the merge key of the fill's walk with its own
   // copy of the walk number, placed beside the miss slots. From the fill
   // unit's register the select crossed the core through 15 buffers and
-  // missed setup by 92 ps (run N6, clock tree database).
+  // missed setup by 92 ps (run N6, clock tree database). Both copies carry
+  // keep, because synthesis otherwise folds held_walk into this one.
   (* keep *) logic [2:0] held_merge_walk;
 
   always_ff @(posedge held_clk) begin
