@@ -309,6 +309,8 @@ module iotlb_tb;
   logic [19:0] watch_pasid;
   longint      watch_accept_cyc;
   longint      watch_fill_cyc;
+  int          watch_walks;
+  bit          watch_single;
 
   // ==========================================================================
   // Invalidation sender
@@ -576,6 +578,13 @@ module iotlb_tb;
     end else if (!kind_ok) begin
       fail($sformatf("walk %0d for page %09h carries type %0d, which no waiting request has",
                      id, m.vpn, m.kind));
+    end
+    if (watch_on && m.vpn == watch_vpn && m.pasid == watch_pasid) begin
+      watch_walks++;
+      if (watch_single && watch_walks == 2) begin
+        fail($sformatf("%s: second walk request (walk %0d) for page %09h pasid %05h; exactly one is expected, because every request for the page missed while its walk waited",
+                       watch_case, id, m.vpn, m.pasid));
+      end
     end
     for (int j = 0; j < 8; j++) begin
       if (j != id && walks[j].live && walks[j].vpn == m.vpn && walks[j].pasid == m.pasid
@@ -4212,6 +4221,8 @@ module iotlb_tb;
     watch_pasid      = pasid;
     watch_accept_cyc = -1;
     watch_fill_cyc   = -1;
+    watch_walks      = 0;
+    watch_single     = 0;
   endfunction
 
   // Misses of fresh pages from the given page on, tags from the given one
@@ -4421,6 +4432,189 @@ module iotlb_tb;
   endtask
 
   // ==========================================================================
+  // Merging into a walk whose request waits on the pins
+  // ==========================================================================
+
+  function automatic int page_waiting(logic [35:0] vpn, logic [19:0] pasid);
+    int n;
+    n = 0;
+    for (int p = 0; p < 2; p++) begin
+      for (int t = 0; t < 512; t++) begin
+        n += int'(pend[p][t].live && pend[p][t].va[47:12] == vpn && pend[p][t].pasid == pasid);
+      end
+    end
+    return n;
+  endfunction
+
+  // Port 0 misses page P with miss_ready held low, and P's walk request
+  // waits on miss_data. From the edge at which it shows, request k for P
+  // goes gaps[0] + ... + gaps[k] edges later on port ports[k] (2 is both
+  // ports in one cycle), and a miss of a fresh page goes halfway through
+  // every gap of two or more, on the other port. miss_ready rises hold
+  // edges after the walk request showed. Every walk is held until all have
+  // been sent, then P's fill goes alone.
+  task automatic queued_merge_round(int round, int hold, int gaps[6], int ports[6],
+                                    logic [35:0] base);
+    string label;
+    logic [35:0] page;
+    int held;
+    int waited;
+    int fresh;
+    int at[6];
+    int fresh_at[6];
+    int fresh_port[6];
+    int last;
+    longint first_walks;
+    longint shown_cyc;
+    longint base_fills;
+    miss_t shown;
+    page = base;
+    label = $sformatf("merge_while_queued round %0d (page %09h, hold %0d)", round, page, hold);
+    held = map_exact(KIND_4K, CASE_PASID, 0, page, 1, {4'h9, page}, 3'b011);
+
+    // edges of the requests for P and of the fresh misses
+    last = hold;
+    fresh = 0;
+    for (int k = 0; k < 6; k++) begin
+      at[k] = ((k == 0) ? 0 : at[k - 1]) + gaps[k];
+      if (gaps[k] >= 2) begin
+        fresh_at[fresh]   = at[k] - gaps[k] + gaps[k] / 2;
+        fresh_port[fresh] = (ports[k] == 2) ? k % 2 : 1 - ports[k];
+        fresh++;
+      end
+      if (at[k] > last) begin
+        last = at[k];
+      end
+    end
+
+    // P's walk request held on the pins
+    miss_ready_pct = 100;
+    miss_hold_low  = 1;
+    walker_hold    = 1;
+    first_walks    = walks_issued;
+    watch_page(label, page, CASE_PASID);
+    watch_single = 1;
+    send_va(0, {page, 12'h010}, CASE_PASID, 3'b001, F_WALK | F_ORDER, -1, held);
+    waited = 0;
+    shown = miss_t'(miss_data);
+    while (!(miss_valid && shown.vpn == page && shown.pasid == CASE_PASID)) begin
+      cycles(1);
+      shown = miss_t'(miss_data);
+      waited++;
+      if (waited > PATIENCE) begin
+        fail($sformatf("%s: no walk request for the page on miss_data", label));
+        miss_hold_low = 0;
+        walker_release(0);
+        quiet();
+        watch_on = 0;
+        return;
+      end
+    end
+    shown_cyc = cyc;
+
+    // more requests for P and fresh misses, then miss_ready
+    for (int t = 1; t <= last; t++) begin
+      cycles(1);
+      if (t == hold) begin
+        miss_hold_low = 0;
+      end
+      for (int k = 0; k < 6; k++) begin
+        if (at[k] != t) begin
+          continue;
+        end
+        for (int p = 0; p < 2; p++) begin
+          if (ports[k] == 2 || ports[k] == p) begin
+            send_va(p, {page, 12'(rnd())}, CASE_PASID, (k % 2 == 0) ? 3'b010 : 3'b001,
+                    F_WALK | F_ORDER, -1, held);
+          end
+        end
+      end
+      for (int i = 0; i < fresh; i++) begin
+        if (fresh_at[i] == t) begin
+          send_fresh(fresh_port[i], 1, base + 36'h20 + 36'(i) + ((i % 2 == 1) ? 36'h200 : 36'h0), -1);
+        end
+      end
+    end
+    miss_hold_low = 0;
+    wait_accepted(0);
+    wait_accepted(1);
+
+    // every walk sent, and time for a second walk for P to show
+    wait_walks(first_walks + 1 + fresh);
+    cycles(30);
+    if (watch_walks != 1) begin
+      fail($sformatf("%s: %0d walk requests for page %09h pasid %05h, expected exactly one; later requests for the page missed while its walk waited and must merge into it",
+                     label, watch_walks, page, CASE_PASID));
+    end
+    if (walks_issued - first_walks != longint'(1 + fresh)) begin
+      fail($sformatf("%s: %0d walks sent for %0d pages", label, walks_issued - first_walks, 1 + fresh));
+    end
+
+    // P's fill alone answers every request for P
+    base_fills = fills_done;
+    walker_release_range(page, page);
+    waited = 0;
+    while (fills_done == base_fills && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    if (fills_done == base_fills) begin
+      fail($sformatf("%s: fill for the page not taken", label));
+    end else begin
+      watch_fill_cyc = fill_taken_cyc;
+      while (page_waiting(page, CASE_PASID) > 0 && cyc < watch_fill_cyc + longint'(FILL_ANSWER_LIMIT)) begin
+        cycles(1);
+      end
+      if (page_waiting(page, CASE_PASID) > 0) begin
+        fail($sformatf("%s: %0d requests for the page not answered within %0d cycles of its fill at cycle %0d (walk request shown at cycle %0d)",
+                       label, page_waiting(page, CASE_PASID), FILL_ANSWER_LIMIT, watch_fill_cyc,
+                       shown_cyc));
+      end
+    end
+    walker_release(0);
+    quiet();
+    if (watch_walks != 1) begin
+      fail($sformatf("%s: %0d walk requests for page %09h pasid %05h by the end of the round, expected exactly one",
+                     label, watch_walks, page, CASE_PASID));
+    end
+    watch_on = 0;
+  endtask
+
+  task automatic test_merge_queued();
+    int holds[8] = '{30, 12, 5, 20, 8, 26, 16, 3};
+    int gaps[8][6] = '{'{1, 3, 5, 2, 12, 6},
+                       '{2, 1, 2, 1, 3, 8},
+                       '{1, 1, 1, 2, 4, 6},
+                       '{3, 7, 1, 11, 2, 1},
+                       '{1, 2, 3, 1, 1, 1},
+                       '{5, 12, 1, 4, 2, 1},
+                       '{1, 6, 6, 1, 1, 9},
+                       '{1, 1, 1, 1, 1, 1}};
+    int ports[8][6] = '{'{1, 0, 2, 1, 0, 2},
+                        '{0, 1, 2, 0, 1, 0},
+                        '{2, 0, 1, 0, 1, 2},
+                        '{1, 2, 0, 1, 0, 1},
+                        '{0, 1, 0, 2, 1, 0},
+                        '{1, 0, 1, 2, 0, 0},
+                        '{2, 1, 0, 1, 2, 0},
+                        '{0, 1, 2, 0, 1, 2}};
+
+    // P in bank 0 in odd rounds and in bank 1 in even ones
+    for (int r = 0; r < 8; r++) begin
+      queued_merge_round(r + 1, holds[r], gaps[r], ports[r],
+                         36'h7_4000_0000 + 36'h1000 * 36'(r) + ((r % 2 == 1) ? 36'h200 : 36'h0));
+    end
+  endtask
+
+  // Case A and case B reuse pages, so the tables are cleared between them
+  task automatic test_merging();
+    test_merge_wait(1);
+    clear_tables();
+    test_merge_burst();
+    test_merge_queued();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -4442,6 +4636,8 @@ module iotlb_tb;
       "merge_behind_wait":   test_merge_wait(1);
       "merge_ahead_of_wait": test_merge_wait(0);
       "merge_behind_burst":  test_merge_burst();
+      "merge_while_queued":  test_merge_queued();
+      "merging":             test_merging();
       default:               fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -4533,6 +4729,8 @@ module iotlb_tb;
     watch_pasid     = '0;
     watch_accept_cyc = -1;
     watch_fill_cyc  = -1;
+    watch_walks     = 0;
+    watch_single    = 0;
     junk_fill       = '0;
     junk_inv        = '0;
     inv_valid_q     = 0;
