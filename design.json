@@ -66,9 +66,7 @@
       "+test=ring_reset",
       "+test=ring_regs",
       "+test=ways",
-      "+test=model_cases",
-      "+test=merge_behind_wait",
-      "+test=merge_behind_burst"
+      "+test=model_cases +then=merging"
     ]
   },
   "spec": "doc/spec.rst",
