@@ -4604,6 +4604,221 @@ module iotlb_tb;
       queued_merge_round(r + 1, holds[r], gaps[r], ports[r],
                          36'h7_4000_0000 + 36'h1000 * 36'(r) + ((r % 2 == 1) ? 36'h200 : 36'h0));
     end
+    test_merge_last_record();
+  endtask
+
+  // P's walk takes the last walk record. Seven walks of fresh pages are sent
+  // and held first, then P misses with miss_ready low. The fills of the walks
+  // in freed go through while P's walk request waits on the pins, and once
+  // their answers have left, request k for P goes gaps[0] + ... + gaps[k]
+  // edges later on port ports[k] (2 is both ports in one cycle). A free
+  // record is then there for a second walk for P, which must not start.
+  // miss_ready rises hold edges after the last request for P was accepted,
+  // together with a miss of a fresh page whose walk must take a freed record.
+  // An entry of -1 in freed is unused.
+  task automatic last_record_round(int round, int freed[2], int hold, int gaps[5], int ports[5],
+                                   logic [35:0] base);
+    string label;
+    string freed_text;
+    logic [35:0] page;
+    logic [35:0] probe_page;
+    logic [35:0] held_pages[7];
+    int held;
+    int waited;
+    int at[5];
+    int probe_walk;
+    int freed_count;
+    bit freed_waiting;
+    bit probe_freed;
+    longint first_walks;
+    longint base_fills;
+    miss_t shown;
+
+    page = base;
+    probe_page = base + 36'h40;
+    freed_text = "";
+    freed_count = 0;
+    foreach (freed[i]) begin
+      if (freed[i] >= 0) begin
+        freed_text = {freed_text, $sformatf(" %0d", freed[i])};
+        freed_count++;
+      end
+    end
+    label = $sformatf("merge_while_queued last record round %0d (page %09h, records%s freed, hold %0d)",
+                      round, page, freed_text, hold);
+    held = map_exact(KIND_4K, CASE_PASID, 0, page, 1, {4'h9, page}, 3'b011);
+    for (int k = 0; k < 5; k++) begin
+      at[k] = ((k == 0) ? 0 : at[k - 1]) + gaps[k];
+    end
+
+    // records 0 to 6 held by walks of fresh pages
+    miss_ready_pct = 100;
+    miss_hold_low  = 0;
+    walker_hold    = 1;
+    first_walks    = walks_issued;
+    send_fresh(0, 3, base + 36'h20, -1);
+    send_fresh(1, 4, base + 36'h220, -1);
+    wait_walks(first_walks + 7);
+    for (int id = 0; id < 8; id++) begin
+      if (walks[id].live != (id < 7)) begin
+        fail($sformatf("%s: walk records 0 to 6 were to hold the seven walks sent, but record %0d is %s",
+                       label, id, walks[id].live ? "taken" : "free"));
+      end
+      if (id < 7) begin
+        held_pages[id] = walks[id].vpn;
+      end
+    end
+
+    // P's walk request held on the pins
+    miss_hold_low = 1;
+    watch_page(label, page, CASE_PASID);
+    watch_single = 1;
+    send_va(0, {page, 12'h010}, CASE_PASID, 3'b001, F_WALK | F_ORDER, -1, held);
+    waited = 0;
+    shown = miss_t'(miss_data);
+    while (!(miss_valid && shown.vpn == page && shown.pasid == CASE_PASID)) begin
+      cycles(1);
+      shown = miss_t'(miss_data);
+      waited++;
+      if (waited > PATIENCE) begin
+        fail($sformatf("%s: no walk request for the page on miss_data", label));
+        miss_hold_low = 0;
+        walker_release(0);
+        quiet();
+        watch_on = 0;
+        return;
+      end
+    end
+    if (shown.walk != 3'd7) begin
+      fail($sformatf("%s: the walk request for the page carries walk identifier %0d, not 7, so the round does not reach a merge into the last walk record while its request waits",
+                     label, shown.walk));
+    end
+
+    // freed walks answered, their records free
+    base_fills = fills_done;
+    foreach (freed[i]) begin
+      if (freed[i] >= 0) begin
+        walker_release_range(held_pages[freed[i]], held_pages[freed[i]]);
+      end
+    end
+    waited = 0;
+    freed_waiting = 1;
+    while (freed_waiting) begin
+      cycles(1);
+      waited++;
+      freed_waiting = fills_done < base_fills + longint'(freed_count);
+      foreach (freed[i]) begin
+        if (freed[i] >= 0) begin
+          freed_waiting |= page_waiting(held_pages[freed[i]], CASE_PASID) > 0;
+        end
+      end
+      if (waited > PATIENCE) begin
+        fail($sformatf("%s: the freed walks' requests not answered after %0d cycles", label, PATIENCE));
+        break;
+      end
+    end
+    cycles(4);
+    if (!(miss_valid && miss_data == 80'(shown)) || walks_issued != first_walks + 7) begin
+      fail($sformatf("%s: the page's walk request no longer waits on miss_data with miss_ready low",
+                     label));
+    end
+
+    // more requests for P, then miss_ready and the fresh miss
+    for (int t = 1; t <= at[4]; t++) begin
+      cycles(1);
+      for (int k = 0; k < 5; k++) begin
+        if (at[k] != t) begin
+          continue;
+        end
+        for (int p = 0; p < 2; p++) begin
+          if (ports[k] == 2 || ports[k] == p) begin
+            send_va(p, {page, 12'(rnd())}, CASE_PASID, (k % 2 == 0) ? 3'b010 : 3'b001,
+                    F_WALK | F_ORDER, -1, held);
+          end
+        end
+      end
+    end
+    wait_accepted(0);
+    wait_accepted(1);
+    cycles(hold);
+    send_fresh(1, 1, probe_page, -1);
+    miss_hold_low = 0;
+
+    // every walk sent, and time for a second walk for P to show
+    wait_walks(first_walks + 9);
+    cycles(30);
+    if (watch_walks != 1) begin
+      fail($sformatf("%s: %0d walk requests for page %09h pasid %05h, expected exactly one; later requests for the page missed while its walk waited and must merge into it",
+                     label, watch_walks, page, CASE_PASID));
+    end
+    if (walks_issued - first_walks != 9) begin
+      fail($sformatf("%s: %0d walks sent for 9 pages", label, walks_issued - first_walks));
+    end
+    probe_walk = -1;
+    for (int id = 0; id < 8; id++) begin
+      if (walks[id].live && walks[id].vpn == probe_page && walks[id].pasid == CASE_PASID) begin
+        probe_walk = id;
+      end
+    end
+    probe_freed = 0;
+    foreach (freed[i]) begin
+      probe_freed |= probe_walk >= 0 && probe_walk == freed[i];
+    end
+    if (!probe_freed) begin
+      fail($sformatf("%s: the fresh miss after the requests for the page got walk record %0d, not a freed one, so no record was shown free while they arrived",
+                     label, probe_walk));
+    end
+
+    // P's fill alone answers every request for P
+    base_fills = fills_done;
+    walker_release_range(page, page);
+    waited = 0;
+    while (fills_done == base_fills && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+    if (fills_done == base_fills) begin
+      fail($sformatf("%s: fill for the page not taken", label));
+    end else begin
+      watch_fill_cyc = fill_taken_cyc;
+      while (page_waiting(page, CASE_PASID) > 0 && cyc < watch_fill_cyc + longint'(FILL_ANSWER_LIMIT)) begin
+        cycles(1);
+      end
+      if (page_waiting(page, CASE_PASID) > 0) begin
+        fail($sformatf("%s: %0d requests for the page not answered within %0d cycles of its fill at cycle %0d",
+                       label, page_waiting(page, CASE_PASID), FILL_ANSWER_LIMIT, watch_fill_cyc));
+      end
+    end
+    walker_release(0);
+    quiet();
+    if (watch_walks != 1) begin
+      fail($sformatf("%s: %0d walk requests for page %09h pasid %05h by the end of the round, expected exactly one",
+                     label, watch_walks, page, CASE_PASID));
+    end
+    watch_on = 0;
+  endtask
+
+  task automatic test_merge_last_record();
+    int holds[6] = '{10, 25, 14, 8, 30, 18};
+    int gaps[6][5] = '{'{1, 2, 1, 4, 3},
+                       '{3, 1, 6, 1, 2},
+                       '{1, 1, 1, 1, 1},
+                       '{2, 5, 1, 3, 1},
+                       '{1, 4, 2, 1, 8},
+                       '{6, 1, 1, 2, 4}};
+    int ports[6][5] = '{'{2, 1, 0, 2, 1},
+                        '{0, 2, 1, 0, 2},
+                        '{1, 0, 2, 1, 0},
+                        '{2, 0, 1, 2, 0},
+                        '{1, 2, 0, 1, 2},
+                        '{0, 1, 2, 0, 1}};
+    int freed[6][2] = '{'{3, -1}, '{0, -1}, '{6, -1}, '{1, 5}, '{2, 4}, '{0, 6}};
+
+    // P in bank 0 in odd rounds and in bank 1 in even ones
+    for (int r = 0; r < 6; r++) begin
+      last_record_round(r + 1, freed[r], holds[r], gaps[r], ports[r],
+                        36'h7_8000_0000 + 36'h1000 * 36'(r) + ((r % 2 == 1) ? 36'h200 : 36'h0));
+    end
   endtask
 
   // Case A and case B reuse pages, so the tables are cleared between them
