@@ -74,8 +74,8 @@ module mutant_miter (
                                   gold.rf_offset, gold.rf_pasid, gold.rf_perm, gold.rf_attr}
                               == {mutant.rf_valid, mutant.rf_first, mutant.rf_last, mutant.rf_before, mutant.rf_after,
                                   mutant.rf_offset, mutant.rf_pasid, mutant.rf_perm, mutant.rf_attr});
-      fill_answer_out : assert ({gold.fq_walk, gold.fa_valid, gold.fa_walk, gold.fa_merge_walk, gold.fa_ppn, gold.fa_perm, gold.fa_status}
-                               == {mutant.fq_walk, mutant.fa_valid, mutant.fa_walk, mutant.fa_merge_walk, mutant.fa_ppn, mutant.fa_perm, mutant.fa_status});
+      fill_answer_out : assert ({gold.fq_walk, gold.fa_valid, gold.fa_walk, gold.fa_merge_walk, gold.fa_vpn, gold.fa_ppn, gold.fa_perm, gold.fa_status}
+                               == {mutant.fq_walk, mutant.fa_valid, mutant.fa_walk, mutant.fa_merge_walk, mutant.fa_vpn, mutant.fa_ppn, mutant.fa_perm, mutant.fa_status});
     end
   end
 

@@ -74,6 +74,7 @@ module queue_fill #(
   logic              fa_valid;
   logic [2:0]        fa_walk;
   logic [2:0]        fa_merge_walk;
+  logic [35:0]       fa_vpn;
   logic [39:0]       fa_ppn;
   logic [2:0]        fa_perm;
   logic [3:0]        fa_status;

@@ -44,6 +44,7 @@ module fill_unit (
   output logic             fa_valid,
   output logic [2:0]       fa_walk,
   output logic [2:0]       fa_merge_walk,
+  output logic [35:0]      fa_vpn,
   output logic [39:0]      fa_ppn,
   output logic [2:0]       fa_perm,
   output logic [3:0]       fa_status
@@ -208,11 +209,11 @@ module fill_unit (
     end
   end
 
-  // The miss queue selects the merge key of the fill's walk with its own
-  // copy of the walk number, placed beside the miss slots. From the fill
-  // unit's register the select crossed the core through 15 buffers and
-  // missed setup by 92 ps (run N6, clock tree database). Both copies carry
-  // keep, because synthesis otherwise folds held_walk into this one.
+  // The miss queue selects the PASID of the fill's walk with its own copy of
+  // the walk number, placed beside the walk records. From the fill unit's
+  // register the select crossed the core through 15 buffers and missed setup
+  // by 92 ps (run N6, clock tree database). Both copies carry keep, because
+  // synthesis otherwise folds held_walk into this one.
   (* keep *) logic [2:0] held_merge_walk;
 
   always_ff @(posedge held_clk) begin
@@ -277,9 +278,11 @@ module fill_unit (
   assign fa_valid  = consume & waiting;
   assign fa_walk   = held_walk;
   assign fa_merge_walk = held_merge_walk;
-  // The walk's page lies in the fill's 1 GB region, so its PA page is the
-  // fill's offset plus the walk's VA page with the upper bits of the fill.
-  assign fa_ppn    = held_offset + {4'h0, held_first[35:18], held_walk_vpn};
+  assign fa_vpn        = {held_first[35:18], held_walk_vpn};
+  // The walk's page lies in the fill's 1 GB region, so its VA page is the
+  // upper bits of the fill with the walk's own lower bits, and its PA page
+  // is the fill's offset plus that VA page.
+  assign fa_ppn    = held_offset + {4'h0, fa_vpn};
   assign fa_perm   = held_perm;
   assign fa_status = held_status;
 

@@ -219,6 +219,7 @@ module iotlb #(
   logic             fa_valid;
   logic [2:0]       fa_walk;
   logic [2:0]       fa_merge_walk;
+  logic [35:0]      fa_vpn;
   logic [39:0]      fa_ppn;
   logic [2:0]       fa_perm;
   logic [3:0]       fa_status;
@@ -489,6 +490,7 @@ module iotlb #(
     .fa_valid     (fa_valid),
     .fa_walk      (fa_walk),
     .fa_merge_walk (fa_merge_walk),
+    .fa_vpn       (fa_vpn),
     .fa_ppn       (fa_ppn),
     .fa_perm      (fa_perm),
     .fa_status    (fa_status)
@@ -534,6 +536,7 @@ module iotlb #(
     .fa_valid        (fa_valid),
     .fa_walk         (fa_walk),
     .fa_merge_walk   (fa_merge_walk),
+    .fa_vpn          (fa_vpn),
     .fa_ppn          (fa_ppn),
     .fa_perm         (fa_perm),
     .fa_status       (fa_status),

@@ -56,6 +56,7 @@ module miss_queue (
   input  logic              fa_valid,
   input  logic [2:0]        fa_walk,
   input  logic [2:0]        fa_merge_walk,
+  input  logic [35:0]       fa_vpn,
   input  logic [39:0]       fa_ppn,
   input  logic [2:0]        fa_perm,
   input  logic [3:0]        fa_status
@@ -546,9 +547,11 @@ module miss_queue (
 
   assign fq_walk_vpn = walk_page[fq_walk][17:0];
 
-  // Key of the walk handed its fill, while the page field still holds the VA
-  // page. A stale walk, or one marked stale at this edge, takes no merges.
-  assign fill_vpn   = walk_page[fa_merge_walk][35:0];
+  // Key of the walk handed its fill. The VA page comes from the fill unit's
+  // registers, because a select of the walk records' page fields missed
+  // setup by 107 ps at global route (run N8). A stale walk, or one marked
+  // stale at this edge, takes no merges.
+  assign fill_vpn   = fa_vpn;
   assign fill_pasid = walk_pasid[fa_merge_walk];
   assign fill_merge = fa_valid & ~walk_stale[fa_merge_walk]
                     & ~(inv_start & walk_inv_match[fa_merge_walk]);
