@@ -56,6 +56,46 @@ puts [format "walker registers: %d moved into x %.1f..%.1f um, y %.1f..%.1f um" 
     [expr {double($box_w) / $dbu}] [expr {double($box_e) / $dbu}] \
     [expr {double($box_s) / $dbu}] [expr {double($box_n) / $dbu}]]
 
+# ----------------------------------------------------------------------------
+# Bank copies of the fill's set index beside their loads
+# ----------------------------------------------------------------------------
+
+# Each page bank selects its victim with its own copy of the fill's set index
+# and page size (the fill unit's held_set and held_way3). The placer put both
+# copies together, about 60 um west of bank 0's victim registers, and bank
+# 0's victim path stayed at -73.0 ps after the repair at global route (run
+# N9). Each copy's flops are moved to the mean position of the pins they
+# drive and left to legalisation.
+set copies {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match {u_fill_unit.held_set*} $name] || [string match {u_fill_unit.held_way3*} $name]} {
+        lappend copies $inst
+    }
+}
+foreach inst $copies {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            lassign [[$load getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] == 0} {
+        error "[$inst getName] drives no pin"
+    }
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+}
+if {[llength $copies] == 0} {
+    error "no bank copy of the fill's set index found"
+}
+puts [format "bank copies of the set index: %d moved beside their loads" [llength $copies]]
+
 # Every data port gets a buffer of its own beside its pin, so the block's
 # input loads and output drives do not depend on the logic behind them (run
 # S9 had 40 fill_data inputs that met logic directly). Clock ports and inputs
