@@ -4235,9 +4235,8 @@ module iotlb_tb;
     end
   endtask
 
-  // The held walk of the page is released alone. Its fill must answer the
-  // request within the response bound of the fill's transfer.
-  task automatic fill_answers(string label, logic [35:0] page, int p, int tag);
+  // The held walk of the page is released alone, and its fill taken
+  task automatic release_page_fill(string label, logic [35:0] page, output bit taken);
     longint base_fills;
     int waited;
     base_fills = fills_done;
@@ -4247,11 +4246,22 @@ module iotlb_tb;
       cycles(1);
       waited++;
     end
-    if (fills_done == base_fills) begin
+    taken = fills_done != base_fills;
+    if (!taken) begin
       fail($sformatf("%s: fill for page %09h not taken", label, page));
       return;
     end
     watch_fill_cyc = fill_taken_cyc;
+  endtask
+
+  // The held walk of the page is released alone. Its fill must answer the
+  // request within the response bound of the fill's transfer.
+  task automatic fill_answers(string label, logic [35:0] page, int p, int tag);
+    bit taken;
+    release_page_fill(label, page, taken);
+    if (!taken) begin
+      return;
+    end
     while (pend[p][tag].live && cyc < watch_fill_cyc + longint'(FILL_ANSWER_LIMIT)) begin
       cycles(1);
     end
@@ -4453,20 +4463,91 @@ module iotlb_tb;
   // every gap of two or more, on the other port. miss_ready rises hold
   // edges after the walk request showed. Every walk is held until all have
   // been sent, then P's fill goes alone.
+  // P misses on port 0 and its walk request shows on the pins; ok is clear
+  // when it never shows
+  task automatic hold_page_request(string label, logic [35:0] page, int held,
+                                   output miss_t shown, output bit ok);
+    int waited;
+    ok = 1;
+    watch_page(label, page, CASE_PASID);
+    watch_single = 1;
+    send_va(0, {page, 12'h010}, CASE_PASID, 3'b001, F_WALK | F_ORDER, -1, held);
+    waited = 0;
+    shown = miss_t'(miss_data);
+    while (!(miss_valid && shown.vpn == page && shown.pasid == CASE_PASID)) begin
+      cycles(1);
+      shown = miss_t'(miss_data);
+      waited++;
+      if (waited > PATIENCE) begin
+        fail($sformatf("%s: no walk request for the page on miss_data", label));
+        miss_hold_low = 0;
+        walker_release(0);
+        quiet();
+        watch_on = 0;
+        ok = 0;
+        return;
+      end
+    end
+  endtask
+
+  // Every walk sent, and time for a second walk for P to show
+  task automatic check_single_walk(string label, logic [35:0] page, longint first_walks, int pages);
+    wait_walks(first_walks + longint'(pages));
+    cycles(30);
+    if (watch_walks != 1) begin
+      fail($sformatf("%s: %0d walk requests for page %09h pasid %05h, expected exactly one; later requests for the page missed while its walk waited and must merge into it",
+                     label, watch_walks, page, CASE_PASID));
+    end
+    if (walks_issued - first_walks != longint'(pages)) begin
+      fail($sformatf("%s: %0d walks sent for %0d pages", label, walks_issued - first_walks, pages));
+    end
+  endtask
+
+  // Request k for P on port 0, port 1 or both (ports 2)
+  task automatic send_page_request(int k, int ports, logic [35:0] page, int held);
+    for (int p = 0; p < 2; p++) begin
+      if (ports == 2 || ports == p) begin
+        send_va(p, {page, 12'(rnd())}, CASE_PASID, (k % 2 == 0) ? 3'b010 : 3'b001,
+                F_WALK | F_ORDER, -1, held);
+      end
+    end
+  endtask
+
+  // P's fill alone answers every request for P, then the round ends
+  task automatic answer_from_fill(string label, logic [35:0] page, string note);
+    bit taken;
+    release_page_fill(label, page, taken);
+    if (taken) begin
+      while (page_waiting(page, CASE_PASID) > 0 && cyc < watch_fill_cyc + longint'(FILL_ANSWER_LIMIT)) begin
+        cycles(1);
+      end
+      if (page_waiting(page, CASE_PASID) > 0) begin
+        fail($sformatf("%s: %0d requests for the page not answered within %0d cycles of its fill at cycle %0d%s",
+                       label, page_waiting(page, CASE_PASID), FILL_ANSWER_LIMIT, watch_fill_cyc, note));
+      end
+    end
+    walker_release(0);
+    quiet();
+    if (watch_walks != 1) begin
+      fail($sformatf("%s: %0d walk requests for page %09h pasid %05h by the end of the round, expected exactly one",
+                     label, watch_walks, page, CASE_PASID));
+    end
+    watch_on = 0;
+  endtask
+
   task automatic queued_merge_round(int round, int hold, int gaps[6], int ports[6],
                                     logic [35:0] base);
     string label;
     logic [35:0] page;
     int held;
-    int waited;
     int fresh;
     int at[6];
     int fresh_at[6];
     int fresh_port[6];
     int last;
+    bit ok;
     longint first_walks;
     longint shown_cyc;
-    longint base_fills;
     miss_t shown;
     page = base;
     label = $sformatf("merge_while_queued round %0d (page %09h, hold %0d)", round, page, hold);
@@ -4492,23 +4573,9 @@ module iotlb_tb;
     miss_hold_low  = 1;
     walker_hold    = 1;
     first_walks    = walks_issued;
-    watch_page(label, page, CASE_PASID);
-    watch_single = 1;
-    send_va(0, {page, 12'h010}, CASE_PASID, 3'b001, F_WALK | F_ORDER, -1, held);
-    waited = 0;
-    shown = miss_t'(miss_data);
-    while (!(miss_valid && shown.vpn == page && shown.pasid == CASE_PASID)) begin
-      cycles(1);
-      shown = miss_t'(miss_data);
-      waited++;
-      if (waited > PATIENCE) begin
-        fail($sformatf("%s: no walk request for the page on miss_data", label));
-        miss_hold_low = 0;
-        walker_release(0);
-        quiet();
-        watch_on = 0;
-        return;
-      end
+    hold_page_request(label, page, held, shown, ok);
+    if (!ok) begin
+      return;
     end
     shown_cyc = cyc;
 
@@ -4522,12 +4589,7 @@ module iotlb_tb;
         if (at[k] != t) begin
           continue;
         end
-        for (int p = 0; p < 2; p++) begin
-          if (ports[k] == 2 || ports[k] == p) begin
-            send_va(p, {page, 12'(rnd())}, CASE_PASID, (k % 2 == 0) ? 3'b010 : 3'b001,
-                    F_WALK | F_ORDER, -1, held);
-          end
-        end
+        send_page_request(k, ports[k], page, held);
       end
       for (int i = 0; i < fresh; i++) begin
         if (fresh_at[i] == t) begin
@@ -4539,45 +4601,8 @@ module iotlb_tb;
     wait_accepted(0);
     wait_accepted(1);
 
-    // every walk sent, and time for a second walk for P to show
-    wait_walks(first_walks + 1 + fresh);
-    cycles(30);
-    if (watch_walks != 1) begin
-      fail($sformatf("%s: %0d walk requests for page %09h pasid %05h, expected exactly one; later requests for the page missed while its walk waited and must merge into it",
-                     label, watch_walks, page, CASE_PASID));
-    end
-    if (walks_issued - first_walks != longint'(1 + fresh)) begin
-      fail($sformatf("%s: %0d walks sent for %0d pages", label, walks_issued - first_walks, 1 + fresh));
-    end
-
-    // P's fill alone answers every request for P
-    base_fills = fills_done;
-    walker_release_range(page, page);
-    waited = 0;
-    while (fills_done == base_fills && waited < 1000) begin
-      cycles(1);
-      waited++;
-    end
-    if (fills_done == base_fills) begin
-      fail($sformatf("%s: fill for the page not taken", label));
-    end else begin
-      watch_fill_cyc = fill_taken_cyc;
-      while (page_waiting(page, CASE_PASID) > 0 && cyc < watch_fill_cyc + longint'(FILL_ANSWER_LIMIT)) begin
-        cycles(1);
-      end
-      if (page_waiting(page, CASE_PASID) > 0) begin
-        fail($sformatf("%s: %0d requests for the page not answered within %0d cycles of its fill at cycle %0d (walk request shown at cycle %0d)",
-                       label, page_waiting(page, CASE_PASID), FILL_ANSWER_LIMIT, watch_fill_cyc,
-                       shown_cyc));
-      end
-    end
-    walker_release(0);
-    quiet();
-    if (watch_walks != 1) begin
-      fail($sformatf("%s: %0d walk requests for page %09h pasid %05h by the end of the round, expected exactly one",
-                     label, watch_walks, page, CASE_PASID));
-    end
-    watch_on = 0;
+    check_single_walk(label, page, first_walks, 1 + fresh);
+    answer_from_fill(label, page, $sformatf(" (walk request shown at cycle %0d)", shown_cyc));
   endtask
 
   task automatic test_merge_queued();
@@ -4630,6 +4655,7 @@ module iotlb_tb;
     int freed_count;
     bit freed_waiting;
     bit probe_freed;
+    bit ok;
     longint first_walks;
     longint base_fills;
     miss_t shown;
@@ -4671,23 +4697,9 @@ module iotlb_tb;
 
     // P's walk request held on the pins
     miss_hold_low = 1;
-    watch_page(label, page, CASE_PASID);
-    watch_single = 1;
-    send_va(0, {page, 12'h010}, CASE_PASID, 3'b001, F_WALK | F_ORDER, -1, held);
-    waited = 0;
-    shown = miss_t'(miss_data);
-    while (!(miss_valid && shown.vpn == page && shown.pasid == CASE_PASID)) begin
-      cycles(1);
-      shown = miss_t'(miss_data);
-      waited++;
-      if (waited > PATIENCE) begin
-        fail($sformatf("%s: no walk request for the page on miss_data", label));
-        miss_hold_low = 0;
-        walker_release(0);
-        quiet();
-        watch_on = 0;
-        return;
-      end
+    hold_page_request(label, page, held, shown, ok);
+    if (!ok) begin
+      return;
     end
     if (shown.walk != 3'd7) begin
       fail($sformatf("%s: the walk request for the page carries walk identifier %0d, not 7, so the round does not reach a merge into the last walk record while its request waits",
@@ -4730,12 +4742,7 @@ module iotlb_tb;
         if (at[k] != t) begin
           continue;
         end
-        for (int p = 0; p < 2; p++) begin
-          if (ports[k] == 2 || ports[k] == p) begin
-            send_va(p, {page, 12'(rnd())}, CASE_PASID, (k % 2 == 0) ? 3'b010 : 3'b001,
-                    F_WALK | F_ORDER, -1, held);
-          end
-        end
+        send_page_request(k, ports[k], page, held);
       end
     end
     wait_accepted(0);
@@ -4744,16 +4751,7 @@ module iotlb_tb;
     send_fresh(1, 1, probe_page, -1);
     miss_hold_low = 0;
 
-    // every walk sent, and time for a second walk for P to show
-    wait_walks(first_walks + 9);
-    cycles(30);
-    if (watch_walks != 1) begin
-      fail($sformatf("%s: %0d walk requests for page %09h pasid %05h, expected exactly one; later requests for the page missed while its walk waited and must merge into it",
-                     label, watch_walks, page, CASE_PASID));
-    end
-    if (walks_issued - first_walks != 9) begin
-      fail($sformatf("%s: %0d walks sent for 9 pages", label, walks_issued - first_walks));
-    end
+    check_single_walk(label, page, first_walks, 9);
     probe_walk = -1;
     for (int id = 0; id < 8; id++) begin
       if (walks[id].live && walks[id].vpn == probe_page && walks[id].pasid == CASE_PASID) begin
@@ -4769,33 +4767,7 @@ module iotlb_tb;
                      label, probe_walk));
     end
 
-    // P's fill alone answers every request for P
-    base_fills = fills_done;
-    walker_release_range(page, page);
-    waited = 0;
-    while (fills_done == base_fills && waited < 1000) begin
-      cycles(1);
-      waited++;
-    end
-    if (fills_done == base_fills) begin
-      fail($sformatf("%s: fill for the page not taken", label));
-    end else begin
-      watch_fill_cyc = fill_taken_cyc;
-      while (page_waiting(page, CASE_PASID) > 0 && cyc < watch_fill_cyc + longint'(FILL_ANSWER_LIMIT)) begin
-        cycles(1);
-      end
-      if (page_waiting(page, CASE_PASID) > 0) begin
-        fail($sformatf("%s: %0d requests for the page not answered within %0d cycles of its fill at cycle %0d",
-                       label, page_waiting(page, CASE_PASID), FILL_ANSWER_LIMIT, watch_fill_cyc));
-      end
-    end
-    walker_release(0);
-    quiet();
-    if (watch_walks != 1) begin
-      fail($sformatf("%s: %0d walk requests for page %09h pasid %05h by the end of the round, expected exactly one",
-                     label, watch_walks, page, CASE_PASID));
-    end
-    watch_on = 0;
+    answer_from_fill(label, page, "");
   endtask
 
   task automatic test_merge_last_record();
