@@ -349,8 +349,9 @@ against it says so.
 ==================
 
 The mutants check of the function sign-off keeps one survivor, control
-mutant 101. It is listed in the sign-off run S9 (*Run record: first routed
-design*, section 6) and survives again on the current RTL. The check's own
+mutant 100 (numbered 101 on the RTL before the miss merging mend). It is
+listed in the sign-off run S9 (*Run record: first routed design*, section
+6) and survives again on the current RTL. The check's own
 proof found no difference within 8 time frames and did not decide, so the
 mutant stays a survivor of that check. It has since been proven
 unobservable at the outputs of the miss queue and fill unit, by the proofs
@@ -367,7 +368,7 @@ behavioural model of the testbench, which Yosys turns into load enables
 ``smtbmc`` and Yices, at depth 2, and both returned PASS. They are stated in
 the following table.
 
-.. list-table:: Proofs of mutant 101
+.. list-table:: Proofs of mutant 100
    :header-rows: 1
    :widths: 14 44 28 14
 
@@ -384,15 +385,15 @@ the following table.
        is queued and not in the queue.
      - none beyond the level; resets in mid-traffic are included, and
        registers without a reset start at any value
-     - 613 s
+     - 417 s
    * - miter
-     - A copy with mutant 101 applied, driven by the same inputs, gives
+     - A copy with mutant 100 applied, driven by the same inputs, gives
        equal values on every output of both units in every cycle after
        reset. Every register of the two copies is equal, except the
        mutated ``access`` field, which is equal while its record is queued.
      - reset in the first cycle; both copies start in one state, with the
        registers that have no reset at zero
-     - 504 s
+     - 1,078 s
 
 The miter does not cover other power-up values of the registers without a
 reset, because with free values the two copies form an equivalence problem
@@ -400,11 +401,11 @@ that the solver did not finish in 15 minutes. The walk facts, which do
 cover them, are the reason the mutated field is never read after a fill.
 Neither proof covers shift mode. Since the outputs of both units are equal
 for every input sequence, the rest of the block sees no difference. The
-proofs run with ``make mutant-proof`` in about 19 minutes on two solver
-processes. ``make mutant-proof-fails`` runs
+proofs run with ``make mutant-proof`` in about 25 minutes, one after the
+other, on the RTL of commit 7725681 beside a flow run. ``make mutant-proof-fails`` runs
 them on broken copies and passes only on FAIL: the fill unit answering a
 fill of a walk that was not sent fails the walk facts at step 4, and
-mutant 109 fails the miter at step 13, in 25 s together.
+the failing case 109 fails the miter at step 13, in 32 s together.
 
 .. list-table:: Surviving mutant
    :header-rows: 1
@@ -414,8 +415,8 @@ mutant 109 fails the miter at step 13, in 25 s together.
      - change
      - why no port observes it
      - covered by
-   * - 101
-     - ``miss_queue`` line 511, walk record 1: ``allocate_here`` stuck at 1
+   * - 100
+     - ``miss_queue`` line 528, walk record 1: ``allocate_here`` stuck at 1
        as the condition that loads the ``access`` field. The field then
        also loads the attach register's type when the record takes its
        fill.
@@ -427,5 +428,5 @@ mutant 109 fails the miter at step 13, in 25 s together.
        queued again only by a new allocation, which loads ``access`` in
        the RTL and in the mutant alike.
      - ``make mutant-proof`` (walk facts and miter, PASS);
-       mutant 109 (the same line stuck at 0 in walk record 4) is caught by
-       ``test=ring_reset`` in the latest mutants check and fails the miter
+       the failing case 109 (the same line stuck at 0 in walk record 4,
+       drawn as mutant 109 by an earlier mutants check) fails the miter

@@ -755,6 +755,12 @@ placer puts it, across the south half of the west leg. Outside
 the two bank blocks the L core has about 21,540 um2 for the 7,191 um2 of
 cells of P5.
 
+After the walker registers, the stage moves each flop of the fill unit's
+bank copies of the set index and page size (``held_set`` and
+``held_way3``) to the mean position of the pins it drives, so that each
+copy sits by its own bank's victim select. Placed freely, both copies lay
+together 55 to 90 um from bank 0's victim registers in run N9.
+
 7.4 Pins
 --------
 
@@ -1134,8 +1140,12 @@ handed its fill, or not at all while older slots of its port wait for a free
 record. When the fill unit hands a walk its fill (``fa_valid``), the walk's
 VA page and PASID are therefore compared with every slot of both ports that
 has no walk, and each matching slot attaches to the walk at that edge. The
-page field still holds the VA page in that cycle, so no register is added.
-A stale walk takes no such merge, nor does a walk that the invalidation
+key's VA page comes from the fill unit's registers (``fa_vpn``): the fill
+lies in its walk's 1 GB region, so the page is the fill's VPN bits 35:18
+with the walk's own bits 17:0. The walk's PASID is selected from the walk
+records by ``fa_merge_walk``, a copy of the fill unit's walk number that
+drives nothing else, so that it is placed beside the walk records. A stale
+walk takes no such merge, nor does a walk that the invalidation
 started in that cycle marks stale. A slot merged in this way while it is in
 the attach register is left as it is by the register's decision.
 
@@ -1281,6 +1291,9 @@ the direction).
    ``fa_valid``      1     in   the held fill is finished in this cycle, and
                                 its walk turns to answering at the edge
    ``fa_walk``       3     in   walk of the finished fill
+   ``fa_merge_walk`` 3     in   copy of ``fa_walk`` for the merge's PASID
+                                select
+   ``fa_vpn``        36    in   VA page of the walk, the merge key
    ``fa_ppn``        40    in   PA page for the walk's own VA page
    ``fa_perm``       3     in   permissions of the fill
    ``fa_status``     4     in   ``FAULT`` of the fill, 0 for a translation

@@ -424,7 +424,8 @@ compared.
   without an invalidation in progress, were derived from the RTL and met
   in a probe bench outside the repository. The testbench does not check
   them.
-- Open fault, not mended in this release: a port's misses are compared
+- Open fault of this build, mended since (run record *Release 1.1: miss
+  merging mend*): a port's misses are compared
   with the walk records one at a time, oldest first (the attach candidate
   of ``miss_slots.sv``). A miss that finds no walk of its page and no free
   record goes back and is picked again, so while two or more of them wait
@@ -440,4 +441,4 @@ compared.
   fails from two on (``BENCH FAIL merge_behind_wait ... behind 2 misses:
   not answered by the fill of the walk that waited for its page at
   acceptance``); its variant ``merge_ahead_of_wait`` passes. The test is
-  kept out of the bench list, and ``make bench-open`` runs it.
+  kept out of the bench list while the fault was open.

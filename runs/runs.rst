@@ -120,6 +120,11 @@ and the reasons.
    S36e  cff5996, E4             sign-off      +9.6     0.0        +7.6 FF   0        0     9,912        1.1 build (6), ECO PASS, figures recorded
    R10   c830e17, clean clone    finish        +33.4    0.0        +8.0 FF   0        0     n/r          1.1 build (7), 1.0 base rebuilt for the change list
    R10e  c830e17, R10            ECO, route    +18.1    0.0        +1.6 FF   0        0     n/r          1.1 build (7), 1.0 ECO revision rebuilt for the change list
+   N6    024c0e2                 global route  -122.1   -12,879    -13.0 FF  0        n/a   n/r          miss merging (5), merge key select, stopped
+   N7    ad9e500                 clock tree    -76.0    -157.9     +2.0 FF   n/a      n/a   n/r          miss merging (5), walk registers folded, stopped
+   N8    212abdd                 global route  -296.9   -10,201    +15.0 FF  0        n/a   n/r          miss merging (5), repair diverged, stopped
+   N9    7725681                 global route  -73.0    -8,349     +15.0 FF  0        n/a   n/r          miss merging (5), bank 0's victim path, stopped
+   N10   7725681, flow f0d9e9b   global route  +5.8     0.0        0.0 FF    0        n/a   n/r          miss merging (5), detailed route stopped unfinished
    ===== ======================= ============= ======== ========== ========= ======== ===== ============ ==========================
 
 "n/a" marks a figure that the stage does not give yet and "n/r" one that the
@@ -157,6 +162,15 @@ Changes after the freeze, each with the report that called for it:
             compared
    f7dd9b4  page bank: the hold stays while a 4 KB write     probe of one port streaming to one
             waits for a lookup of its set                    set, write never made
+   024c0e2  miss queue: every slot without a walk is         bench ``merge_behind_wait`` and
+            compared with a walk's key as the walk is        ``merge_behind_burst``, a second walk
+            handed its fill, and matching slots merge        where a merge is due
+   ad9e500  fill unit: copy of the held walk number for      run N6, -91.6 ps on the merge key
+            the merge key                                    select
+   212abdd  fill unit: both walk number registers kept       run N7, the copy folded into
+            apart in synthesis                               ``held_walk``
+   7725681  the merge key's VA page from the fill unit's     run N8, -296.9 ps after repair at
+            registers                                        global route
    ======== ================================================ =====================================
 
 The first four change no cycle behaviour. The bench's 12 runs passed after

@@ -6,13 +6,14 @@ TLB of two banks of four ways keeps 4 KB and 2 MB pages in 16 SRAM macros, a
 range TLB of 10 entries in flip-flops keeps contiguous runs and 1 GB pages,
 misses go to the IOMMU walker, and configuration travels on the chip's
 register ring in its own clock domain. It is built flat as the level `iotlb`
-in ASAP7 at 1.1 GHz, with about 49,400 standard cells and 18 SRAM macros on
+in ASAP7 at 1.1 GHz, with about 52,100 standard cells and 18 SRAM macros on
 an L-shaped outline.
 
 ![Routed design](runs/s34_base.png)
 
 The picture is the routed and filled layout of the release 1.1 base
-revision signed off in run S34 (`scripts/layout_picture.tcl` on the finish
+revision signed off in run S34, of the RTL before the miss merging mend
+(`scripts/layout_picture.tcl` on the finish
 stage's database, supply nets hidden): bank 1 against the north edge of
 the west leg, bank 0 in the foot, request and response pins on the west
 edge and the walker bus on the south edge. The ECO revision moves the
@@ -25,7 +26,8 @@ registers stand in the walker corridor between bank 1 and the notch
 | release | commit | content | runs |
 | --- | --- | --- | --- |
 | 1.0 | c830e17 (tag `v1.0`) | base and ECO revisions, both SIGNOFF PASS with the release bars from a clean checkout | S28, S28e |
-| 1.1 (in progress) | main | `inv_data[63]` becomes `KEEP_GLOBAL`, and the page TLB's replacement, its order of a hit and a fill, and a fill during the sweep are mended; the base revision is built anew from this RTL and the ECO revision made on it, each signed off; the release run from a clean checkout is not made | fn-pt, N4, N5, S34, E4, S36e |
+| 1.1 (in progress) | main | `inv_data[63]` becomes `KEEP_GLOBAL`, the page TLB's replacement, its order of a hit and a fill, a fill during the sweep and the merge of waiting misses are mended; the base revision is being built anew from this RTL, and neither revision is signed off; the release run from a clean checkout is not made | fn-n10, N9, N10 |
+| 1.1 build before the miss merging mend | 7fe3320 | the same without the merge mend; base and ECO revisions each SIGNOFF PASS; superseded | fn-pt, N4, N5, S34, E4, S36e |
 | earlier 1.1 candidate | d681989 | `KEEP_GLOBAL` alone, by functional ECO on the rebuilt 1.0 base, ECO revision on it; each passed its own sign-off; superseded | S29, F5, S32, E2, S33e |
 
 Release 1.0 stays buildable from its commit: `git checkout c830e17` (or
@@ -36,101 +38,66 @@ d681989 with `make start func-eco eco`; its rules now stand in
 
 ## Status of release 1.1
 
-Release 1.1 is not released yet: both revisions of its new build are
-signed off, and the release run from a clean checkout is not made. Its RTL
-makes `inv_data[63]` the invalidation's `KEEP_GLOBAL` bit (document *I/O
-TLB interface*, section 6.1) and mends three faults of the page TLB bank:
-way 1 of either bank was never filled, a page hit just before a fill of
-its set could be replaced by it, and the sweep could clear a fill that did
-not match the invalidation (document *I/O TLB specification*, sections 3.3
-and 3.6). The testbench has a test for each fault, which fails on the
-earlier RTL. The function sign-off fn-pt passes (bench 12 runs, lines 673
-of 673, branches 294 of 296, mutants 30 of 30 and control mutants 19 of 20
-with the listed survivor 101), and every throughput, latency and ready-low
-figure of the bench is unchanged. A second functional ECO could not hold
-the mends within 1% or within a six-hour release run, so the base revision
-is built anew from the RTL by the flow, and the ECO revision is made on it
-by the ECO stage of release 1.0 (run record *Release 1.1: page TLB mends
-and build*).
+Release 1.1 is not released yet. Its RTL makes `inv_data[63]` the
+invalidation's `KEEP_GLOBAL` bit (document *I/O TLB interface*, section
+6.1), mends three faults of the page TLB bank (way 1 of either bank was
+never filled, a page hit just before a fill of its set could be replaced by
+it, and the sweep could clear a fill that did not match the invalidation;
+document *I/O TLB specification*, sections 3.3 and 3.6), and merges every
+miss that waits for its compare into the walk of its page as that walk is
+handed its fill. Before that last mend, a miss that waited behind other
+misses could start a second walk of its page (interface sections 5.1 and
+8). The testbench has a test for each fault, and each fails on the RTL
+before its mend. The function sign-off fn-n10 passes on the RTL of commit
+7725681 with the testbench of 2e0cab7 (bench 12 runs, lines 677 of 677,
+branches 295 of 297, mutants 30 of 30, control mutants 19 of 20 with the
+listed survivor 100), and every throughput, latency and ready-low figure of
+the bench is unchanged. The
+merge adds 24 compares of 56 bits and a copy of the fill unit's walk
+number: synthesis gives 52,079 cells and 9,074 flip-flops, 8,997 of them
+on the 15 core chains of at most 600.
 
-**The base revision `iotlb-base`: SIGNOFF PASS in run S34**
-(`signoff run signoff/iotlb.toml -D variant=base -j 4 --out
-build/signoff/iotlb-base --record` on build N4/N5, figures in
-`runs/signoff.csv`, run record sections 4 and 5): setup +10.0 ps at SS on
-bank 0's victim path from the fill unit's `held_set`, hold +8.7 ps at FF
-on a range SRAM's address, no pin over a slew or capacitance limit, drop
-1.72% on VDD and 1.92% on VSS, DRC, LVS, equivalence to the synthesized
-netlist and to the RTL pass, 28 checks pass. N4 ran the flow from
-synthesis to the detailed route; N5 ran the repair after routing, the
-tune and the finish on N4's routed database, after the repair stage was
-given the three pins on which N4's router had stopped (DRT-1231). Every
-project check of `make signoff` passes on the base (`walker-check`: 0 of
-185 walker registers outside the corridor; `check-vt`: SLVT 12.96%).
+**No layout of the mended RTL is signed off yet, and the ECO revision is
+not yet made on it.** The base revision is being built anew by the flow
+from this RTL (run record *Release 1.1: miss merging mend*, section 5).
+Runs N6 to N8 were stopped on the merge's paths at the clock tree or at
+global route, and the RTL's key select changed after each: the merge key's
+VA page now comes from the fill unit's registers and only the walk's PASID
+is selected from the walk records. Run N9 then missed setup by 73.0 ps
+after the repair at global route on bank 0's victim path, because the
+placer had put the banks' copies of the fill's set index far from bank 0;
+the global placement stage now moves each copy beside its loads. Run N10
+on that flow met setup with +5.8 ps at SS and hold with 0.0 ps at FF after
+the repair at global route, with no overflow (`runs/n10_base.rpt`,
+`runs/n10_global_route.png`); its detailed route was stopped unfinished, and
+the build goes on from its global route database.
 
-**The ECO revision `iotlb-eco`: SIGNOFF PASS in run S36e**
-(`signoff run signoff/iotlb.toml -D variant=eco -j 8 --out
-build/signoff/iotlb-eco --record` on run E4, figures in `runs/signoff.csv`,
-run record section 6): setup +9.6 ps at SS (the base's victim path), hold
-+7.6 ps at FF, the frozen items unchanged against S34's base, 1.15% of
-the base's cells added or moved against 3%, drop 1.72% and 1.92%, 29
-checks pass. The ECO stage moves the 212 walker pins to the notch with
-their buffers as in release 1.0. Its first
-run E3 left one hold path at FF at -0.1 ps (a scan link through an RVT
-hold buffer, which the stage's hold step could not slow), and its
-sign-off failed there by 0.069 ps. The stage now gives such a path's
-launching register its slower twin, and E4 moved 14 `miss_word` registers
-from LVT to RVT.
+The layouts of release 1.1 built before the merge mend, from the RTL of
+commit 7e3af31, passed sign-off (base S34 on builds N4 and N5, ECO
+revision S36e on run E4, figures in `runs/signoff.csv`) and their views
+were compared with release 1.0's (`runs/change_list_1_1_build_*.rpt`).
+They are superseded by the new build (run record *Release 1.1: page TLB
+mends and build*).
 
-The base's views were written and checked by `make handoff-revision
-VARIANT=base` (16 views, 698 ports), and the ECO revision's by `make
-handoff-revision VARIANT=eco` (16 views, 698 ports).
-`runs/change_list_1_1_build_eco.rpt` compares the ECO revision's views
-with the base's: 212 walker pins moved to the notch, 275 to 346 arcs of
-each model moved by more than 5 ps, the scan chains unchanged in length
-and order. The signal pins of the base's final database equal 1.0's
-floorplan pins shape by shape (696 shapes).
-`runs/change_list_1_1_build_base_vs_1_0.rpt` compares the base revision's
-views with those of the 1.0 base, rebuilt from c830e17 in run R10: outline,
-pins and pin order unchanged, setup and hold arcs added for
-`inv_data[63]`, 867 to 1,019 arcs of each model moved by more than 5 ps,
-supply pins as `pg_pin`, shift models new, and every core scan chain in a
-new order (9,071 scan flops against 9,068).
-`runs/change_list_1_1_build_eco_vs_1_0.rpt` compares the ECO revisions of
-both releases (1.0's rebuilt in run R10e) and finds the same kinds of
-change, with 893 to 1,020 arcs moved. The clock tree stage mirrors cells in a session
-of its own; it repeated its placement in two reruns but not yet its
-database bytes in one of them (`signoff/pending`).
-
-One fault is open in both revisions: a port compares its misses with the
-walk records one at a time, oldest first, and while two or more of its
-misses wait for a free walk record, its later misses are not compared. A
-later miss for a page whose walk is answered in the meantime then starts a
-second walk instead of merging into the first, against sections 5.1 and 8
-of document *I/O TLB interface*. Translations stay right, and the cost is
-one more walk. The testbench's `merge_behind_wait` test fails on it and is
-kept out of the bench list; `make bench-open` runs it. The fault is not
-mended in release 1.1 (run record *Release 1.1: page TLB mends and
-build*, section 8).
-
-| target | specification | base revision | run | ECO revision | run |
+| target | specification | mended RTL (commit 7725681) | run | layouts of the RTL of 7e3af31, superseded | run |
 | --- | --- | --- | --- | --- | --- |
-| function | `KEEP_GLOBAL` and the three page TLB mends | bench (12 runs, each mend with its test), lines 673 of 673, branches 294 of 296, mutants 30 of 30, control 19 of 20 | fn-pt, S34 | as base | S36e |
-| throughput and hit latency | >= 1.99 and >= 0.99 per cycle, <= 7 cycles | 2.00, 1.00, 5 cycles unloaded and 7 under load (bench) | S34 | as base | S36e |
-| ready low | at most 10 cycles | 10 cycles (`range_write_ready_low_max`) | S34 | as base | S36e |
-| core clock, setup at SS | 909 ps, slack >= 0 | +10.0 ps (bank 0's victim path) | S34 | +9.6 ps (the same path) | S36e |
-| hold at FF | slack >= 0 | +8.7 ps (range SRAM address) | S34 | +7.6 ps (a scan link into bank 0's `plru`) | S36e |
-| walker links | 410 ps | at the south-edge pins, met | S34 | at the notch pins, +40.3 ps in and +108.8 ps out (the stage's extraction) | E4, S36e |
-| ECO change | at most 3% of instances added or moved | n/a | | 1.06% in the stage's count (418 added, 376 moved, 75 resized, 243 repeaters removed, 14 registers to RVT), 1.15% in sign-off's | E4, S36e |
-| static IR drop | <= 3% per rail | 1.72% VDD, 1.92% VSS at 138.1 mW | S34 | 1.72% VDD, 1.92% VSS at 138.0 mW | S36e |
-| slew and capacitance | within the limits | no pin over a limit | S34 | no pin over a limit (worst slew 285.8 ps at SS against 320 ps) | S36e |
-| routing | M1 to M7, no violation | M2 to M7, 0 violations, 0 opens | N5, S34 | 0 violations | E4, S36e |
-| pins | as 1.0 | signal pins of the final database equal to 1.0's floorplan pins, 696 shapes; abstract pins and pin order equal to the rebuilt 1.0 views (change list) | N5, R10 | 212 walker pins on the notch's east edge (change list) | E4 |
-| scan | 16 chains, at most 600 flops | 15 core chains of 599 or 600, ring chain 77; all shift (`make scan-sim` in CI) | N4, CI | as base | |
-| SLVT share | <= 32% of cells | 12.96% | N5 (`make check-vt`) | 13.00% | E4 (`make check-vt-eco`) |
-| cells | about 51,000 | 49,358 synthesized | S34 | as base | |
-| sign-off | SIGNOFF PASS for both revisions | SIGNOFF PASS | S34 | SIGNOFF PASS | S36e |
+| function | `KEEP_GLOBAL`, the three page TLB mends and the miss merge | bench (12 runs, each mend with its test), lines 677 of 677, branches 295 of 297, mutants 30 of 30, control 19 of 20 | fn-n10 | as their RTL (fn-pt) | S34, S36e |
+| throughput and hit latency | >= 1.99 and >= 0.99 per cycle, <= 7 cycles | 2.00, 1.00, 5 cycles unloaded and 7 under load (bench) | fn-n10 | the same | S34, S36e |
+| ready low | at most 10 cycles | 10 cycles (`range_write_ready_low_max`) | fn-n10 | the same | S34, S36e |
+| core clock, setup at SS | 909 ps, slack >= 0 | +5.8 ps after the repair at global route, not routed yet | N10 | base +10.0 ps, ECO +9.6 ps | S34, S36e |
+| hold at FF | slack >= 0 | 0.0 ps after the repair at global route | N10 | base +8.7 ps, ECO +7.6 ps | S34, S36e |
+| walker links | 410 ps | not routed yet | | ECO at the notch pins, +40.3 ps in and +108.8 ps out | E4, S36e |
+| ECO change | at most 3% of instances added or moved | ECO revision not made yet | | 1.15% in sign-off's count | S36e |
+| static IR drop | <= 3% per rail | not run | | 1.72% VDD, 1.92% VSS for both | S34, S36e |
+| slew and capacitance | within the limits | not routed yet | | no pin over a limit | S34, S36e |
+| routing | M1 to M7, no violation | not routed yet | | M2 to M7, 0 violations | S34, S36e |
+| pins | as 1.0 | placed by the unchanged floorplan scripts, not compared with 1.0's | N10 | base equal to 1.0's, ECO walker pins on the notch (change lists) | N5, R10, E4 |
+| scan | 16 chains, at most 600 flops | 15 core chains of 599 or 600 (8,997 flops), ring chain 77 | N10 | 8,994 core flops | N4 |
+| utilization | 52% at floorplan | 53.34% with the outline held (flow band 51 to 57%) | N10 | 52.34% | N4 |
+| cells | about 51,000 | 52,079 synthesized | N10 | 49,358 | S34 |
+| sign-off | SIGNOFF PASS for both revisions | not run on a layout | | SIGNOFF PASS for both | S34, S36e |
 | release run | clean checkout within six hours | not made | | not made | |
-| CI | green, under 20 minutes | 573 s (commit c5054e7, beside the writing of R10e's views), 771 s alone (commit 81d0717) | CI replica | | |
+| CI | green, under 20 minutes | 604 s (commit f0d9e9b, beside the flow's clock tree stage), 811 s (commit 737aec5, beside the flow) | CI replica | | |
 
 ## Status of release 1.0
 
@@ -239,7 +206,7 @@ Vt check's failing cases (`make own-checks-fail`), `signoff run --early` on
 the stitched database, a shift through every scan chain of the stitched
 netlist (`make scan-sim`), and a comparison of the committed bump feed
 points with the grid (`make power-sources-check`). In runs from a clean
-clone with an empty HOME on 8 cores it took 573 s (commit c5054e7, beside the writing of R10e's views), 771 s (commit 81d0717, alone), 683 s (commit cff5996, beside the ECO sign-off S36e), 725 s (commit 95c2bb1, alone), 1,983 s (commit d3f1dbe, at nice 10 beside the detailed route of N4), 696 s (commit dd20cb3, alone),
+clone with an empty HOME on 8 cores it took 604 s (commit f0d9e9b, beside the flow's clock tree stage), 811 s (commit 737aec5, beside the flow), 573 s (commit c5054e7, beside the writing of R10e's views), 771 s (commit 81d0717, alone), 683 s (commit cff5996, beside the ECO sign-off S36e), 725 s (commit 95c2bb1, alone), 1,983 s (commit d3f1dbe, at nice 10 beside the detailed route of N4), 696 s (commit dd20cb3, alone),
 714 s (commit 0070131, beside the ECO sign-off S33e), 761 s (commit f34aaa8, beside
 the detailed route of F1), 565 s (commit ea2ef84, alone), 606 s (commit 59903cb, alone), 691 s (commit 7f944da, beside the sign-off S27r), 750 s (commit d418d3a, beside
 the project checks of S25), 679 s (commit 0fccc53, beside the clock tree
@@ -267,7 +234,6 @@ Other targets:
 | target | what it does |
 | --- | --- |
 | `make bench` | builds the testbench with Verilator and runs every bench run |
-| `make bench-open` | runs the tests of open faults (`merge_behind_wait`); fails while the fault is open |
 | `make place` | synthesis, scan, floorplan, grid, placement and stitching in `build/flow` |
 | `make cts global-route route route-repair route-tune finish` | clock tree (its mirroring in a session of its own), global route with repair, detailed route, repair on the extracted routed database with a detailed route of the changed nets, Vt swaps for the last slew and hold misses, fill, final database and GDS |
 | `make change-list OLD=dir NEW=dir` | pins, pin order, timing arcs, scan chains and cells of two hand-off folders compared |
@@ -281,7 +247,7 @@ Other targets:
 | `make walker-picture` | picture of the registers, the walker registers and the corridor on the placed database (`build/flow/walker.png`) |
 | `make power-sources` | regenerates the bump feed points of `signoff/iotlb-power.toml` from the grid |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make mutant-proof`, `make mutant-proof-fails` | k-induction proofs in SymbiYosys that control mutant 101 cannot change an output of the miss queue and fill unit, and their failing cases on broken copies (outside CI; on the 1.1 RTL 1,407 s in all, the walk facts' induction 872 s within its time-out of an hour, and 40 s for the failing cases) |
+| `make mutant-proof`, `make mutant-proof-fails` | k-induction proofs in SymbiYosys that control mutant 100 cannot change an output of the miss queue and fill unit, and their failing cases on broken copies (outside CI; on the RTL of 7725681 2,002 s in all beside a flow run: walk facts 417 s, miter 1,078 s, failing cases 32 s) |
 | `make flow-check-fails` | shows the floorplan and stage checks failing on bad inputs |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make scan-sim` | shift simulation through all 16 chains of the stitched netlist |
