@@ -142,7 +142,7 @@ five times on the mended RTL:
    fn-n8    737aec5 PASS; mutants 29 of 30, control 19 of 20     survivor 26 besides control 100
    fn-n8b   787daf3 PASS; mutants 30 of 30, control 19 of 20     survivor control 100 only
    fn-n9    7725681 PASS; mutants 30 of 30, control 19 of 20     survivor control 100 only
-   fn-n10   2e0cab7 PASS; mutants 30 of 30, control 19 of 20     merge rounds' steps shared in tasks
+   fn-n10   9a38b5f PASS; mutants 30 of 30, control 19 of 20     merge rounds' steps shared in tasks
    ======== ======= ============================================ =====================================
 
 Mutant 26 inverts the queued state in ``walk_open`` of walk record 7 alone,

@@ -49,7 +49,7 @@ handed its fill. Before that last mend, a miss that waited behind other
 misses could start a second walk of its page (interface sections 5.1 and
 8). The testbench has a test for each fault, and each fails on the RTL
 before its mend. The function sign-off fn-n10 passes on the RTL of commit
-7725681 with the testbench of 2e0cab7 (bench 12 runs, lines 677 of 677,
+7725681 with the testbench of 9a38b5f (bench 12 runs, lines 677 of 677,
 branches 295 of 297, mutants 30 of 30, control mutants 19 of 20 with the
 listed survivor 100), and every throughput, latency and ready-low figure of
 the bench is unchanged. The
