@@ -205,9 +205,10 @@ run reached.
    N9    7725681 global route -73.4 CTS,    +15.0   stopped: bank 0's victim path
                               -134.9 GR,
                               -73.0 repair
-   N10   7725681 global route +1.6 CTS,     +0.0    flow of f0d9e9b; detailed route
-                              -29.6 GR,             stopped unfinished
-                              +5.8 repair
+   N10   7725681 route repair +1.6 CTS,     -14.7   flow of f0d9e9b; repair after routing
+                              -29.6 GR,             stopped in its detailed route
+                              +5.8 repair,
+                              +37.2 routed
    ===== ======= ============ ============= ======= ===========================================
 
 **N6.** Utilization at the floorplan rose to 53.44% (52.34% in N4) with the
@@ -258,18 +259,23 @@ with no overflow after any of its steps, against -36.6 and -20.8 ps in N4.
 The worst paths after the repair are the invalidation's size bits into the
 miss queue's masks (+5.8 ps) and bank 1's tag SRAM into its result
 register (+9.2 ps); neither the merge paths nor the victim paths are among
-them. The stage reports are in ``runs/n10_base.rpt`` and a picture of the
-placement after global route in ``runs/n10_global_route.png``.
+them. The detailed route ended with no violation in 4,049 s (N4: 5,396
+s for the stage), and the extraction read setup +37.2 ps at SS and hold
+-14.7 ps at FF (-21.4 ps at SS), against -0.5 and -14.7 ps in N4. The
+repair after routing added 220 cells for hold and slew, which took hold to
++10.1 ps at FF on its estimates with one slew miss left, and was stopped
+in its detailed route of the 210 changed nets. The stage reports are in
+``runs/n10_base.rpt`` and a picture of the routed database in
+``runs/n10_route.png``.
 
-N10's detailed route was stopped before it finished, so no layout of the
-mended RTL is routed yet. The build goes on from N10's global route
-database, whose inputs are committed.
+No layout of the mended RTL is repaired, finished or signed off yet. The
+build goes on from N10's routed database, whose inputs are committed.
 
 6. Not run, and open
 ====================
 
-- No layout of the mended RTL is routed or signed off. The base revision
-  is to be routed, repaired and signed off from N10's global route, and
+- No layout of the mended RTL is finished or signed off. The base revision
+  is to be repaired, finished and signed off from N10's routed database, and
   the ECO revision made on it by the ECO stage and signed off; the
   interface views, the change lists against the 1.1 views of the build
   before this mend, and the project checks of ``make signoff`` follow.

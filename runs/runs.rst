@@ -124,7 +124,7 @@ and the reasons.
    N7    ad9e500                 clock tree    -76.0    -157.9     +2.0 FF   n/a      n/a   n/r          miss merging (5), walk registers folded, stopped
    N8    212abdd                 global route  -296.9   -10,201    +15.0 FF  0        n/a   n/r          miss merging (5), repair diverged, stopped
    N9    7725681                 global route  -73.0    -8,349     +15.0 FF  0        n/a   n/r          miss merging (5), bank 0's victim path, stopped
-   N10   7725681, flow f0d9e9b   global route  +5.8     0.0        0.0 FF    0        n/a   n/r          miss merging (5), detailed route stopped unfinished
+   N10   7725681, flow f0d9e9b   detail route  +37.2    0.0        -14.7 FF  0        0     n/r          miss merging (5), repair after routing stopped
    ===== ======================= ============= ======== ========== ========= ======== ===== ============ ==========================
 
 "n/a" marks a figure that the stage does not give yet and "n/r" one that the

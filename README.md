@@ -68,9 +68,11 @@ after the repair at global route on bank 0's victim path, because the
 placer had put the banks' copies of the fill's set index far from bank 0;
 the global placement stage now moves each copy beside its loads. Run N10
 on that flow met setup with +5.8 ps at SS and hold with 0.0 ps at FF after
-the repair at global route, with no overflow (`runs/n10_base.rpt`,
-`runs/n10_global_route.png`); its detailed route was stopped unfinished, and
-the build goes on from its global route database.
+the repair at global route, with no overflow. Its detailed route ended with
+no violation in 4,049 s, and the extraction read setup +37.2 ps at SS and
+hold -14.7 ps at FF (`runs/n10_base.rpt`, `runs/n10_route.png`). The repair
+after routing was stopped in its detailed route of the changed nets, and
+the build goes on from N10's routed database.
 
 The layouts of release 1.1 built before the merge mend, from the RTL of
 commit 7e3af31, passed sign-off (base S34 on builds N4 and N5, ECO
@@ -84,13 +86,13 @@ mends and build*).
 | function | `KEEP_GLOBAL`, the three page TLB mends and the miss merge | bench (12 runs, each mend with its test), lines 677 of 677, branches 295 of 297, mutants 30 of 30, control 19 of 20 | fn-n10 | as their RTL (fn-pt) | S34, S36e |
 | throughput and hit latency | >= 1.99 and >= 0.99 per cycle, <= 7 cycles | 2.00, 1.00, 5 cycles unloaded and 7 under load (bench) | fn-n10 | the same | S34, S36e |
 | ready low | at most 10 cycles | 10 cycles (`range_write_ready_low_max`) | fn-n10 | the same | S34, S36e |
-| core clock, setup at SS | 909 ps, slack >= 0 | +5.8 ps after the repair at global route, not routed yet | N10 | base +10.0 ps, ECO +9.6 ps | S34, S36e |
-| hold at FF | slack >= 0 | 0.0 ps after the repair at global route | N10 | base +8.7 ps, ECO +7.6 ps | S34, S36e |
-| walker links | 410 ps | not routed yet | | ECO at the notch pins, +40.3 ps in and +108.8 ps out | E4, S36e |
+| core clock, setup at SS | 909 ps, slack >= 0 | +37.2 ps on the extracted detailed route, not repaired or signed off | N10 | base +10.0 ps, ECO +9.6 ps | S34, S36e |
+| hold at FF | slack >= 0 | -14.7 ps on the extracted detailed route (+10.1 ps on the repair's estimates, its route not finished) | N10 | base +8.7 ps, ECO +7.6 ps | S34, S36e |
+| walker links | 410 ps | ECO revision not made yet | | ECO at the notch pins, +40.3 ps in and +108.8 ps out | E4, S36e |
 | ECO change | at most 3% of instances added or moved | ECO revision not made yet | | 1.15% in sign-off's count | S36e |
 | static IR drop | <= 3% per rail | not run | | 1.72% VDD, 1.92% VSS for both | S34, S36e |
-| slew and capacitance | within the limits | not routed yet | | no pin over a limit | S34, S36e |
-| routing | M1 to M7, no violation | not routed yet | | M2 to M7, 0 violations | S34, S36e |
+| slew and capacitance | within the limits | 32 slew misses at SS after the detailed route, 1 left on the repair's estimates, not finished | N10 | no pin over a limit | S34, S36e |
+| routing | M1 to M7, no violation | M2 to M7, 0 violations before the repair after routing | N10 | M2 to M7, 0 violations | S34, S36e |
 | pins | as 1.0 | placed by the unchanged floorplan scripts, not compared with 1.0's | N10 | base equal to 1.0's, ECO walker pins on the notch (change lists) | N5, R10, E4 |
 | scan | 16 chains, at most 600 flops | 15 core chains of 599 or 600 (8,997 flops), ring chain 77 | N10 | 8,994 core flops | N4 |
 | utilization | 52% at floorplan | 53.34% with the outline held (flow band 51 to 57%) | N10 | 52.34% | N4 |
