@@ -154,20 +154,25 @@ proc buffer_net {inst output} {
     }
     return ""
 }
+# The cell pins that drive a net and those that it loads, as two lists
+proc drivers_and_loads {net} {
+    set drivers {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return [list $drivers $loads]
+}
 proc port_buffer_chain {bterm} {
     set chain {}
     set net [$bterm getNet]
     set input [expr {[$bterm getIoType] eq "INPUT"}]
     while {$net ne ""} {
-        set drivers {}
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lappend drivers $iterm
-            } elseif {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
+        lassign [drivers_and_loads $net] drivers loads
         if {$input} {
             if {[llength $loads] != 1 || [llength $drivers] != [expr {[llength $chain] ? 1 : 0}]} break
             set inst [[lindex $loads 0] getInst]
@@ -344,6 +349,59 @@ if {$unbuffered} {
 }
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 10 -max_passes 5
+
+# The repair above reads placement estimates, and the ECO's new wires have
+# no extraction behind them: a sign-off of the ECO revision built from a
+# clean checkout of commit 6391b2e read 357.2 ps against 320 ps at the input
+# of miss_data[43]'s port buffer (six pins over), on a net that the repair
+# is set to leave 15% inside the limit on its estimates. That net runs from
+# its walker register in the corridor (y 77 to 98 um) to the buffer beside
+# the notch pin (y 150.6 um). Wire
+# capacitance on the extraction lies 27 to 52% over the placement estimate
+# at the 90th percentile for nets of 5 to 200 um (pending item
+# rc_correlation), so a load on a net that the ECO changed, more than 20 um
+# from its driver, whose slew at SS on the estimates is over a third inside
+# the limit (213 ps), gets a buffer halfway, as the repair after routing
+# does on the extraction. Nets that the ECO leaves alone keep the base's
+# routes, whose slew the base's sign-off judged.
+set slew_split_ps   [expr {320.0 / 1.5}]
+set slew_split_um   20.0
+set split_report [open $out/eco_slew_split.rpt w]
+set split_index 0
+# A long wire split once may leave its first half over the mark, so the
+# split runs again on the new nets, up to three rounds
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    lassign [changed_nets $block $start $start_pins] on_cells pins_changed
+    set split_before $split_index
+    foreach net [concat $on_cells $pins_changed] {
+        lassign [drivers_and_loads $net] drivers loads
+        if {[llength $drivers] != 1 || [$net getSigType] eq "CLOCK"} continue
+        set driver [lindex $drivers 0]
+        lassign [$driver getAvgXY] found driver_x driver_y
+        foreach load $loads {
+            set name [[$load getInst] getName]/[[$load getMTerm] getName]
+            set slew [get_property [get_pins $name] slew_max]
+            if {![string is double -strict $slew]} {
+                puts $split_report [format "round %d  %-56s no slew from the timer, left" $round $name]
+                continue
+            }
+            lassign [$load getAvgXY] found load_x load_y
+            set distance [expr {double(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / $dbu}]
+            if {$slew <= $slew_split_ps || $distance <= $slew_split_um} continue
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $name] \
+                -location [list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]] \
+                -buffer_name eco_slew_split_$split_index
+            incr split_index
+            puts $split_report [format "round %d  %-56s %6.1f ps  %5.1f um from its driver, buffer halfway" \
+                                    $round $name $slew $distance]
+        }
+    }
+    if {$split_index == $split_before} break
+}
+close $split_report
+puts $report [format "slew_split_buffers    %d" $split_index]
+estimate_parasitics -placement
 
 # Hold is repaired with 5 ps over the SDC's uncertainty. Repaired to zero,
 # the walker inputs of run X26 read -2.5 ps at FF on the stage's

@@ -7,6 +7,8 @@
 # every kept cell locked, count what changed against the limit of their
 # stage, and route again only the nets whose cells or pins changed.
 
+source [file dirname [info script]]/slew_report.tcl
+
 # A net's pins, instance/pin and port names, sorted
 proc net_pins {net} {
     set pins {}
@@ -65,6 +67,36 @@ proc legalize_new_cells {block start} {
     check_supplies
 }
 
+# The signal nets on instances that were added, resized or moved against
+# the start, and the signal nets whose pins changed with no such instance on
+# them, as a list of the two lists
+proc changed_nets {block start start_pins} {
+    set on_cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start $name]} {
+            lassign [dict get $start $name] master location orient
+            if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]
+                && $orient eq [$inst getOrient]} continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                lappend on_cells [$iterm getNet]
+            }
+        }
+    }
+    set on_cells [lsort -unique $on_cells]
+    set reconnected {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] in {POWER GROUND} || ![dict exists $start_pins $name]} continue
+        if {[net_pins $net] ne [dict get $start_pins $name] && $net ni $on_cells} {
+            lappend reconnected $net
+        }
+    }
+    return [list $on_cells $reconnected]
+}
+
 # Counts the instances added, removed, resized and moved against the start,
 # writes them to the report and stops when more than the share 'limit' of
 # the start's instances were added or moved ('what' names the edit in the
@@ -79,33 +111,27 @@ proc count_changes {block start start_pins touched report limit what} {
         set name [$inst getName]
         if {![dict exists $start $name]} {
             incr added
-        } else {
-            lassign [dict get $start $name] master location orient
-            set changed 0
-            if {$master ne [[$inst getMaster] getName]} {
-                incr resized
-                set changed 1
-            }
-            if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-                incr moved
-                set changed 1
-            }
-            if {$changed && [[$inst getMaster] isBlock]} {
-                error "SRAM $name was moved or changed, but the SRAM placement is frozen"
-            }
-            if {!$changed} continue
+            continue
         }
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-                lappend touched [$iterm getNet]
-            }
+        lassign [dict get $start $name] master location orient
+        set changed 0
+        if {$master ne [[$inst getMaster] getName]} {
+            incr resized
+            set changed 1
+        }
+        if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+            incr moved
+            set changed 1
+        }
+        if {$changed && [[$inst getMaster] isBlock]} {
+            error "SRAM $name was moved or changed, but the SRAM placement is frozen"
         }
     }
+    lassign [changed_nets $block $start $start_pins] on_cells pins_changed
+    lappend touched {*}$on_cells
     set reconnected 0
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {[$net getSigType] in {POWER GROUND} || ![dict exists $start_pins $name]} continue
-        if {[net_pins $net] ne [dict get $start_pins $name] && $net ni $touched} {
+    foreach net $pins_changed {
+        if {$net ni $touched} {
             lappend touched $net
             incr reconnected
         }
@@ -348,6 +374,38 @@ proc vt_swap_hold_launch {target setup_floor {max_rounds 2}} {
                   $round [llength $paths] [dict size $candidates] [sta::worst_slack -max -scene ss] \
                   [sta::worst_slack -min -scene ff]]
     }
+    return $swapped
+}
+
+# Pins over their slew limit at SS on the extraction: the driver of each
+# such pin's net moves to its SLVT twin, where it is a combinational cell
+# off the clock network whose pins keep 'hold_floor' of hold slack. A
+# faster driver shortens its output transition without moving a cell or a
+# wire. Returns each cell moved as vt_swap_rounds does.
+proc vt_swap_slew {hold_floor} {
+    set swapped {}
+    set done {}
+    foreach entry [slew_violations ss] {
+        set iterm [sta::sta_to_db_pin [get_pins [lindex $entry 0]]]
+        if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} continue
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        if {[dict exists $done [$inst getName]]} continue
+        dict set done [$inst getName] 1
+        set sta_pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+        set twin [slvt_twin [$inst getMaster]]
+        if {![swappable $inst $sta_pin] || $twin eq "" || [cell_slack $sta_pin slack_min] < $hold_floor} continue
+        lappend swapped [list [$inst getName] [[$inst getMaster] getName] [$twin getName]]
+        $inst swapMaster $twin
+    }
+    puts [format "vt slew: %d cells moved, %d pins over the limit at SS left" \
+              [llength $swapped] [llength [slew_violations ss]]]
     return $swapped
 }
 

@@ -53,6 +53,9 @@ lappend swapped {*}[vt_swap_hold 7 15]
 # launching register's slower twin, where that register keeps 15 ps of
 # setup slack (eco_common.tcl)
 lappend swapped {*}[vt_swap_hold_launch 7 15]
+# A pin left over its slew limit at SS gets a faster driver, where the
+# driver keeps 10 ps of hold slack (eco_common.tcl)
+lappend swapped {*}[vt_swap_slew 10]
 set file [open $out/vt_swapped.txt w]
 foreach swap $swapped {
     puts $file $swap
@@ -70,6 +73,9 @@ if {[llength $swapped]} {
 
 timing_summary eco
 puts $report [format "hold_wns_tt_ps        %.1f" [sta::worst_slack -min -scene tt]]
+foreach scene {ss tt ff} {
+    puts $report [format "slew_violations_%s    %d" $scene [llength [slew_violations $scene]]]
+}
 set walker_inputs  [get_ports {miss_ready fill_valid fill_data*}]
 set walker_outputs [get_ports {miss_valid miss_data* fill_ready}]
 puts $report [format "walker_in_setup_ps    %.1f" [get_property [find_timing_paths -from $walker_inputs -path_delay max -scenes ss] slack]]

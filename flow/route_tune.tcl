@@ -23,6 +23,7 @@
 
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/slew_report.tcl
 
 set start_stage [clock seconds]
 set scenes {ss tt ff}
@@ -77,27 +78,14 @@ proc tune_figures {} {
 # with a lower limit of its own is reported against that. Ports have no
 # limit of their own and are left out.
 proc slew_violators {scene margin} {
-    tee -variable text -quiet [list report_check_types -max_slew -scenes $scene -violators]
     set found {}
-    set heading 0
-    foreach line [split $text "\n"] {
-        if {[regexp {^max slew} $line]} {
-            set heading 1
-            continue
+    foreach entry [slew_violations $scene] {
+        lassign $entry pin slew limit slack
+        if {abs($limit - ($::slew_limit - $::slew_margin)) < 0.01} {
+            set slack [expr {$slack + $::slew_margin}]
         }
-        if {[regexp {^(\S+)\s+([-0-9.eE]+)\s+([-0-9.eE]+)\s+([-0-9.eE]+)\s+\(VIOLATED\)\s*$} $line -> pin limit slew slack]} {
-            if {!$heading} {
-                error "slew report has a violation without a limit heading"
-            }
-            if {[string first / $pin] < 0} continue
-            if {abs($limit - ($::slew_limit - $::slew_margin)) < 0.01} {
-                set slack [expr {$slack + $::slew_margin}]
-            }
-            if {$slack < $margin} {
-                lappend found [list $pin $slack]
-            }
-        } elseif {[regexp {VIOLATED} $line]} {
-            error "unparsed slew report line: $line"
+        if {$slack < $margin} {
+            lappend found [list $pin $slack]
         }
     }
     return [lsort -unique -index 0 $found]

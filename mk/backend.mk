@@ -74,7 +74,7 @@ route-repair: $(FLOW_OUT)/route_repair.odb
 
 # The last slew and hold misses of the repaired routed database are mended
 # by Vt swaps, which change no pin or wire, so nothing is routed again
-INPUTS_route_tune = $(FLOW_OUT)/route_repair.odb flow/route_tune.tcl $(FLOW_SDC) $(BACKEND_COMMON)
+INPUTS_route_tune = $(FLOW_OUT)/route_repair.odb flow/route_tune.tcl flow/slew_report.tcl $(FLOW_SDC) $(BACKEND_COMMON)
 
 $(FLOW_OUT)/route_tune.odb: $(FLOW_OUT)/route_tune.inputs
 	$(call run_stage,route_tune,$(BACKEND_OPENROAD) flow/route_tune.tcl)

@@ -29,7 +29,7 @@ $(ECO_SDC): constraints/iotlb_func.sdc eco/iotlb_func.sdc.patch
 # ECO stage
 # ----------------------------------------------------------------------------
 
-INPUTS_eco = $(BASE_OUT)/final/iotlb.odb flow/eco.tcl flow/eco_common.tcl flow/vt_apply.tcl flow/eco_attempts.tcl flow/eco_route.tcl flow/eco_final.tcl eco/no_access_pins.txt doc/walker_pins.rst $(ECO_SDC) $(BACKEND_COMMON)
+INPUTS_eco = $(BASE_OUT)/final/iotlb.odb flow/eco.tcl flow/eco_common.tcl flow/slew_report.tcl flow/vt_apply.tcl flow/eco_attempts.tcl flow/eco_route.tcl flow/eco_final.tcl eco/no_access_pins.txt doc/walker_pins.rst $(ECO_SDC) $(BACKEND_COMMON)
 
 $(ECO_OUT)/eco.inputs: $(INPUTS_eco) FORCE
 	@mkdir -p $(@D)
