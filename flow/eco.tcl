@@ -350,20 +350,17 @@ if {$unbuffered} {
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 10 -max_passes 5
 
-# The repair above reads placement estimates, and the ECO's new wires have
-# no extraction behind them: a sign-off of the ECO revision built from a
-# clean checkout of commit 6391b2e read 357.2 ps against 320 ps at the input
-# of miss_data[43]'s port buffer (six pins over), on a net that the repair
-# is set to leave 15% inside the limit on its estimates. That net runs from
-# its walker register in the corridor (y 77 to 98 um) to the buffer beside
-# the notch pin (y 150.6 um). Wire
-# capacitance on the extraction lies 27 to 52% over the placement estimate
-# at the 90th percentile for nets of 5 to 200 um (pending item
-# rc_correlation), so a load on a net that the ECO changed, more than 20 um
-# from its driver, whose slew at SS on the estimates is over a third inside
-# the limit (213 ps), gets a buffer halfway, as the repair after routing
-# does on the extraction. Nets that the ECO leaves alone keep the base's
-# routes, whose slew the base's sign-off judged.
+# The repair above reads placement estimates, and it leaves slew 15% inside
+# the limit on them. The wires of the nets that the ECO changes have no
+# extraction behind them, and wire capacitance on the extraction lies 27 to
+# 52% over the placement estimate at the 90th percentile for nets of 5 to
+# 200 um (pending item rc_correlation). The walker port nets run from the
+# registers in the corridor (y 77 to 98 um) to buffers beside the notch pins
+# (y 101.8 to 163.9 um). So each load on a net that the ECO changed, more
+# than 20 um from its driver, whose slew at SS on the estimates is over a
+# third inside the limit (213 ps, 320 / 1.5), gets a buffer halfway, as the
+# repair after routing does on the extraction. Nets that the ECO leaves
+# alone keep the base's routes, whose slew the base's sign-off judges.
 set slew_split_ps   [expr {320.0 / 1.5}]
 set slew_split_um   20.0
 set split_report [open $out/eco_slew_split.rpt w]
