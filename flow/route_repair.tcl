@@ -349,15 +349,20 @@ write_report $out/route_repair.rpt [list routed $routed repaired $repaired] $cou
 # ----------------------------------------------------------------------------
 
 # The router can stop on a pin without an access point (DRT-1231); the
-# route then runs again without that net's wire (detailed_route_again). In
-# run N4 it stopped so on the three pins below, each after an attempt of
-# about 25 minutes, with the violations of the stopped attempt carried into
-# the next. Their nets lose their wires before the first attempt. A listed
-# pin that the database does not have stops the stage.
+# route then runs again without that net's wire (detailed_route_again), but
+# an attempt in the same session carries the violations of the stopped one
+# into its own result. The router stopped so on each pin below, after an
+# attempt of 25 to 35 minutes: on the first three in run N4 of the RTL
+# before the miss merging mend, and on the last two in run N11 of the
+# mended RTL. Their nets lose their wires before the first attempt. A
+# listed pin that the database does not have stops the stage, and so does a
+# route that ends with violations.
 set no_access_pins {
     {g_bank\[1\].u_page_bank.plru\[142\]$_SDFFE_PN0P_/SE}
     {u_miss_queue.g_port\[0\].u_slots.g_slot\[7\].vpn\[16\]$_DFF_P_/SE}
     {u_miss_queue.g_port\[1\].u_slots.g_slot\[1\].vpn\[29\]$_DFF_P_/SI}
+    {u_rsp_path.g_port\[1\].g_entry\[4\].entry_q\[52\]$_DFF_P_/D}
+    {u_rsp_path.g_port\[1\].out_word\[62\]$_DFF_P_/D}
 }
 set destroyed_first 0
 foreach pin $no_access_pins {
@@ -371,7 +376,7 @@ foreach pin $no_access_pins {
     set net [[$inst findITerm [file tail $pin]] getNet]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        puts "routed without the wire of [$net getName] ($pin, DRT-1231 in run N4)"
+        puts "routed without the wire of [$net getName] ($pin, DRT-1231 in an earlier run)"
         incr destroyed_first
     }
 }
@@ -379,6 +384,11 @@ dict set counts nets_without_access_first $destroyed_first
 set start [clock seconds]
 set counts [dict merge $counts [detailed_route_again $out/route_repair_drc.rpt]]
 dict set counts detail_route_s       [expr {[clock seconds] - $start}]
+if {[dict get $counts drc_violations] > 0} {
+    save_checkpoint route_repair_failed
+    write_report $out/route_repair.rpt [list routed $routed repaired $repaired] $counts
+    error "the detailed route leaves [dict get $counts drc_violations] violations, see $out/route_repair_drc.rpt"
+}
 
 global_connect
 check_supplies
