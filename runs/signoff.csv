@@ -21,19 +21,19 @@ iotlb-base,bench_same_bank_per_cycle,1
 iotlb-base,bench_same_bank_per_cycle_bank1,1
 iotlb-base,bench_window_end_ns,2484.3
 iotlb-base,bench_window_start_ns,666.298
-iotlb-base,cell_area_um2,9901.09
+iotlb-base,cell_area_um2,10240.3
 iotlb-base,core_area_um2,42269.8
 iotlb-base,die_area_um2,44116.2
 iotlb-base,excepted_endpoints,2930
 iotlb-base,exceptions,20
-iotlb-base,hold_slack_ns,0.008713
+iotlb-base,hold_slack_ns,0.008488
 iotlb-base,max_delays_ns,14.909
 iotlb-base,period_ns,0.909
-iotlb-base,power_mw,138.058
-iotlb-base,setup_slack_ns,0.009981
-iotlb-base,synth_cells,49358
-iotlb-base,timed_endpoints,39220
-iotlb-base,wire_length_um,709883
+iotlb-base,power_mw,138.293
+iotlb-base,setup_slack_ns,0.037704
+iotlb-base,synth_cells,52061
+iotlb-base,timed_endpoints,39232
+iotlb-base,wire_length_um,734684
 iotlb-eco,bench_accepted_per_cycle_in_ring_reset,2
 iotlb-eco,bench_clearing_inv_cycles,728
 iotlb-eco,bench_clearing_ready_low_max,7
@@ -56,17 +56,17 @@ iotlb-eco,bench_same_bank_per_cycle,1
 iotlb-eco,bench_same_bank_per_cycle_bank1,1
 iotlb-eco,bench_window_end_ns,2484.3
 iotlb-eco,bench_window_start_ns,666.298
-iotlb-eco,cell_area_um2,9911.51
+iotlb-eco,cell_area_um2,10255.9
 iotlb-eco,core_area_um2,42269.8
 iotlb-eco,die_area_um2,44116.2
-iotlb-eco,eco_changed_share,0.0114966
+iotlb-eco,eco_changed_share,0.00964972
 iotlb-eco,excepted_endpoints,2930
 iotlb-eco,exceptions,20
-iotlb-eco,hold_slack_ns,0.007596
+iotlb-eco,hold_slack_ns,0.008967
 iotlb-eco,max_delays_ns,14.909
 iotlb-eco,period_ns,0.909
-iotlb-eco,power_mw,138.048
-iotlb-eco,setup_slack_ns,0.009579
-iotlb-eco,synth_cells,49358
-iotlb-eco,timed_endpoints,39220
-iotlb-eco,wire_length_um,699947
+iotlb-eco,power_mw,138.27
+iotlb-eco,setup_slack_ns,0.030653
+iotlb-eco,synth_cells,52061
+iotlb-eco,timed_endpoints,39232
+iotlb-eco,wire_length_um,727579
