@@ -268,17 +268,131 @@ in its detailed route of the 210 changed nets. The stage reports are in
 ``runs/n10_base.rpt`` and a picture of the routed database in
 ``runs/n10_route.png``.
 
-No layout of the mended RTL is repaired, finished or signed off yet. The
-build goes on from N10's routed database, whose inputs are committed.
+6. Runs N11 and N12: the base revision from an empty build folder
+==================================================================
 
-6. Not run, and open
+The build folder of N10 did not survive a change of machine, so run N11
+built the base revision again from synthesis in an empty folder (RTL
+7725681, flow of commit 6391b2e up to the repair after routing, 8 threads
+and 14 for routing). Every
+figure up to the detailed route equals N10's: the global route repair
+ended at +5.8 ps at SS and 0.0 ps of hold at FF with no overflow, the
+detailed route ended with no violation in 4,107 s, and its extraction read
+setup +37.2 ps at SS and hold -14.7 ps at FF with 32 slew misses at SS.
+
+The repair after routing added the same 220 cells and rerouted the same
+210 nets, but its detailed route stopped twice on a pin without an access
+point (DRT-1231), at ``u_rsp_path.g_port[1].g_entry[4].entry_q[52]/D`` and
+``u_rsp_path.g_port[1].out_word[62]/D``. The third attempt in the same
+session carried the stopped attempts' violations and ended with 1,682, and
+the stage passed that database on to the tune and the finish. N11 was
+stopped in its finish stage. The stage now removes the wires of those
+two pins' nets before its first attempt, with the three of run N4, and
+stops on a detailed route that leaves any violation (commit a341acb).
+
+Run N12 ran the repair after routing again on N11's routed database. Its
+detailed route ended with no violation and no retry in 2,962 s (3,198 s
+for the stage), with setup +37.7 ps at SS, hold +8.5 ps at FF and +16.9 ps
+at SS on the stage's extraction, and one slew miss at SS. The tune gave
+two buffers an SLVT twin for slew, which left no slew miss at any corner,
+and the finish wrote the GDS (``runs/n12_base.rpt``, ``runs/n12_base.png``).
+
+7. ECO revision: slew on the ECO's new wires (run E5)
+=====================================================
+
+A sign-off of the ECO revision built from a clean checkout of commit
+6391b2e failed ``electrical`` on slew at SS in both modes: six pins over
+320 ps, the worst the inputs of the port buffers of ``miss_data[43]``
+(357.2 ps) and ``miss_data[47]`` (356.7 ps). The same run failed
+``record`` on the cell count, the cell area and the ECO's changed share,
+whose recorded figures were those of the layouts before the miss merging
+mend. The ECO stage repaired slew on placement estimates alone, 15% inside
+the limit, while the base flow reads its slew again after routing (the
+repair after routing and the tune). The walker output nets of the ECO run
+from the walker registers in the corridor (y 77 to 98 um) to the port
+buffers beside the notch pins (y 101.8 to 163.9 um), about 75 um, and the
+extraction's wire capacitance lies up to 52% over the placement estimate
+(pending item ``rc_correlation``).
+
+The ECO stage now (commit efe3c51) gives each load on a net that the ECO
+changed, more than 20 um from its driver and over 213 ps (320 / 1.5) at
+SS on the estimates, a ``BUFx4`` halfway, in up to three rounds, before
+the hold repair and the legalization. After the extraction, a pin still
+over its slew limit at SS gets an SLVT driver where the driver keeps 10 ps
+of hold slack, and the stage's report gives the slew misses at SS, TT and
+FF. The parser of the timer's slew report is shared with the tune stage,
+whose violators came out the same with it on the placed database of N11
+(9,298 pins at SS and 8,600 at FF with the tune's lowered limit).
+
+**E5** (commit a341acb, on N12's finished base) took 2,814 s. Its slew
+split gave 37 loads a buffer in its first round: 33 walker output port
+buffers 67 to 78 um from their drivers at 233 to 272 ps on the estimates,
+two hold buffers and two gates 77 to 133 um from theirs. The second round
+found none. The detailed route ended in
+one attempt with no violation. On the stage's extraction no pin was over
+its slew limit at SS when the slew swap ran, so it moved no cell, and none
+at SS, TT or FF after the swaps. The
+reports are in ``runs/e5_eco.rpt`` and a picture of the final database in
+``runs/e5_eco.png``.
+
+.. table:: ECO stage E5 (the stage's extraction)
+
+   ======================== ================================================
+   figure                   E5
+   ======================== ================================================
+   cells                    266 added (37 slew split buffers), 107
+                            removed, 46 resized, 423 moved; 0.89% added or
+                            moved; one input buffer to RVT for hold
+   routing                  960 nets routed again, no overflow, detailed
+                            route 0 violations in one attempt
+   setup, SS                +35.4 ps
+   hold, FF / TT / SS       +8.8 / +13.8 / +17.0 ps (FF +5.8 ps before
+                            the swap)
+   slew                     no pin over at SS, TT or FF
+   walker links             +36.5 ps in, +58.1 ps out
+   ======================== ================================================
+
+8. Sign-off S37 and S37e
+========================
+
+``make signoff SIGNOFF_ARGS=--record`` on the build of N12 and E5 ran the
+sign-off of both revisions side by side (7 threads each) and then the
+project's own checks. ``iotlb-base`` (S37) gave SIGNOFF PASS with 28
+checks passed and ``iotlb-eco`` (S37e) SIGNOFF PASS with 29, with antenna,
+rebuilt, levels, faults and record not applicable (frozen too for the
+base). The recorded figures of both revisions in ``runs/signoff.csv`` are
+those of these runs; the earlier ones were of the layouts before the miss
+merging mend.
+
+.. table:: Sign-off S37 (base) and S37e (ECO)
+
+   ======================== ======================== ========================
+   figure                   S37                      S37e
+   ======================== ======================== ========================
+   setup, SS / TT / FF      +37.7 / +150.2 /         +30.7 / +139.4 /
+                            +190.1 ps                +186.2 ps
+   hold, FF / TT / SS       +8.5 / +14.0 / +20.2 ps  +9.0 / +13.8 / +19.5 ps
+   slew, worst at SS        284.8 ps of 320          279.8 ps of 320
+   capacitance, worst       15.0 fF of 23.0          15.1 fF of 23.0
+   drop, VDD / VSS          1.71% / 1.92%            1.71% / 1.92%
+   power (TT, workload)     138.3 mW                 138.3 mW
+   cells                    52,061 synthesized,      as base
+                            10,240 um2               10,256 um2
+   ECO change               n/a                      0.96% (at most 3%)
+   routing                  0 violations             0 violations
+   ======================== ======================== ========================
+
+9. Not run, and open
 ====================
 
-- No layout of the mended RTL is finished or signed off. The base revision
-  is to be repaired, finished and signed off from N10's routed database, and
-  the ECO revision made on it by the ECO stage and signed off; the
-  interface views, the change lists against the 1.1 views of the build
-  before this mend, and the project checks of ``make signoff`` follow.
+- The hand-off views of both revisions (``make handoff-revision``), the
+  change lists against the 1.1 views of the build before this mend and
+  the integration notes' figures are not made for the layouts of N12 and
+  E5. No release run from a clean checkout was made.
+- The repair after routing lists the pins without an access point that
+  earlier routes met; a route that meets a new one retries in the same
+  session, which carries the stopped attempt's violations, and the stage
+  then stops instead of finishing.
 - Utilization at the floorplan is 53.34% against the 52% starting
   target, with the outline held as frozen for release 1.0's pins; the
   flow's band of 51 to 57% passes.

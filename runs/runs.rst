@@ -125,6 +125,9 @@ and the reasons.
    N8    212abdd                 global route  -296.9   -10,201    +15.0 FF  0        n/a   n/r          miss merging (5), repair diverged, stopped
    N9    7725681                 global route  -73.0    -8,349     +15.0 FF  0        n/a   n/r          miss merging (5), bank 0's victim path, stopped
    N10   7725681, flow f0d9e9b   detail route  +37.2    0.0        -14.7 FF  0        0     n/r          miss merging (5), repair after routing stopped
+   N11   7725681, flow 6391b2e   route repair  +37.7    0.0        +8.5 FF   0        1,682 n/r          miss merging (6), 1,682 violations, stopped
+   N12   7725681, flow a341acb   finish        +37.7    0.0        +8.5 FF   0        0     n/r          miss merging (6), N11's routed database
+   E5    a341acb, base N12       ECO, route    +35.4    0.0        +8.8 FF   0        0     n/r          miss merging (7), 37 slew split buffers
    ===== ======================= ============= ======== ========== ========= ======== ===== ============ ==========================
 
 "n/a" marks a figure that the stage does not give yet and "n/r" one that the

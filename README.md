@@ -9,15 +9,14 @@ register ring in its own clock domain. It is built flat as the level `iotlb`
 in ASAP7 at 1.1 GHz, with about 52,100 standard cells and 18 SRAM macros on
 an L-shaped outline.
 
-![Routed design](runs/s34_base.png)
+![Routed design](runs/n12_base.png)
 
 The picture is the routed and filled layout of the release 1.1 base
-revision signed off in run S34, of the RTL before the miss merging mend
-(`scripts/layout_picture.tcl` on the finish
-stage's database, supply nets hidden): bank 1 against the north edge of
+revision of run N12, signed off in S37 (the finish stage's picture of its
+database, supply nets hidden): bank 1 against the north edge of
 the west leg, bank 0 in the foot, request and response pins on the west
 edge and the walker bus on the south edge. The ECO revision moves the
-walker pins to the notch's vertical edge (`runs/e4_eco.png`). The walker
+walker pins to the notch's vertical edge (`runs/e5_eco.png`). The walker
 registers stand in the walker corridor between bank 1 and the notch
 (`runs/walker_p25.png`, release 1.0).
 
@@ -26,7 +25,7 @@ registers stand in the walker corridor between bank 1 and the notch
 | release | commit | content | runs |
 | --- | --- | --- | --- |
 | 1.0 | c830e17 (tag `v1.0`) | base and ECO revisions, both SIGNOFF PASS with the release bars from a clean checkout | S28, S28e |
-| 1.1 (in progress) | main | `inv_data[63]` becomes `KEEP_GLOBAL`, the page TLB's replacement, its order of a hit and a fill, a fill during the sweep and the merge of waiting misses are mended; the base revision is being built anew from this RTL, and neither revision is signed off; the release run from a clean checkout is not made | fn-n10, N9, N10 |
+| 1.1 (in progress) | main | `inv_data[63]` becomes `KEEP_GLOBAL`, the page TLB's replacement, its order of a hit and a fill, a fill during the sweep and the merge of waiting misses are mended; base and ECO revisions built anew from this RTL, each SIGNOFF PASS; hand-off views and change lists not made; the release run from a clean checkout is not made | fn-n10, N12, E5, S37, S37e |
 | 1.1 build before the miss merging mend | 7fe3320 | the same without the merge mend; base and ECO revisions each SIGNOFF PASS; superseded | fn-pt, N4, N5, S34, E4, S36e |
 | earlier 1.1 candidate | d681989 | `KEEP_GLOBAL` alone, by functional ECO on the rebuilt 1.0 base, ECO revision on it; each passed its own sign-off; superseded | S29, F5, S32, E2, S33e |
 
@@ -57,47 +56,45 @@ merge adds 24 compares of 56 bits and a copy of the fill unit's walk
 number: synthesis gives 52,079 cells and 9,074 flip-flops, 8,997 of them
 on the 15 core chains of at most 600.
 
-**No layout of the mended RTL is signed off yet, and the ECO revision is
-not yet made on it.** The base revision is being built anew by the flow
-from this RTL (run record *Release 1.1: miss merging mend*, section 5).
-Runs N6 to N8 were stopped on the merge's paths at the clock tree or at
-global route, and the RTL's key select changed after each: the merge key's
-VA page now comes from the fill unit's registers and only the walk's PASID
-is selected from the walk records. Run N9 then missed setup by 73.0 ps
-after the repair at global route on bank 0's victim path, because the
-placer had put the banks' copies of the fill's set index far from bank 0;
-the global placement stage now moves each copy beside its loads. Run N10
-on that flow met setup with +5.8 ps at SS and hold with 0.0 ps at FF after
-the repair at global route, with no overflow. Its detailed route ended with
-no violation in 4,049 s, and the extraction read setup +37.2 ps at SS and
-hold -14.7 ps at FF (`runs/n10_base.rpt`, `runs/n10_route.png`). The repair
-after routing was stopped in its detailed route of the changed nets, and
-the build goes on from N10's routed database.
+**Both revisions of the mended RTL give SIGNOFF PASS** in `make signoff
+SIGNOFF_ARGS=--record` on one build (figures in `runs/signoff.csv`, run
+record *Release 1.1: miss merging mend*, sections 6 to 8): the base
+revision `iotlb-base` of run N12 in sign-off S37 (28 checks pass) and the
+ECO revision `iotlb-eco` of run E5 in S37e (29 checks pass). The base was
+built by the flow from synthesis in an empty build folder (run N11), and
+its repair after routing ran again (N12) after the first route of that
+stage ended with 1,682 violations; the stage now stops on a route that
+leaves any. The ECO stage now splits the long nets that it changes where
+their estimated slew lies under a third inside the limit (37 buffers in
+E5), since an ECO revision built without that step read six pins over the
+slew limit at sign-off, up to 357.2 ps at the walker output port buffers
+against 320 ps. The hand-off views, the change lists against the build
+before this mend and the integration notes are not yet made for these
+layouts.
 
 The layouts of release 1.1 built before the merge mend, from the RTL of
 commit 7e3af31, passed sign-off (base S34 on builds N4 and N5, ECO
-revision S36e on run E4, figures in `runs/signoff.csv`) and their views
-were compared with release 1.0's (`runs/change_list_1_1_build_*.rpt`).
-They are superseded by the new build (run record *Release 1.1: page TLB
-mends and build*).
+revision S36e on run E4) and their views were compared with release 1.0's
+(`runs/change_list_1_1_build_*.rpt`). They are superseded (run record
+*Release 1.1: page TLB mends and build*).
 
 | target | specification | mended RTL (commit 7725681) | run | layouts of the RTL of 7e3af31, superseded | run |
 | --- | --- | --- | --- | --- | --- |
 | function | `KEEP_GLOBAL`, the three page TLB mends and the miss merge | bench (12 runs, each mend with its test), lines 677 of 677, branches 295 of 297, mutants 30 of 30, control 19 of 20 | fn-n10 | as their RTL (fn-pt) | S34, S36e |
 | throughput and hit latency | >= 1.99 and >= 0.99 per cycle, <= 7 cycles | 2.00, 1.00, 5 cycles unloaded and 7 under load (bench) | fn-n10 | the same | S34, S36e |
 | ready low | at most 10 cycles | 10 cycles (`range_write_ready_low_max`) | fn-n10 | the same | S34, S36e |
-| core clock, setup at SS | 909 ps, slack >= 0 | +37.2 ps on the extracted detailed route, not repaired or signed off | N10 | base +10.0 ps, ECO +9.6 ps | S34, S36e |
-| hold at FF | slack >= 0 | -14.7 ps on the extracted detailed route (+10.1 ps on the repair's estimates, its route not finished) | N10 | base +8.7 ps, ECO +7.6 ps | S34, S36e |
-| walker links | 410 ps | ECO revision not made yet | | ECO at the notch pins, +40.3 ps in and +108.8 ps out | E4, S36e |
-| ECO change | at most 3% of instances added or moved | ECO revision not made yet | | 1.15% in sign-off's count | S36e |
-| static IR drop | <= 3% per rail | not run | | 1.72% VDD, 1.92% VSS for both | S34, S36e |
-| slew and capacitance | within the limits | 32 slew misses at SS after the detailed route, 1 left on the repair's estimates, not finished | N10 | no pin over a limit | S34, S36e |
-| routing | M1 to M7, no violation | M2 to M7, 0 violations before the repair after routing | N10 | M2 to M7, 0 violations | S34, S36e |
+| core clock, setup at SS | 909 ps, slack >= 0 | base +37.7 ps (+150.2 ps at TT, +190.1 ps at FF), ECO +30.7 ps (+139.4, +186.2 ps) | S37, S37e | base +10.0 ps, ECO +9.6 ps | S34, S36e |
+| hold at FF | slack >= 0 | base +8.5 ps (+14.0 ps at TT, +20.2 ps at SS), ECO +9.0 ps (+13.8, +19.5 ps) | S37, S37e | base +8.7 ps, ECO +7.6 ps | S34, S36e |
+| walker links | 410 ps | ECO at the notch pins, +36.5 ps in and +58.1 ps out (the stage's extraction); sign-off's slack check passes | E5, S37e | ECO at the notch pins, +40.3 ps in and +108.8 ps out | E4, S36e |
+| ECO change | at most 3% of instances added or moved | 0.89% in the stage's count, 0.96% in sign-off's | E5, S37e | 1.15% in sign-off's count | S36e |
+| static IR drop | <= 3% per rail | 1.71% VDD, 1.92% VSS for both (138.3 mW) | S37, S37e | 1.72% VDD, 1.92% VSS for both | S34, S36e |
+| slew and capacitance | within the limits | no pin over a limit; worst slew 284.8 ps (base) and 279.8 ps (ECO) of 320 ps at SS | S37, S37e | no pin over a limit | S34, S36e |
+| routing | M1 to M7, no violation | M2 to M7, 0 violations in both | S37, S37e | M2 to M7, 0 violations | S34, S36e |
 | pins | as 1.0 | placed by the unchanged floorplan scripts, not compared with 1.0's | N10 | base equal to 1.0's, ECO walker pins on the notch (change lists) | N5, R10, E4 |
 | scan | 16 chains, at most 600 flops | 15 core chains of 599 or 600 (8,997 flops), ring chain 77 | N10 | 8,994 core flops | N4 |
-| utilization | 52% at floorplan | 53.34% with the outline held (flow band 51 to 57%) | N10 | 52.34% | N4 |
-| cells | about 51,000 | 52,079 synthesized | N10 | 49,358 | S34 |
-| sign-off | SIGNOFF PASS for both revisions | not run on a layout | | SIGNOFF PASS for both | S34, S36e |
+| utilization | 52% at floorplan | 53.34% with the outline held (flow band 51 to 57%) | N10, N11 | 52.34% | N4 |
+| cells | about 51,000 | 52,061 standard cells synthesized (52,079 with the 18 SRAMs) | S37 | 49,358 | S34 |
+| sign-off | SIGNOFF PASS for both revisions | SIGNOFF PASS for both | S37, S37e | SIGNOFF PASS for both | S34, S36e |
 | release run | clean checkout within six hours | not made | | not made | |
 | CI | green, under 20 minutes | 695 s alone (commit 9fe2328), 604 s (commit f0d9e9b, beside the flow's clock tree stage) | CI replica | | |
 
@@ -237,9 +234,9 @@ Other targets:
 | --- | --- |
 | `make bench` | builds the testbench with Verilator and runs every bench run |
 | `make place` | synthesis, scan, floorplan, grid, placement and stitching in `build/flow` |
-| `make cts global-route route route-repair route-tune finish` | clock tree (its mirroring in a session of its own), global route with repair, detailed route, repair on the extracted routed database with a detailed route of the changed nets, Vt swaps for the last slew and hold misses, fill, final database and GDS |
+| `make cts global-route route route-repair route-tune finish` | clock tree (its mirroring in a session of its own), global route with repair, detailed route, repair on the extracted routed database with a detailed route of the changed nets (stopped if it leaves a violation), Vt swaps for the last slew and hold misses, fill, final database and GDS |
 | `make change-list OLD=dir NEW=dir` | pins, pin order, timing arcs, scan chains and cells of two hand-off folders compared |
-| `make eco` | the ECO revision on the routed base revision: walker pins to the notch with the buffers at each pin, the clock-gate enable logic of `miss_ready` beside its gate, the base's repeaters on the walker outputs removed, repair at the final budgets, global route, each detailed route attempt in a session of its own, fill, extraction, Vt swaps for the last setup and hold misses (a hold path with no gate that can move gets its launching register's slower twin) and GDS in `build/iotlb-eco` |
+| `make eco` | the ECO revision on the routed base revision: walker pins to the notch with the buffers at each pin, the clock-gate enable logic of `miss_ready` beside its gate, the base's repeaters on the walker outputs removed, repair at the final budgets, a buffer halfway on each long changed net whose estimated slew lies under a third inside the limit, global route, each detailed route attempt in a session of its own, fill, extraction, Vt swaps for the last setup, hold and slew misses (a hold path with no gate that can move gets its launching register's slower twin, a pin over its slew limit an SLVT driver) and GDS in `build/iotlb-eco` |
 | `make wire-rc`, `make rc-correlation`, `make rc-correlation-global` | wire values per layer fitted to the extraction, and estimated (placement or global-route estimates) against extracted setup on the worst 100 endpoints |
 | `make signoff` | builds both revisions, runs the whole sign-off of `iotlb-base` at the base budgets and of `iotlb-eco` at the final ones side by side, then the project's own checks; `make signoff-base` and `make signoff-eco` run one revision's sign-off |
 | `make handoff` | GDS, LEF abstract, Liberty models of the functional and the shift mode at SS, TT and FF with VDD and VSS as supply pins, netlists, SPEF, SDC per mode and pin order of both revisions in `build/flow/handoff` and `build/iotlb-eco/handoff`, each checked against the ports (`make handoff-revision VARIANT=base` or `eco` for one; `make handoff-check-fails` shows the check failing) |
