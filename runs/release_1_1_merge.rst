@@ -360,7 +360,11 @@ sign-off of both revisions side by side (7 threads each) and then the
 project's own checks. ``iotlb-base`` (S37) gave SIGNOFF PASS with 28
 checks passed and ``iotlb-eco`` (S37e) SIGNOFF PASS with 29, with antenna,
 rebuilt, levels, faults and record not applicable (frozen too for the
-base). The recorded figures of both revisions in ``runs/signoff.csv`` are
+base). Every project check then passed (``make walker-check``, the
+floorplan and stage checks and their failing cases, ``make check-vt`` at
+14.01% SLVT, ``make check-vt-eco`` at 14.00%, ``make clock-report`` and the
+own checks' failing cases), and make exited 0 after 1,450 s. The recorded
+figures of both revisions in ``runs/signoff.csv`` are
 those of these runs; the earlier ones were of the layouts before the miss
 merging mend.
 

@@ -60,7 +60,10 @@ on the 15 core chains of at most 600.
 SIGNOFF_ARGS=--record` on one build (figures in `runs/signoff.csv`, run
 record *Release 1.1: miss merging mend*, sections 6 to 8): the base
 revision `iotlb-base` of run N12 in sign-off S37 (28 checks pass) and the
-ECO revision `iotlb-eco` of run E5 in S37e (29 checks pass). The base was
+ECO revision `iotlb-eco` of run E5 in S37e (29 checks pass), and every
+project check of `make signoff` passes (make exited 0 after 1,450 s;
+`make walker-check` passes, SLVT share 14.01% for the base and 14.00% for
+the ECO revision). The base was
 built by the flow from synthesis in an empty build folder (run N11), and
 its repair after routing ran again (N12) after the first route of that
 stage ended with 1,682 violations; the stage now stops on a route that
