@@ -99,7 +99,7 @@ revision S36e on run E4) and their views were compared with release 1.0's
 | cells | about 51,000 | 52,061 standard cells synthesized (52,079 with the 18 SRAMs) | S37 | 49,358 | S34 |
 | sign-off | SIGNOFF PASS for both revisions | SIGNOFF PASS for both | S37, S37e | SIGNOFF PASS for both | S34, S36e |
 | release run | clean checkout within six hours | not made | | not made | |
-| CI | green, under 20 minutes | 695 s alone (commit 9fe2328), 604 s (commit f0d9e9b, beside the flow's clock tree stage) | CI replica | | |
+| CI | green, under 20 minutes | 691 s (commit be3de86, beside the project checks of S37), 751 s (commit 6391b2e, beside the flow's placement stages) | CI replica | | |
 
 ## Status of release 1.0
 
@@ -208,7 +208,7 @@ Vt check's failing cases (`make own-checks-fail`), `signoff run --early` on
 the stitched database, a shift through every scan chain of the stitched
 netlist (`make scan-sim`), and a comparison of the committed bump feed
 points with the grid (`make power-sources-check`). In runs from a clean
-clone with an empty HOME on 8 cores it took 695 s (commit 9fe2328, alone), 604 s (commit f0d9e9b, beside the flow's clock tree stage), 811 s (commit 737aec5, beside the flow), 573 s (commit c5054e7, beside the writing of R10e's views), 771 s (commit 81d0717, alone), 683 s (commit cff5996, beside the ECO sign-off S36e), 725 s (commit 95c2bb1, alone), 1,983 s (commit d3f1dbe, at nice 10 beside the detailed route of N4), 696 s (commit dd20cb3, alone),
+clone with an empty HOME on 8 cores it took 691 s (commit be3de86, beside the project checks of S37), 751 s (commit 6391b2e, beside the flow's placement stages), 695 s (commit 9fe2328, alone), 604 s (commit f0d9e9b, beside the flow's clock tree stage), 811 s (commit 737aec5, beside the flow), 573 s (commit c5054e7, beside the writing of R10e's views), 771 s (commit 81d0717, alone), 683 s (commit cff5996, beside the ECO sign-off S36e), 725 s (commit 95c2bb1, alone), 1,983 s (commit d3f1dbe, at nice 10 beside the detailed route of N4), 696 s (commit dd20cb3, alone),
 714 s (commit 0070131, beside the ECO sign-off S33e), 761 s (commit f34aaa8, beside
 the detailed route of F1), 565 s (commit ea2ef84, alone), 606 s (commit 59903cb, alone), 691 s (commit 7f944da, beside the sign-off S27r), 750 s (commit d418d3a, beside
 the project checks of S25), 679 s (commit 0fccc53, beside the clock tree
