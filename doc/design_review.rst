@@ -105,9 +105,10 @@ against it says so.
        (3.12% VDD, 3.13% VSS) and that of S11 read 3.006% on VDD at the
        port 0 range SRAM. The grid of trial I7 (denser M8 and M9, straps
        over the range SRAMs) reads 1.27% VDD and 1.46% VSS at floorplan
-       (*Run record: static IR trials I0 to I7*). The fourth pass builds
-       that grid, and its sign-off S18 reads 1.71% on VDD and 1.92% on VSS
-       (*Run record: fourth full pass*, section 9). Closed.
+       (*Run record: static IR trials I0 to I7*). Every pass since the
+       fourth builds that grid; release 1.1 reads 1.71% on VDD and 1.92% on
+       VSS in both revisions (sign-off S37 and S37e, *Run record: Release
+       1.1: miss merging mend*, section 8). Closed.
    * - DR9
      - The stage budget is too generous. 909 ps less 30, 25 and 30 ps, 5%
        and 85 ps leaves about 700 ps, not 800, and a pin path at 455 ps
@@ -119,9 +120,10 @@ against it says so.
        first routed design*, section 4. The routed timing of run S9 missed
        setup by 101.6 ps on the range TLB compare and hold by 19.3 ps at
        the request inputs; S11 missed by 26.8 ps and 5.4 ps (*Run record:
-       second full pass*). Sign-off S18 of the fourth pass meets setup
-       by 30.8 ps at SS and hold at every corner (*Run record: fourth full
-       pass*, section 9). Closed.
+       second full pass*). Release 1.1 meets setup at SS by +37.7 ps
+       in the base revision (sign-off S37) and +30.7 ps in the ECO revision
+       (S37e), and hold at every corner (*Run record: Release 1.1: miss
+       merging mend*, section 8). Closed.
    * - DR10
      - A base change holds R1 for three cycles, and writes can take a bank
        without bound, so a hit returns at cycle 8 or 9.
@@ -147,13 +149,14 @@ against it says so.
        repair (run P25).
      - Run record *Walker pin trial W10*, sections 4 to 10. P25: ``make
        walker-check`` passes (0 of 185 outside) and the placed design reads
-       -9.3 ps against -11.3 ps without the move. The base built on it
-       signs off in run S25 (section 10), after the repair after routing
-       was given a split of far loads for the one slew miss that the move
-       brought (S25a). The ECO revision on this base (run X27, *Run record:
-       ECO revision on the signed-off base*, section 7) moves no register
-       and signs off in S27e with 1.04% of the instances added or moved and
-       the walker links at +24.2 ps in and +128.4 ps out at the notch pins.
+       -9.3 ps against -11.3 ps without the move. The repair after
+       routing splits far loads for the one slew miss that the move brought
+       (S25a, section 10). Release 1.1's base (run N12) signs off in S37
+       with ``make walker-check`` passing, and its ECO revision (run E5)
+       moves no register and signs off in S37e with 0.96% of the instances
+       added or moved and the walker links at +36.5 ps in and +58.1 ps out
+       at the notch pins (*Run record: Release 1.1: miss merging mend*,
+       sections 6 to 8).
    * - R2-1
      - Both ports stream hits to bank 0, so every cycle has a request that
        has already waited. A write that has waited two cycles never gets the
@@ -314,8 +317,8 @@ against it says so.
        other register.
      - *Release 1.1*, sections 3 to 5 (sign-off S32 of run F5: equiv,
        frozen with the one exception, clocks, electrical); *Release 1.1:
-       page TLB mends and build*, section 5 (sign-off S34 of the new
-       build's base: equiv, rtl, clocks, electrical)
+       miss merging mend*, section 8 (sign-off S37 of release 1.1's base:
+       equiv, rtl, clocks, electrical)
    * - FE3
      - One checkout cannot hold both the 1.0 start and the 1.1 RTL. With
        rtl/ at 1.1 the base would be built again from the new RTL, and with
@@ -342,8 +345,8 @@ against it says so.
      - Release 1.1 is built anew, so the release run holds the flow, the
        ECO stage and the two sign-offs side by side, as in release 1.0
        (16,377 s in run S28).
-     - *Release 1.1: page TLB mends and build*, sections 4 to 6 (stage
-       times of runs N4, N5 and E4); the release run is not made yet
+     - *Release 1.1: miss merging mend*, sections 6 and 7 (stage times of
+       runs N11, N12 and E5); the release run is not made yet
 
 2 Surviving mutant
 ==================

@@ -98,8 +98,9 @@ above as feed points (``signoff/iotlb-power.toml``), reads 3.006% on VDD
 and meets 3% on VSS (*Run record: second full pass*, section 9). Straps of
 their own over the range SRAMs and M8 and M9 at 5 um read 1.72% and 1.92%
 on S9's design (*Run record: static IR trials I0 to I7*). With the grid
-described in this section, sign-off run S18 of the base revision reads 1.71% on VDD and 1.92% on VSS
-(*Run record: fourth full pass*, section 9).
+described in this section, release 1.1 reads 1.71% on VDD and 1.92% on VSS
+at 138.3 mW in both revisions (sign-off S37 of the base and S37e of the ECO
+revision; *Run record: Release 1.1: miss merging mend*, section 8).
 
 5 Pins
 ======
@@ -160,10 +161,11 @@ and the walker ports' own buffers and reroutes their wires, and moves no
 register. The walker registers stand in the walker corridor, at x 150 to
 172 um and y 77 to 98 um, 0 to 25 um from the notch's vertical edge (run
 P25, *Run record: walker pin trial W10*, sections 9 and 10). At the notch
-pins the walker links keep +24.2 ps in and +128.4 ps out at SS against
-410 ps (run X27 on the base of S25, the ECO stage's own extraction; *Run
-record: ECO revision on the signed-off base*, section 7). The worst input
-path runs from ``miss_ready`` to the miss queue's send count.
+pins the walker links keep +36.5 ps in and +58.1 ps out at SS against
+410 ps (run E5 on the base of N12, the ECO stage's own extraction; *Run
+record: Release 1.1: miss merging mend*, section 7). The worst input path
+runs from ``miss_ready`` to the miss queue's send count, and the worst
+output path from the core's reset gating to ``fill_ready``.
 
 7 Boundary timing
 =================
@@ -191,17 +193,19 @@ the reset gating. The incoming readies ``rspP_ready`` and ``miss_ready`` act in 
 cycle in which they are high, through the budget above. Every outgoing ready
 also falls without a clock when its domain's reset is asserted.
 
-In release 1.1 the base revision's least hold slack is +19.3, +15.4 and
-+8.7 ps at SS, TT and FF (sign-off S34): at SS and TT at input capture
-registers (``fill_data``, ``ring_in``) with the minimum external delay at
-0, at FF at a range SRAM's address. The ECO revision reads +19.5, +14.0
-and +7.6 ps (sign-off S36e), at TT and FF on a scan link into bank 0's
-``plru`` register. In release 1.0 the base read +10.7, +14.6 and +9.3 ps
-(sign-off S25) and the ECO revision +11.8, +8.5 and +3.3 ps (sign-off
-S27e), at the ``fill_data`` capture registers. Timing the block flat
-inside the chip can read hold inside it 4 to 6 ps worse than the block's
-own sign-off, so a top that times the block flat, or drives the walker
-inputs with less than 0 ps of minimum delay, must recheck those inputs. Neither revision has been timed inside a top.
+In release 1.1 the base revision's least hold slack is +20.2, +14.0 and
++8.5 ps at SS, TT and FF (sign-off S37): at SS and TT on the scan link from
+the fill unit's ``held_first[18]`` into the range TLB's ``span_q[7]``, at FF
+on the scan link from the miss queue's ``miss_word[51]`` into bank 0's
+``fill_set[2]``. The ECO revision reads +19.5, +13.8 and +9.0 ps (sign-off
+S37e): at SS on the scan link from the fill unit's ``held_set[7]`` into bank
+0's ``plru[369]``, at TT on the base's link into ``span_q[7]``, and at FF
+from bank 1's ``res_set[4]`` to its ``hit_set[4]``. None of these paths
+starts or ends at a port. Timing the block flat inside the chip can read
+hold inside it 4 to 6 ps worse than the block's own sign-off, so a top that
+times the block flat must recheck hold against these figures, and one that
+drives the walker inputs with less than 0 ps of minimum delay must recheck
+those inputs. Neither revision has been timed inside a top.
 
 8 Scan
 ======
@@ -238,8 +242,8 @@ The modes are given below. In function both test inputs must be held at 0.
 
 The flip-flops of the two reset synchronizers (three in each) are the only
 ones off the chains. In release 1.1 the 15 core chains hold 599 or 600
-flip-flops (8,994 in all) and the ring chain 77, as in release 1.0 (run N4,
-``scan_chains.rpt`` of the stitch stage). Release 1.1 is a new build, and
+flip-flops (8,997 in all: chains 0, 5 and 10 hold 599) and the ring chain
+77 (run N11, ``scan_chains.rpt`` of the stitch stage). Release 1.1 is a new build, and
 the chains are stitched again by placement, so the order of the flip-flops
 in each chain differs from 1.0's. Patterns must be generated from the 1.1
 netlist.

@@ -798,7 +798,7 @@ revision they are spread evenly from x = 0.4 X to X - 2.16 um on the south
 edge, where X = 2W/3 is the x of the notch's vertical edge, one every
 0.49 um in the P5 outline. In the ECO revision they are to be spread evenly
 down the notch's vertical edge, from 2.16 um below the north edge to 2.16 um
-above the notch's lower edge, one every 0.29 um. The ECO stage places them so (runs X23 and X27). The document *I/O TLB
+above the notch's lower edge, one every 0.29 um. The ECO stage places them so (run E5). The document *I/O TLB
 integration notes*, section 6, gives the order and the positions.
 
 7.5 Distances and wire delay
@@ -851,7 +851,8 @@ straps they meet only through stacked vias from M5, and the grid generator
 drops many of those where they would meet an M6 strap of the other net. The
 thin M7 straps join them. The vias from M6 to M7 and from M8 to M9 use a
 spread cut pitch (0.078 um and 0.114 um), because the stock via arrays break
-the V6 and V8 spacing rules. Sign-off's DRC of run S18 passes with it.
+the V6 and V8 spacing rules. Sign-off's DRC passes with it in both revisions of release 1.1 (S37 and
+S37e).
 
 The feed points are taken as the DPU's bumps, 16 um pads 50 um apart for each
 rail on M9. Both rails share the columns from the west edge to 5 um short of
@@ -871,9 +872,9 @@ floorplan run is the stricter of the two for the same currents.
 Each 256x64 macro is taken at 3.5 mW and each 32x46 macro at 1 mW, 58 mW in
 all. These powers are estimates, since the macro views are typical only. A
 bank draws 28 mW in 82.9 x 88 um, about 3.8 W/mm2 and 44 mA at 0.63 V. The
-cells' power was to come from a power analysis of the sustained workload,
-which has not been run. Sign-off's power check, with its default activity
-and these macro powers, reads 137.08 mW for the block (run S18).
+cells' power comes from sign-off's power check, which simulates a workload
+at the signed-off period: with these macro powers it reads 138.3 mW for the
+block in both revisions of release 1.1 (S37 and S37e).
 
 The grid is sized by an IR run on the floorplan with these macro powers,
 before placement. When that run reads more than 2.5% (15.8 mV), the rows of a
@@ -1007,8 +1008,8 @@ enable is checked against the gate's early clock. The base's repeaters on
 each walker output are removed and its gates move beside the register that
 launches it. Its sign-off uses the same limits, a frozen table, and named
 entries that tighten the ``req`` and ``rsp`` port budgets to 50%. On the
-base of run S25, run X27 added or moved 0.95% of the instances (321 added,
-399 moved, 309 repeaters removed), and its sign-off S27e passed with 1.04%
+base of run N12, run E5 added or moved 0.89% of the instances (266 added,
+423 moved, 107 removed, 46 resized), and its sign-off S37e passed with 0.96%
 in sign-off's count.
 
 11 Microarchitecture
