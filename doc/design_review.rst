@@ -335,9 +335,12 @@ against it says so.
        changes the chip's scan patterns.
      - medium
      - The new build gives every chain a new order, which the integration
-       notes state (section 8). The pins are compared with 1.0's.
-     - *Release 1.1: page TLB mends and build*; integration notes, sections
-       8 and 9; ``make scan-sim`` (16 chains of the stitched netlist shift)
+       notes state (section 8). Release 1.1's views are not compared with
+       1.0's; ``make handoff-revision`` checks each revision's pin order
+       against the integration notes, section 6 (runs N13 and E6).
+     - *Release 1.1: miss merging mend*, section 9; integration notes,
+       sections 8 and 9; ``make scan-sim`` (16 chains of the stitched
+       netlist shift)
    * - FE5
      - The release run may not end within six hours, with the start, two
        ECO stages and two sign-offs in series.
