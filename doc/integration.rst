@@ -328,30 +328,32 @@ the pin order, the arcs of each model that were added, removed or moved by
 more than 5 ps, the length and order of each scan chain as traced in the
 netlist, and the cells that were added, removed or resized.
 
-Release 1.1 against release 1.0. Release 1.1 is built anew from its RTL,
-so every cell placement and route differs from 1.0's and the timing models
-change throughout. The change list of the base revision against the 1.0
-views, rebuilt from commit c830e17 (run record *Release 1.1: page TLB
-mends and build*, section 7), gives the following. The outline, the 698
-abstract pins and the pin order are unchanged. Every model gains a setup
-and a hold arc from ``core_clk`` to ``inv_data[63]``, which 1.0 left
-unread, and 867 to 1,019 arcs of each model move by more than 5 ps, the
-most the ring outputs' clock to output (up to 319 ps earlier at SS). The
-models give ``VDD`` and ``VSS`` as supply pins, where 1.0's gave them as
-signal pins, and the shift models are new. The 16 scan chains keep their
-lengths within one flop (9,071 scan flops against 9,068) and every core
-chain has a new order, so the chip's scan patterns must be generated
-again. The ECO revision against 1.0's, rebuilt alike, changes in the
-same way (893 to 1,020 arcs of each model moved). Between the two 1.1
-revisions the change list (``make change-list``, run record *Release 1.1:
-page TLB mends and build*, section 6) gives what the ECO revision
-changes: the 212 walker pins
-on the notch's east edge, the walker ports' setup, hold and output arcs
-(by up to 152 ps at SS), 275 to 346 arcs of each model in all, and no
-change to any scan chain's length or order. The worst hold slack inside
-the block is +8.7 ps at FF in the base revision (S34) and +7.6 ps in the
-ECO revision (S36e), above the 4 to 6 ps by which flat timing can read
-hold worse (section 7).
+Release 1.1's views are written from the base revision of run N13 and
+the ECO revision of run E6. These two runs built the layouts signed off in
+S37 and S37e again, in an empty build folder at the same RTL and flow: every
+stage report of N13 equals that of N12 and every figure of E6's ECO report equals that of E5 (*Run record:
+Release 1.1: miss merging mend*, section 9). ``make handoff-revision``
+passes its check on both: 16 views, the 698 ports in the abstract and in
+every model, 1,069 arcs in each functional model and 1,079 in each shift
+model with the scan arcs of all 16 chains, and 77,534 and 77,693 instances in
+the netlists of the base and ECO revisions. The change list between the two
+revisions (``make change-list``, same record, section 9) gives what the ECO
+revision changes: the 212 walker pins on the notch's vertical edge
+on M4 and M6, 259 to 338 arcs of each model moved by more than 5 ps (the
+most at SS the output transition of ``req1_ready``, 223.8 ps faster, and
+the walker ports' arcs by up to 124 ps), no arc added or removed, every one
+of the 16 scan chains unchanged in length and order (9,074 scan flops), and
+266 instances added, 107 removed and 47 given another cell.
+
+Release 1.1 is built anew from its RTL, so every placement and route
+differs from release 1.0's, the order of the flip-flops in each core chain
+is new (section 8) and the timing models change throughout. The models give
+``inv_data[63]``, which 1.0 left unread, a setup and a hold arc against
+``core_clk``. No change list compares these views with release 1.0's or with
+those of the 1.1 build before the miss merging mend, whose views were not
+kept. The worst hold slack inside the block is +8.5 ps at FF in the base
+revision (S37) and +9.0 ps in the ECO revision (S37e), above the 4 to 6 ps
+by which flat timing can read hold worse (section 7).
 
 The top level needs the following from this document together with the
 views. They hold for both revisions except where a column differs.

@@ -386,13 +386,92 @@ merging mend.
    routing                  0 violations             0 violations
    ======================== ======================== ========================
 
-9. Not run, and open
-====================
+9. Hand-off views (runs N13 and E6)
+===================================
 
-- The hand-off views of both revisions (``make handoff-revision``), the
-  change lists against the 1.1 views of the build before this mend and
-  the integration notes' figures are not made for the layouts of N12 and
-  E5. No release run from a clean checkout was made.
+The build folder of N12 and E5 did not survive a change of machine, so run
+N13 built the base revision again from synthesis in an empty build folder
+at commit e45e7fa (RTL 7725681, the flow of a341acb, 8 threads and 14 for
+routing), and run E6 built the ECO revision on it with ``make eco``.
+Every figure of N13's stage reports equals that of N12 (``runs/n12_base.rpt``)
+and, up to the detailed route, of N10 (``runs/n10_base.rpt``); only the run
+times differ, this machine taking 1.3 to 1.6 times as long
+(``runs/n13_base.rpt``). Synthesis gave 52,079 cells, the 16 chains the same
+lengths, the global route 838,670 um of wire with no overflow and its repair
++5.8 ps of setup at SS and 0.0 ps of hold at FF, the detailed route no
+violation with +37.2 ps and -14.7 ps on its extraction, and the repair after
+routing the same 220 cells, 210 rerouted nets, five nets without an access
+point at first and no retry, ending at +37.7 ps of setup at SS and +8.5 ps of
+hold at FF; the tune made the same two SLVT swaps. E6's reports
+equal E5's in every figure (``runs/e6_eco.rpt`` against ``runs/e5_eco.rpt``):
+the same 266 cells added, 107 removed, 46 resized and 423 moved (0.89%), the
+same 37 slew split buffers, 960 rerouted nets, the detailed route with no
+violation in one attempt, +35.4 ps of setup at SS, the same input buffer to
+RVT and +8.8 ps of hold at FF, and the walker links at +36.5 ps in and
++58.1 ps out; the stage took 4,602 s. N13 and E6 have no sign-off run of
+their own.
+
+The first try wrote the base views beside the ECO stage with ``make
+handoff-revision VARIANT=base HANDOFF_FROM=build/flow``. Named so, the
+database target keeps the prerequisites of the base flow's own rule for it,
+so both makes read the base stages' input stamps at once: the ECO stage's
+make stopped when a stamp that it compared was replaced by the other make's
+equal one, and the hand-off make stopped in its rule for a missing
+database. No stamp's content changed and no stage ran again. The ECO stage
+was then started alone, and the base views were written in a clone of
+commit ab0c0d7 with an empty build folder of its own, by ``make
+handoff-revision VARIANT=base HANDOFF_FROM=<folder>`` on a copy of N13's
+final folder (database, GDS and SPEF). ``make -j 3 handoff-revision
+VARIANT=eco`` wrote the ECO revision's views from E6's final database once
+the ECO stage had ended.
+
+The check passed on the base views: 16 views and 698 ports, 1,069 arcs
+in each functional model and 1,079 in each shift model with the scan arcs of
+16 of 16 chains, 77,534 instances in both netlists, and the pin order with
+314 signal pins on the west edge, 170 on the north edge and 212 on the south
+edge (the TT SPEF is the SS extraction under its name, as in every base).
+It passed on the ECO revision's views with the same counts, 77,693
+instances in both netlists and the 212 walker pins on the notch's east
+edge. ``make handoff-check-fails`` and ``make change-list-fails``
+failed the damaged copies as they should on the base views and on the ECO revision's
+(``runs/handoff_1_1_merge.rpt``).
+
+``make change-list OLD=<base views> NEW=build/iotlb-eco/handoff``
+compared the two revisions' views (``runs/change_list_1_1_merge_eco.rpt``).
+It gives the 212 walker pins with other shapes and places (south edge on M5
+and M7 in the base, the notch's vertical edge on M4 and M6), no port added
+or removed, 259 to 338 arcs of each model moved by more than 5 ps and none
+added or removed (the most at SS the output transition of ``req1_ready``,
+223.8 ps faster, and the walker ports' arcs by up to 124 ps), the 16 scan
+chains unchanged in length and order with 9,074 scan flops, and 266
+instances added, 107 removed and 47 with another cell (the stage's 46
+resized and the one input buffer given its RVT twin).
+
+The views of the 1.1 build before this mend (commit 7fe3320) and those of
+release 1.0 were written on machines that have since been replaced, and no
+copy of them is kept, so no change list compares these views with theirs.
+Building commit 7fe3320 again takes about 2.5 hours in the routing stages
+of its base (route 5,396 s in N4, repair 3,753 s in N5) and about 53 minutes
+in its ECO stage (E4), each on 14 threads with a peak of 31 to 33 GB of the
+machine's 47 GB, on top of this build's own (3.1 hours for the route and
+the repair after routing of N13 on this machine, 1.3 hours for the ECO
+stage of E6) at the same peak. The two cannot run side by side, and in
+series they do not end within one session.
+
+10. Not run, and open
+=====================
+
+- No change list compares the views of N13 and E6 with those of the 1.1
+  build before this mend or with release 1.0's (section 9). N13 and E6 have
+  no sign-off run of their own; their stage reports equal those of N12
+  and E5, which S37 and S37e signed off (section 9).
+  No release run from a clean checkout was made.
+- ``HANDOFF_FROM`` naming the base revision's own build folder keeps
+  the finish rule's prerequisites, so that hand-off make reads the base
+  stages' input stamps and stops in its rule for a missing database; and
+  two makes in one checkout that both read those stamps can stop each
+  other (section 9). Views written beside a running stage need a clone
+  and a copy of the database.
 - The repair after routing lists the pins without an access point that
   earlier routes met; a route that meets a new one retries in the same
   session, which carries the stopped attempt's violations, and the stage

@@ -128,6 +128,10 @@ and the reasons.
    N11   7725681, flow 6391b2e   route repair  +37.7    0.0        +8.5 FF   0        1,682 n/r          miss merging (6), 1,682 violations, stopped
    N12   7725681, flow a341acb   finish        +37.7    0.0        +8.5 FF   0        0     n/r          miss merging (6), N11's routed database
    E5    a341acb, base N12       ECO, route    +35.4    0.0        +8.8 FF   0        0     n/r          miss merging (7), 37 slew split buffers
+   S37   a341acb, N12            sign-off      +37.7    0.0        +8.5 FF   0        0     10,240       miss merging (8), base PASS, figures recorded
+   S37e  a341acb, E5             sign-off      +30.7    0.0        +9.0 FF   0        0     10,256       miss merging (8), ECO PASS, figures recorded
+   N13   7725681, flow a341acb   finish        +37.7    0.0        +8.5 FF   0        0     n/r          miss merging (9), N12 built again for the views
+   E6    a341acb, base N13       ECO, route    +35.4    0.0        +8.8 FF   0        0     n/r          miss merging (9), E5 built again for the views
    ===== ======================= ============= ======== ========== ========= ======== ===== ============ ==========================
 
 "n/a" marks a figure that the stage does not give yet and "n/r" one that the

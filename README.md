@@ -25,7 +25,7 @@ registers stand in the walker corridor between bank 1 and the notch
 | release | commit | content | runs |
 | --- | --- | --- | --- |
 | 1.0 | c830e17 (tag `v1.0`) | base and ECO revisions, both SIGNOFF PASS with the release bars from a clean checkout | S28, S28e |
-| 1.1 (in progress) | main | `inv_data[63]` becomes `KEEP_GLOBAL`, the page TLB's replacement, its order of a hit and a fill, a fill during the sweep and the merge of waiting misses are mended; base and ECO revisions built anew from this RTL, each SIGNOFF PASS; hand-off views and change lists not made; the release run from a clean checkout is not made | fn-n10, N12, E5, S37, S37e |
+| 1.1 (in progress) | main | `inv_data[63]` becomes `KEEP_GLOBAL`, the page TLB's replacement, its order of a hit and a fill, a fill during the sweep and the merge of waiting misses are mended; base and ECO revisions built anew from this RTL, each SIGNOFF PASS; hand-off views of both built and checked; no change list against the views of the build before the merge mend; the release run from a clean checkout is not made | fn-n10, N12, E5, S37, S37e, N13, E6 |
 | 1.1 build before the miss merging mend | 7fe3320 | the same without the merge mend; base and ECO revisions each SIGNOFF PASS; superseded | fn-pt, N4, N5, S34, E4, S36e |
 | earlier 1.1 candidate | d681989 | `KEEP_GLOBAL` alone, by functional ECO on the rebuilt 1.0 base, ECO revision on it; each passed its own sign-off; superseded | S29, F5, S32, E2, S33e |
 
@@ -71,35 +71,44 @@ leaves any. The ECO stage now splits the long nets that it changes where
 their estimated slew lies under a third inside the limit (37 buffers in
 E5), since an ECO revision built without that step read six pins over the
 slew limit at sign-off, up to 357.2 ps at the walker output port buffers
-against 320 ps. The hand-off views, the change lists against the build
-before this mend and the integration notes are not yet made for these
-layouts.
+against 320 ps.
 
-The layouts of release 1.1 built before the merge mend, from the RTL of
-commit 7e3af31, passed sign-off (base S34 on builds N4 and N5, ECO
-revision S36e on run E4) and their views were compared with release 1.0's
-(`runs/change_list_1_1_build_*.rpt`). They are superseded (run record
-*Release 1.1: page TLB mends and build*).
+**Hand-off views.** The build folder of N12 and E5 did not survive a
+change of machine, so run N13 built the base revision again from synthesis
+in an empty build folder at the same RTL and flow, and run E6 the ECO
+revision on it. Every figure of N13's stage reports equals N12's
+(`runs/n13_base.rpt`) and every figure of E6's report equals E5's (`runs/e6_eco.rpt`); N13 and E6 have no sign-off run of
+their own. `make handoff-revision` wrote and checked the views of both (16
+views and 698 ports each, 77,534 and 77,693 instances in the base and ECO
+netlists; run record *Release 1.1: miss merging mend*, section 9), and
+`make change-list` gives the ECO revision's changes against the base
+(`runs/change_list_1_1_merge_eco.rpt`). No change list compares these
+views with those of the 1.1 build before the merge mend or with 1.0's:
+those views were not kept, and building commit 7fe3320 again needs about
+3.4 hours in its routing and repair stages on 14 threads at up to 31 to
+33 GB, which cannot run beside this build's own routing, and the two do not
+fit one session.
 
-| target | specification | mended RTL (commit 7725681) | run | layouts of the RTL of 7e3af31, superseded | run |
-| --- | --- | --- | --- | --- | --- |
-| function | `KEEP_GLOBAL`, the three page TLB mends and the miss merge | bench (12 runs, each mend with its test), lines 677 of 677, branches 295 of 297, mutants 30 of 30, control 19 of 20 | fn-n10 | as their RTL (fn-pt) | S34, S36e |
-| throughput and hit latency | >= 1.99 and >= 0.99 per cycle, <= 7 cycles | 2.00, 1.00, 5 cycles unloaded and 7 under load (bench) | fn-n10 | the same | S34, S36e |
-| ready low | at most 10 cycles | 10 cycles (`range_write_ready_low_max`) | fn-n10 | the same | S34, S36e |
-| core clock, setup at SS | 909 ps, slack >= 0 | base +37.7 ps (+150.2 ps at TT, +190.1 ps at FF), ECO +30.7 ps (+139.4, +186.2 ps) | S37, S37e | base +10.0 ps, ECO +9.6 ps | S34, S36e |
-| hold at FF | slack >= 0 | base +8.5 ps (+14.0 ps at TT, +20.2 ps at SS), ECO +9.0 ps (+13.8, +19.5 ps) | S37, S37e | base +8.7 ps, ECO +7.6 ps | S34, S36e |
-| walker links | 410 ps | ECO at the notch pins, +36.5 ps in and +58.1 ps out (the stage's extraction); sign-off's slack check passes | E5, S37e | ECO at the notch pins, +40.3 ps in and +108.8 ps out | E4, S36e |
-| ECO change | at most 3% of instances added or moved | 0.89% in the stage's count, 0.96% in sign-off's | E5, S37e | 1.15% in sign-off's count | S36e |
-| static IR drop | <= 3% per rail | 1.71% VDD, 1.92% VSS for both (138.3 mW) | S37, S37e | 1.72% VDD, 1.92% VSS for both | S34, S36e |
-| slew and capacitance | within the limits | no pin over a limit; worst slew 284.8 ps (base) and 279.8 ps (ECO) of 320 ps at SS | S37, S37e | no pin over a limit | S34, S36e |
-| routing | M1 to M7, no violation | M2 to M7, 0 violations in both | S37, S37e | M2 to M7, 0 violations | S34, S36e |
-| pins | as 1.0 | placed by the unchanged floorplan scripts, not compared with 1.0's | N10 | base equal to 1.0's, ECO walker pins on the notch (change lists) | N5, R10, E4 |
-| scan | 16 chains, at most 600 flops | 15 core chains of 599 or 600 (8,997 flops), ring chain 77 | N10 | 8,994 core flops | N4 |
-| utilization | 52% at floorplan | 53.34% with the outline held (flow band 51 to 57%) | N10, N11 | 52.34% | N4 |
-| cells | about 51,000 | 52,061 standard cells synthesized (52,079 with the 18 SRAMs) | S37 | 49,358 | S34 |
-| sign-off | SIGNOFF PASS for both revisions | SIGNOFF PASS for both | S37, S37e | SIGNOFF PASS for both | S34, S36e |
-| release run | clean checkout within six hours | not made | | not made | |
-| CI | green, under 20 minutes | 691 s (commit be3de86, beside the project checks of S37), 751 s (commit 6391b2e, beside the flow's placement stages) | CI replica | | |
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| function | `KEEP_GLOBAL`, the three page TLB mends and the miss merge | bench (12 runs, each mend with its test), lines 677 of 677, branches 295 of 297, mutants 30 of 30, control 19 of 20 | fn-n10 |
+| throughput and hit latency | >= 1.99 and >= 0.99 per cycle, <= 7 cycles | 2.00, 1.00, 5 cycles unloaded and 7 under load (bench) | fn-n10 |
+| ready low | at most 10 cycles | 10 cycles (`range_write_ready_low_max`) | fn-n10 |
+| core clock, setup at SS | 909 ps, slack >= 0 | base +37.7 ps (+150.2 ps at TT, +190.1 ps at FF), ECO +30.7 ps (+139.4, +186.2 ps) | S37, S37e |
+| hold at FF | slack >= 0 | base +8.5 ps (+14.0 ps at TT, +20.2 ps at SS), ECO +9.0 ps (+13.8, +19.5 ps) | S37, S37e |
+| walker links | 410 ps | ECO at the notch pins, +36.5 ps in and +58.1 ps out (the stage's extraction); sign-off's slack check passes | E5, S37e |
+| ECO change | at most 3% of instances added or moved | 0.89% in the stage's count, 0.96% in sign-off's | E5, S37e |
+| static IR drop | <= 3% per rail | 1.71% VDD, 1.92% VSS for both (138.3 mW) | S37, S37e |
+| slew and capacitance | within the limits | no pin over a limit; worst slew 284.8 ps (base) and 279.8 ps (ECO) of 320 ps at SS | S37, S37e |
+| routing | M1 to M7, no violation | M2 to M7, 0 violations in both | S37, S37e |
+| pins | as 1.0 | base: 314 signal pins on the west edge, 170 on the north edge of the west leg and the 212 walker pins on the south edge, the supplies on M9 over the area; ECO: the 212 walker pins on the notch's vertical edge; each revision's pin order checked against the integration notes, section 6, by `make handoff-revision`; not compared with 1.0's views | N13, E6 |
+| scan | 16 chains, at most 600 flops | 15 core chains of 599 or 600 (8,997 flops), ring chain 77; the shift models carry the scan arcs of all 16 chains | N11, N13, E6 |
+| utilization | 52% at floorplan | 53.34% with the outline held (flow band 51 to 57%) | N10, N11 |
+| cells | about 51,000 | 52,061 standard cells synthesized (52,079 with the 18 SRAMs) | S37 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 16 views of each revision, checked against the 698 ports (`make handoff-revision`); the ECO revision's changes against the base in `runs/change_list_1_1_merge_eco.rpt`; not compared with the views of the 1.1 build before the merge mend or with 1.0's | N13, E6 |
+| sign-off | SIGNOFF PASS for both revisions | SIGNOFF PASS for both | S37, S37e |
+| release run | clean checkout within six hours | not made | |
+| CI | green, under 20 minutes | 691 s (commit be3de86, beside the project checks of S37), 751 s (commit 6391b2e, beside the flow's placement stages) | CI replica |
 
 ## Status of release 1.0
 
@@ -219,17 +228,15 @@ the ECO sign-off S23e), 853 s (commit e5b5d33, beside
 the ECO sign-off S20e), 672 s (commit 36c36b8, beside
 the ECO stage's detailed route), 908 s (commit 3649580) and 1,421 s
 (commit f6d7fca), each beside a flow stage, and 1,168 s alone (commit
-0de5c47). The flow from synthesis to global route took about an
-hour in the fourth pass (synthesis 183 s, grid 426 s, placement stages
-265 s, clock tree 882 s, global route with repair 1,740 s in G18); on 14
-threads the detailed route took 6,625 s (R18) and the repair after routing
-4,290 s (E18), then the tune 138 s, the finish 142 s and the sign-off
-about 20 minutes on 6 threads (S18), so a whole pass takes about five
-hours. The ECO stage took 4,078 s on 14 threads (X27, 58 minutes of it
-the detailed route, peak 33.4 GB) and its sign-off about 19 minutes on 8
-threads (S27e). In the release run S23 on a new machine the whole
-chain from synthesis to the tune took 9,276 s and the ECO stage 4,136 s
-(run record *Release runs from a clean clone*). None of that is part of CI.
+0de5c47). In run N13, from an empty build folder on 8 threads, the flow
+from synthesis to global route took 3,710 s (synthesis 208 s, scan and
+floorplan 24 s, grid 492 s, placement stages 251 s, clock tree with its
+mirroring 736 s, global route with repair 1,999 s); on 14 threads the detailed route took 6,552 s and
+the repair after routing 4,691 s, then the tune 134 s and the
+finish 169 s. The ECO stage took 4,602 s on 14 threads (E6), and
+the hand-off views 683 s for the base (4 threads, beside the ECO stage) and 267 s for the ECO revision (three stages at a time). The sign-off of both revisions side by
+side on 7 threads each, with the project's checks after it, took 1,450 s
+(S37). None of that is part of CI.
 
 Other targets:
 
